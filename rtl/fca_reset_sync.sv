@@ -1,0 +1,26 @@
+// Reset synchronizer with scan bypass
+
+module fca_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Pass the reset port straight through in scan, so a shifted pattern never clears a chain.
+  assign rst_out_n = scan_mode ? rst_n : stage2;
+
+endmodule
