@@ -1,0 +1,538 @@
+Feeder datapath
+===============
+
+The feeder datapath (``fca_top_feeder``) turns 64-channel frames from the
+frame buffer into the 135 MS/s feeder output. A 64-point IFFT places each
+channel on its bin, a polyphase branch filter with ``TAPS`` taps per branch
+shapes the channels, and a fixed 2x halfband interpolator doubles the rate
+to the fast clock. The output stage rounds to 14-bit I and Q and drives the
+ports.
+
+The IFFT, the arithmetic of the branch filter and the halfband run on the
+half clock, because each of them handles exactly one sample per half cycle.
+The state and coefficient memories, the coefficient capture and the output
+interleave run on the fast clock. Every crossing between the two clocks is
+synchronous and is timed as a single fast period.
+
+This document is the reference for the model in ``model/feeder_model.py``.
+Where the two disagree, the model is wrong.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_fast``, ``clk_half``
+     - in
+     - 1
+     -
+     - fast clock and the gated half clock
+   * - ``rst_fast_n``, ``rst_half_n``
+     - in
+     - 1
+     -
+     - synchronized resets of the two domains
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - test enable of clock gates (the block instantiates none)
+   * - ``fast_count``
+     - in
+     - 7
+     - fast
+     - fast frame counter, bit 0 gives the phase
+   * - ``flush_fast``
+     - in
+     - 1
+     - fast
+     - one-cycle pulse in [e0+1, e0+2) after an out-of-phase sync
+   * - ``flush_half``
+     - in
+     - 1
+     - half
+     - high for the half cycle [e0+3, e0+5) after an out-of-phase sync
+   * - ``fft_in_valid``, ``fft_in_first``
+     - in
+     - 1, 1
+     - half
+     - one frame sample per half cycle, bit-reversed order
+   * - ``fft_in_i``, ``fft_in_q``
+     - in
+     - 16, 16
+     - half
+     - two's complement
+   * - ``coef_loaded``
+     - in
+     - 1
+     - half
+     - CONTROL[0]
+   * - ``coef_access``, ``coef_write``
+     - in
+     - 1, 1
+     - half
+     - one-half-cycle strobe of a register access to 0x400 to 0x4FF
+   * - ``coef_addr``, ``coef_wdata``
+     - in
+     - 8, 32
+     - half
+     - word address bits [7:0] and write data
+   * - ``coef_rdata``
+     - out
+     - 32
+     - half
+     - read data, held from the half edge after the strobe
+   * - ``out_valid``, ``out_i``, ``out_q``
+     - out
+     - 1, 14, 14
+     - fast
+     - registered feeder output
+
+Clock phase
+-----------
+
+A half edge is a fast edge that ends a fast cycle with ``fast_count[0]``
+high. The datapath calls a fast cycle with ``fast_count[0]`` low phase 0
+and one with it high phase 1. In normal operation every half cycle is a
+phase-0 cycle followed by a phase-1 cycle. An out-of-phase sync can stretch
+one half cycle to phase 0, phase 0, phase 1. Every memory access that the
+datapath repeats in such a cycle is idempotent, and the flush discards the
+data anyway.
+
+Half cycles are numbered in this document by the half edge that starts
+them. The frame's reference is half cycle ``f``, in which
+``fft_in_first`` is high.
+
+Frame acceptance
+----------------
+
+A frame is accepted when ``fft_in_valid`` and ``fft_in_first`` are high in
+half cycle ``f`` and ``fft_in_valid`` is high with ``fft_in_first`` low in
+half cycles ``f+1`` to ``f+63``. Sample ``t`` of the frame (half cycle
+``f+t``) carries channel ``g = bitrev6(t)``. The sample index counts on
+modulo 64 from the last ``fft_in_first``, so frames may follow each other
+directly or after any whole number of frame periods. A frame that is not
+accepted passes through as an invalid frame, and its output is zero with
+``out_valid`` low.
+
+A restart clears the frame tracking and every valid flag in the datapath.
+It is caused by ``flush_half`` and by a misaligned first sample. A first
+sample is misaligned when a frame has been seen since the last restart and
+the sample index would not wrap to 0 with it. The misaligned frame itself starts the new phase and is
+accepted. A frame whose first sample falls in the ``flush_half`` cycle is
+not accepted.
+
+IFFT
+----
+
+The IFFT computes, up to rounding,
+
+.. math::
+
+   x[n] = \frac{1}{64} \sum_{g=0}^{63} X[g]\, e^{+j 2 \pi n g / 64}
+
+which is the normalization and sign of ``numpy.fft.ifft``. Channel ``g`` is
+therefore placed at ``+g`` times 1.0547 MHz, and channels 33 to 63 appear at
+negative frequencies.
+
+It is a radix-2² single-path delay feedback pipeline with decimation in
+time. The input register is followed by six butterfly stages with delay
+lines of 1, 2, 4, 8, 16 and 32 samples and two twiddle multipliers ahead of
+stages 2 and 4. Each twiddle multiplier registers its four products and
+then combines and rounds them. Samples leave in natural order. In what follows ``i`` is
+the index of a sample at the input of the unit concerned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Operation
+   * - butterfly stage ``s`` (span ``L = 2^s``)
+     - pairs sample ``i`` (bit ``s`` set) with sample ``i-L``
+   * - stages 1, 3, 5
+     - multiply the later sample by ``+j`` when bit ``s-1`` of ``i`` is set
+   * - twiddle ahead of stage 2 (``M = 4``) and stage 4 (``M = 16``)
+     - multiply by ``W(e)``, ``e = (i mod M) * d * 16 / M``, with
+       ``d = bitrev2((i / M) mod 4)``
+
+The butterfly writes ``(a + b)`` to the earlier and ``(a - b)`` to the
+later position, where ``a`` is the earlier sample and ``b`` the rotated
+later one.
+
+Arithmetic
+~~~~~~~~~~
+
+Every word in the IFFT is 16-bit I and 16-bit Q.
+
+* A butterfly output is ``sat16(floor((a ± b + 1) / 2))``. The sum is
+  formed exactly before the halving, so the six stages scale by 1/64 in all.
+* A twiddle is ``W(e) = (C, S)`` with ``C = round(16384 cos(2 pi e / 64))``
+  and ``S = round(16384 sin(2 pi e / 64))`` (Q1.14, 16-bit, 1.0 is 16384).
+* A twiddle product is ``sat16(floor((P + 8192) / 16384))``, where ``P`` is
+  the exact real or imaginary part of ``(I + jQ)(C + jS)``.
+* ``sat16`` clamps to -32768 and 32767.
+
+The rounding adds half an LSB where the sum is odd, so the output carries a
+small positive bias. For frames with ``|X[g]| <= 32767`` no saturation
+occurs before rounding, and the output differs from the exact value by at
+most 9 LSB in magnitude (6 butterflies at 0.71 LSB, 2 product roundings at
+0.71 LSB and 2 twiddle errors at 1.41 LSB). The model's self-test found at
+most 2.97 LSB and 0.98 LSB rms over 400 random frames.
+
+Polyphase branch filter
+-----------------------
+
+Branch ``k`` filters sample ``k`` of successive IFFT frames:
+
+.. math::
+
+   y_m[k] = \sum_{t=0}^{TAPS-1} c_k[t]\, x_{m-t}[k]
+
+State word
+~~~~~~~~~~
+
+The history of branch ``k`` is one state word at address ``k`` of the state
+memories. The word holds ``TAPS-1`` slots, and slot ``s`` holds
+``x_{m-1-s}[k]`` while frame ``m`` is filtered. A slot is ``{I, Q}`` with I
+in the upper half. Slot ``s`` occupies bits ``[s*W +: W]`` of the
+concatenation of the memories, memory 0 lowest, and unused upper bits are
+written as zero. Only the memories that the slots need are instantiated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Slot bits W
+     - I and Q bits
+     - State bits
+     - State memories
+     - Coefficient memories
+   * - 4
+     - 32
+     - 16
+     - 96
+     - 2
+     - 1
+   * - 5
+     - 32
+     - 16
+     - 128
+     - 2
+     - 2
+   * - 6
+     - 32
+     - 16
+     - 160
+     - 3
+     - 2
+   * - 7
+     - 32
+     - 16
+     - 192
+     - 3
+     - 2
+   * - 8
+     - 26
+     - 13
+     - 182
+     - 3
+     - 2
+
+At 4 to 7 taps the slots keep the IFFT output exactly. At 8 taps every IFFT
+sample, including the new one, is first rounded to 13 bits as
+``sat13(floor((x + 4) / 8))``, one bit below the output width. The model's
+chain check against floating point found at most 1.25 LSB of output error
+at 4 to 7 taps and 2.05 LSB at 8 taps.
+
+Read and write-back
+~~~~~~~~~~~~~~~~~~~
+
+In the half cycle ``F`` in which the IFFT output holds sample ``k``, the
+datapath reads state word ``k`` and coefficient word ``k`` in the phase-1
+cycle. In the following phase-0 cycle it writes the state word back,
+shifted up by one slot, with the new sample in slot 0. The shift is wiring,
+so the read data goes from the memory outputs to the write inputs within
+one fast cycle with no register. The coefficient read data is captured at
+the end of that phase-0 cycle, before the register port uses the memories.
+The state memories are idle when the IFFT sample is invalid.
+
+Written slots
+~~~~~~~~~~~~~
+
+A register of ``TAPS-1`` bits marks which slots have been written since the
+last restart. It is cleared by a restart and takes one more bit after
+branch 63 of each accepted frame. A slot whose bit is clear is taken as
+zero. The first frame after a reset or flush is therefore filtered as if
+the earlier history were zero, whatever the memories hold.
+
+Arithmetic
+~~~~~~~~~~
+
+Coefficients are signed Q1.15. The products of the ``TAPS`` 16-bit
+coefficients with the ``B``-bit samples (``B`` = 16, or 13 at 8 taps) are
+summed exactly in an accumulator of ``B + 19`` bits, which cannot overflow.
+The branch output is
+
+``y = sat16(floor((sum + 2^(B-2)) / 2^(B-1)))``
+
+so that at every tap count a coefficient of 1.0 would pass a sample at
+unity gain on the 16-bit scale. The output is zero when the frame is not
+accepted or when its coefficients are not loaded (see below).
+
+Coefficient memories and register access
+----------------------------------------
+
+Coefficient memory 0 holds taps 0 to 3 of branch ``k`` at address ``k``,
+16 bits a tap from bit 0, and memory 1 holds taps 4 to 7. Register word
+``w = coef_addr[1:0]`` of branch ``coef_addr[7:2]`` holds taps ``2w``
+(bits 15:0) and ``2w+1`` (bits 31:16), in memory ``w[1]``. At 4 taps memory
+1 is not built, and words 2 and 3 read as zero and ignore writes. Taps at
+or above ``TAPS`` are stored but not used.
+
+The register port uses the phase-0 cycles.
+
+* A read reads the memory in the phase-0 cycle of the strobe's half cycle.
+  ``coef_rdata`` is loaded at the half edge that ends the strobe's half
+  cycle and holds until the next read. A write leaves it unchanged.
+* A write reads the 64-bit word in the strobe's phase-0 cycle, merges the
+  32 new bits at the half edge that ends the strobe's half cycle and writes
+  the word back in the phase-0 cycle of the next half cycle.
+* Strobes must be at least two half cycles apart. An assertion checks this.
+
+The filter reads branch ``k`` of the frame with reference ``f`` in half
+cycle ``f+74+k``. A write whose strobe falls in an earlier half cycle is
+seen by that read. A write whose strobe falls in the same half cycle or
+later is not, and the read gets the old word.
+
+Halfband interpolator
+---------------------
+
+The halfband doubles the rate with the 55-tap filter ``g[j]``
+(``j = 0..54``, center ``g[27]``). With the branch outputs in time order as
+``x[p]`` (``p = 64m + k``) and ``u[2p] = x[p]``, ``u[2p+1] = 0``, the
+feeder sample is
+
+``z[n] = sat14(floor((sum_j g[j] u[n-j] + 2^16) / 2^17))``
+
+``g`` includes the interpolation gain of 2 in Q1.15. The center tap is
+``g[27] = 32768`` and is built as a delay, so the odd phase is
+``z[2p+1] = sat14(floor((x[p-13] + 2) / 4))``. The other nonzero taps are
+``g[2i] = g[54-2i] = G[i]``, so the even phase is
+``sum_i G[i] (x[p-i] + x[p-27+i])``. The accumulator is 37 bits and exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - G[i]
+     - i
+     - G[i]
+   * - 0
+     - -91
+     - 7
+     - 1015
+   * - 1
+     - 112
+     - 8
+     - -1372
+   * - 2
+     - -179
+     - 9
+     - 1870
+   * - 3
+     - 269
+     - 10
+     - -2620
+   * - 4
+     - -388
+     - 11
+     - 3908
+   * - 5
+     - 544
+     - 12
+     - -6793
+   * - 6
+     - -748
+     - 13
+     - 20807
+
+The coefficients come from ``model/halfband_design.py``, which designs a
+minimax halfband by reweighted least squares, rounds it to Q1.15 and writes
+``rtl/fca_top_halfband_coef.sv``. With these values the passband ripple up
+to 30 MHz is ±0.013 dB and images from 37.5 MHz up are 56.3 dB down
+(output of ``python3 model/halfband_design.py``).
+
+Bins in the transition band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64 bins fill the 67.5 MHz band, so the bins nearest 33.75 MHz fall in
+the transition band. Bin 32 lies at the halfband's half-gain point and its
+image falls on itself, so no halfband of this structure can pass it. The
+table gives the response at each bin center (same run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - Frequency (MHz)
+     - Gain (dB)
+     - Image (MHz)
+     - Image (dBc)
+   * - 29
+     - +30.586
+     - -0.14
+     - -36.914
+     - -35.9
+   * - 30
+     - +31.641
+     - -0.86
+     - -35.859
+     - -19.6
+   * - 31
+     - +32.695
+     - -2.65
+     - -34.805
+     - -9.0
+   * - 32
+     - ±33.750
+     - -6.02
+     - ∓33.750
+     - 0.0
+   * - 33
+     - -32.695
+     - -2.65
+     - +34.805
+     - -9.0
+   * - 34
+     - -31.641
+     - -0.86
+     - +35.859
+     - -19.6
+   * - 35
+     - -30.586
+     - -0.14
+     - +36.914
+     - -35.9
+
+Bins 0 to 28 and 36 to 63 lie in the passband.
+
+Output
+------
+
+Each half cycle gives two feeder samples. The output register shows the
+even-phase sample after the phase-0 cycle and the center-tap sample after
+the phase-1 cycle, both rounded as above. ``out_i`` and ``out_q`` are zero
+whenever ``out_valid`` is low.
+
+A frame's output is the 128 samples that start with its branch 0 at the
+halfband center tap, ``z[2(64m)+27]`` in the notation above, and end with
+the even-phase sample after branch 63. ``out_valid`` is high for all 128
+exactly when the frame was accepted, ``coef_loaded`` was high in half cycle
+``f+75`` (sampled once for the whole frame) and no restart came before the
+sample. The first valid frame after a reset, after ``coef_loaded`` is set
+or after a flush is the first accepted frame that meets these conditions.
+After a flush that is the first frame whose ``fft_in_first`` falls after
+the ``flush_half`` cycle.
+
+Flush
+-----
+
+``flush_fast`` drives ``out_valid`` low from the next fast edge, because
+the stretched half cycle would repeat a sample. It stays low until the half
+edge that ends the ``flush_half`` cycle. That edge restarts the half
+domain: the frame tracking and all valid flags are cleared, the written
+slots are marked unwritten, and the coefficients-loaded sample is dropped.
+Frames in flight are lost, and a frame whose output had started is cut.
+
+The halfband's history registers are not cleared. The filter output is
+zero while no accepted frame passes, and at least 75 such samples enter the
+halfband between a restart and the first accepted frame's branch 0, so the
+history holds only zeros by then. The result is the same as clearing it.
+
+The register port is not affected by a flush.
+
+Latency
+-------
+
+The frame's first output sample is on ``out_i`` and ``out_q`` from the fast
+edge 188 fast cycles after the half edge that starts half cycle ``f``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Half cycles
+     - Fast cycles
+   * - input register
+     - 1
+     - 2
+   * - delay lines (1 to 32)
+     - 63
+     - 126
+   * - butterfly and twiddle registers
+     - 10
+     - 20
+   * - branch filter (hold, operands, accumulator, output)
+     - 4
+     - 8
+   * - halfband to the center tap, and two registers
+     - 15
+     - 30
+   * - output register (center sample follows the phase-0 sample)
+     -
+     - 2
+   * - total
+     - 93
+     - 188
+
+The frame buffer read starts 13 half cycles before the frame's last write.
+If ``fft_in_first`` is launched ``r`` half cycles after the read starts,
+the time from the last write to the first feeder sample is
+``188 + 2 (r - 13)`` fast cycles, which is 168 for ``r = 3`` and stays
+within 200 for any ``r`` up to 19.
+
+Assertions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Checks
+   * - ``a_single_access``
+     - no state memory read and write in one cycle
+   * - ``a_read_phase``, ``a_write_phase``
+     - state reads only in phase 1, write-backs only in phase 0
+   * - ``a_read_then_write``, ``a_write_after_read``
+     - each read is followed by the write-back of the same address
+   * - ``a_access_spacing``
+     - register strobes at least two half cycles apart
+
+The phase checks are disabled in the ``flush_fast`` cycle, when a stretched
+half cycle may give two reads in a row.
+
+Model and bench
+---------------
+
+``python3 model/feeder_model.py`` runs the model's self-test and prints
+PASS or FAIL. It checks the IFFT against ``numpy.fft.ifft``, the halfband
+against its targets and the generated coefficient file, the chain at every
+tap count against floating point, and the valid rules.
+
+``tests/feeder/feeder_bench.py --taps N`` builds a cycle-exact scenario,
+runs the datapath in the simulator and compares every output sample and
+register read with the model. The scenario programs all coefficients
+through the register port, sets ``coef_loaded`` mid-frame, and covers an
+empty frame period, a frame with one invalid sample, full-scale frames, an
+in-phase sync, an out-of-phase sync mid-frame, a misaligned first sample
+and writes in and just before the half cycle of the filter's read. It
+checks the 188-cycle latency of every frame, ``out_valid`` outside the
+frames and zero data while invalid. The runs at 4, 6 and 8 taps compared
+4148, 3380 and 3380 samples without error. ``--break-model`` flips one
+frame's ``coef_loaded`` in the model to show that the comparison fails.

@@ -1,0 +1,115 @@
+// Branch filter coefficient memories
+
+module fca_top_filter_coef #(
+  parameter int TAPS = 6
+) (
+  input  logic                clk_fast,
+  input  logic                clk_half,
+  input  logic                rst_fast_n,
+  input  logic                rst_half_n,
+  input  logic                fast_phase,
+  input  logic                read_enable,
+  input  logic         [5:0]  read_address,
+  input  logic                coef_access,
+  input  logic                coef_write,
+  input  logic         [7:0]  coef_addr,
+  input  logic         [31:0] coef_wdata,
+  output logic         [31:0] coef_rdata,
+  output logic signed  [15:0] coefficient [TAPS]
+);
+
+  localparam int MEMORIES = (TAPS > 4) ? 2 : 1;
+
+  logic [63:0] read_data [MEMORIES];
+  logic [63:0] selected;
+  logic        present;
+  logic        pending;
+  logic        pending_memory;
+  logic [5:0]  pending_address;
+  logic [63:0] pending_data;
+
+  assign present = (coef_addr[1] == 1'b0) || (MEMORIES == 2);
+  assign selected = read_data[coef_addr[1] && (MEMORIES == 2)];
+
+  // Share each memory between the filter and the register port
+  for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
+    logic       enable;
+    logic       write;
+    logic [5:0] address;
+
+    // Phase 1 reads for the filter, phase 0 serves the register port.
+    always_comb begin
+      if (fast_phase) begin
+        enable = read_enable;
+        write = 1'b0;
+        address = read_address;
+      end else if (pending) begin
+        enable = (pending_memory == 1'(m));
+        write = 1'b1;
+        address = pending_address;
+      end else begin
+        enable = coef_access && (coef_addr[1] == 1'(m));
+        write = 1'b0;
+        address = coef_addr[7:2];
+      end
+    end
+
+    fca_sram_1p64x64 u_sram (
+      .clk        (clk_fast),
+      .enable     (enable),
+      .write      (write),
+      .addr       (address),
+      .write_data (pending_data),
+      .read_data  (read_data[m])
+    );
+  end
+
+  // Capture the filter read before the register port reuses the memory
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      for (int t = 0; t < TAPS; t++) begin
+        coefficient[t] <= '0;
+      end
+    end else if (!fast_phase) begin
+      for (int t = 0; t < TAPS; t++) begin
+        coefficient[t] <= read_data[t / 4][16 * (t % 4) +: 16];
+      end
+    end
+  end
+
+  // Return read data and merge writes into the 64-bit word
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      coef_rdata <= '0;
+      pending <= 1'b0;
+      pending_memory <= 1'b0;
+      pending_address <= '0;
+      pending_data <= '0;
+    end else begin
+      pending <= coef_access && coef_write && present;
+      if (coef_access && !coef_write) begin
+        if (!present) begin
+          coef_rdata <= '0;
+        end else if (coef_addr[0]) begin
+          coef_rdata <= selected[63:32];
+        end else begin
+          coef_rdata <= selected[31:0];
+        end
+      end
+      if (coef_access && coef_write) begin
+        pending_memory <= coef_addr[1];
+        pending_address <= coef_addr[7:2];
+        if (coef_addr[0]) begin
+          pending_data <= {coef_wdata, selected[31:0]};
+        end else begin
+          pending_data <= {selected[63:32], coef_wdata};
+        end
+      end
+    end
+  end
+
+  // Register accesses are at least two half cycles apart
+  a_access_spacing: assert property (@(posedge clk_half) disable iff (!rst_half_n)
+    coef_access |=> !coef_access);
+
+endmodule
