@@ -1,0 +1,328 @@
+Clocking and resets
+===================
+
+The block runs from one clock root. The fast clock comes from port ``clk``
+and the half and quarter clocks are made from it at the top by a divider and
+two integrated clock gates. The register port has its own asynchronous clock.
+A frame sync from the modem fixes the phase of both divided clocks, and every
+sequencer at the top and in the partitions restarts from it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Sinks
+   * - ``clk_fast``
+     - port ``clk``
+     - 7.407
+     - divider, frame sync capture, sync and reset control, branch filter,
+       halfband, output
+   * - ``clk_half``
+     - ``u_divider.u_half_gate``
+     - 14.814
+     - register bridge (half side), register file, configuration masters,
+       frame assembler, frame buffer, frame reader, IFFT
+   * - ``clk_quarter``
+     - ``u_divider.u_quarter_gate``
+     - 29.628
+     - the clock pin of each partition, nothing at the top
+   * - ``clk_reg``
+     - port ``clk_reg``
+     - 40, asynchronous
+     - register bridge (register side)
+
+Dividers
+--------
+
+The divider is a 7-bit fast frame counter, ``fast_count``, whose two low
+bits are the divider count. It counts every fast cycle, wraps from 127 to 0
+and is cleared by the fast reset and by a frame sync. Two clock gates
+(``fca_clock_gate``) pass selected fast edges:
+
+* the half gate is enabled while the count is 1 or 3 (``fast_count[0]``),
+* the quarter gate is enabled while the count is 3, from a register that is
+  loaded with the next count's value.
+
+A gate that is enabled during fast cycle [n, n+1) passes fast edge n+1, so a
+divided clock is a pulse of one fast high phase. Quarter edges are the fast
+edges at which the count goes from 3 to 0, and every quarter edge is also a
+half edge.
+
+A sync only clears the count, so it can delay a divided edge but never bring
+one forward. Between two divided edges there are always at least two fast
+periods (half) and four fast periods (quarter), for a sync in any phase. A
+sync can stretch one half period to three fast periods and one quarter period
+to as many as seven. Assertions in ``fca_top_divider`` check the minimum
+spacing on the gate enables.
+
+In ``shift`` mode ``scan_mode`` drives the test enable of both gates, so
+every fast edge passes and the half and quarter clocks equal ``clk`` for the
+whole test. The gates use ``scan_mode`` rather than ``scan_en`` so that the
+capture cycles see the same clock as the shift cycles.
+
+Frame sync
+----------
+
+``frame_sync`` is sampled by a fast register at the east edge. A sync is a
+fast edge e0 at which ``frame_sync`` is sampled high after being sampled low
+at the edge before. A pulse of any length is therefore one sync, and two
+syncs are at least two fast cycles apart. All times below count fast edges
+from e0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or cycle
+     - Event
+   * - e0
+     - ``frame_sync`` sampled high
+   * - cycle [e0, e0+1)
+     - in-phase decision from ``fast_count`` and the partition reset register
+   * - e0+1
+     - ``fast_count`` cleared to 0, ``flush_fast`` rises for one cycle (out
+       of phase only)
+   * - e0+3
+     - first half edge, ``flush_half`` rises for one half cycle (out of phase
+       only)
+   * - e0+4
+     - ``slot_sync`` rises for one cycle, and after a reset the partition
+       reset register releases the partitions (out of phase only)
+   * - e0+5
+     - first quarter edge Q0, at which the partitions sample ``slot_sync``
+   * - e0+3+2j, e0+5+4j
+     - half and quarter edges until the next sync takes over at its own
+       e0+2
+
+The number 5 is fixed. The phase test compares every divided edge with an
+independent model that uses only these offsets.
+
+A sync is in phase when the partitions are out of reset and ``fast_count``
+is 127 in the cycle that follows edge e0, so the counter would have
+wrapped to 0 at e0+1 anyway. An in-phase sync changes nothing: no flush, no
+``slot_sync`` and no status flag. The first sync after a reset is always out
+of phase.
+
+An out-of-phase sync restarts everything that runs in frame time.
+
+* ``flush_fast`` (to the feeder) is high in [e0+1, e0+2), and the feeder
+  drops ``out_valid`` from e0+2.
+* ``flush_half`` (to the feeder) is high for the half cycle [e0+3, e0+5).
+  The feeder restarts its half domain at e0+5.
+* The frame assembler and the frame reader restart at the half edges e0+3
+  and e0+5. ``fft_in_valid`` is low from e0+3, and the assembler ignores the
+  partition samples that it captures at e0+5 and before.
+* The partitions see ``slot_sync`` at Q0, restart their slot counters there
+  and cancel the visits in flight (partition chapter, section Reset and sync).
+* ``STATUS.RESYNC`` is set.
+
+The register bridge and the configuration links are not affected by a
+sync.
+
+A sync that comes while an earlier one is still settling takes over from it.
+A sync at e0+2 or e0+3 clears the counter before Q0 of the earlier sync, so
+that Q0 and its ``slot_sync`` never happen, and only the later sync's
+``slot_sync`` is issued. ``slot_sync`` is therefore always followed by a
+quarter edge.
+
+A sync is ignored while the fast logic is in reset. The first edge that can
+sample one is the third fast edge after ``rst_n`` rises. You must send a
+sync after every reset, because the divided clocks run at a free phase until
+then and the partitions stay in reset.
+
+Resets
+------
+
+Both reset ports are active low and asserted asynchronously. Every register
+clears while its reset is low. Each reset is released through a
+``fca_reset_sync``, which holds its output low until the second edge of its
+own clock after its input rises. In ``shift`` mode every reset synchronizer,
+and the partition reset, passes its reset port straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Internal reset
+     - From
+     - Clock of release
+     - Released at
+     - Clears
+   * - ``rst_fast_n``
+     - ``rst_n``
+     - fast
+     - second fast edge after ``rst_n`` rises
+     - divider, sync control, fast part of the feeder
+   * - ``rst_half_n``
+     - ``rst_fast_n``
+     - half
+     - second half edge after ``rst_fast_n`` rises, which is the fourth fast
+       edge after it, because the divider starts at count 0
+     - bridge half side, register file, configuration masters, frame
+       assembler and reader, half part of the feeder
+   * - partition ``rst_n``
+     - ``rst_fast_n``
+     - fast
+     - e0+4 of the first sync
+     - the four partitions
+   * - ``rst_reg_side_n``
+     - ``rst_reg_n``
+     - register
+     - second ``clk_reg`` edge after ``rst_reg_n`` rises
+     - bridge register side
+   * - ``rst_half_to_reg_n``
+     - ``rst_half_n``
+     - register
+     - second ``clk_reg`` edge after ``rst_half_n`` rises
+     - tells the register side that the half side is in reset
+   * - ``rst_reg_to_half_n``
+     - ``rst_reg_n``
+     - half
+     - second half edge after ``rst_reg_n`` rises
+     - tells the half side that the register side is in reset
+
+The divider count is held at 0 while ``rst_fast_n`` is low, so the divided
+clocks stop. They start with the count at the release, at a phase that
+depends on when ``rst_n`` rose, and run freely until the first sync.
+
+rst_n alone
+~~~~~~~~~~~
+
+``rst_n`` clears the fast and half logic and holds the partitions in reset
+until the next sync, with ``in_ready`` low. ``CONTROL`` and ``STATUS`` read
+0 afterwards. The frame buffer and the coefficient memories keep their
+contents.
+
+The register side keeps its state.
+
+* An asserted ``reg_ack`` stays high until ``reg_req`` falls, with its read
+  data.
+* A request that was not yet acknowledged is withdrawn when the register
+  side sees the half side in reset, and issued again exactly once when the
+  half side is back. If the half side had already done the access and its
+  acknowledge was lost in the reset, the access is done a second time. A
+  read returns the data of the execution that is acknowledged.
+* A new request is not accepted while the half side is in reset. It waits on
+  the port with ``reg_ack`` low.
+
+rst_reg_n alone
+~~~~~~~~~~~~~~~
+
+``rst_reg_n`` clears the register side. ``reg_ack`` goes low and the access
+in progress is abandoned. The half side drops a request that it has not
+started, because it starts an access only while ``rst_reg_to_half_n`` is
+high. An access that it has started runs to the end, so a write takes effect
+completely or not at all. The held address and data have no reset, so no
+reset can turn a request into a write of 0 to address 0. The register side
+accepts a new request once its own synchronizer has released and the half
+side has finished. The data path is not affected.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Minimum low time
+   * - ``rst_n``
+     - one fast period, 7.407 ns
+   * - ``rst_reg_n``
+     - one ``clk_reg`` period, 40 ns
+
+No clock has to run during the reset, because every register clears
+asynchronously, and the divided clocks are stopped anyway. The minimum
+length only has to clear the first stage of each reset synchronizer. The
+synchronizers then stretch every internal reset, whatever the length of the
+port pulse:
+
+* ``rst_fast_n`` stays low through two fast edges after ``rst_n`` rises,
+  and ``rst_half_n`` through two half edges after that, so a pipeline that
+  clears on a clock edge sees two of them,
+* the partitions stay in reset until e0+4 of the next sync,
+* the register side sees the half side in reset for at least two
+  ``clk_reg`` edges, so it always withdraws an unacknowledged request,
+* the half side sees the register side in reset until two half edges after
+  ``rst_reg_n`` rises, which is after its request synchronizer has flushed.
+
+A request that the register side withdraws under ``rst_n`` is low before the
+half side's request synchronizer first samples it after the reset. With the
+minimum pulse, the withdrawal takes at most one ``clk_reg`` period (40 ns)
+and that first sample falls at least 59 ns after ``rst_n`` falls (7.4 ns of
+pulse, two fast edges of ``rst_fast_n``, four of ``rst_half_n`` and one half
+period).
+
+Frame assembly
+--------------
+
+The two inner partitions each send one sample per quarter cycle. An inner
+stream runs own channel 0 (``out_first`` high), west channel 0, own channel
+1, and so on up to west channel 15, so sample k of the stream (counted from
+``out_first``) is channel ``k/2`` of the own partition for even k and of the
+west neighbour for odd k. u_partition1 sends the north stream and
+u_partition3 the south stream.
+
+The assembler captures both streams at every quarter edge. North's sample is
+written into the frame buffer in the first half cycle after the capture and
+south's in the second. The frame index is
+
+    g = 2k + row = 4c + 2 * west + row
+
+with row 0 for north and 1 for south, and the buffer address is
+``{frame[1:0], g[5:0]}``, so the buffer holds four frames. If sample k of an
+inner stream is launched at quarter edge Q(k), it is captured at Q(k)+4 and
+written at the half edge W(g) = Q(0) + 6 + 2g (in fast edges), one index per
+half cycle in natural order. The word is ``{I[15:0], Q[15:0]}``. A sample
+with ``out_valid`` low is written as 0, so every index of a frame is written
+and no output depends on the random power-up contents of the memory.
+
+After a reset or an out-of-phase sync the assembler waits for a north sample
+with ``out_first`` high before it writes. With the partition's output
+schedule (own channel 0 leaves in slot 7), Q(0) is e0+33, the first write of
+a frame is at e0+39 and its last write at e0+165.
+
+``STATUS.FRAME_ERROR`` is set when the two streams disagree on ``out_first``
+or when ``out_first`` does not come exactly every 32 samples. A misplaced
+``out_first`` starts a new frame at k = 0, and the reader drops the frame
+that was cut.
+
+Frame buffer read
+-----------------
+
+The IFFT takes its input in bit-reversed order, one sample per half cycle.
+The reader reads sample n of a frame (n = 0 to 63) from index ``rev(n)``,
+the 6-bit reversal of n. Counted in half edges from W(0), index g is written
+at edge g. The reader loads the first read address at the edge that writes
+index 49, so the memory samples read n at half edge
+
+    R(n) = 50 + n
+
+which puts the first read 13 half cycles before the last write at edge 63.
+The read data is registered, and ``fft_in_*`` for sample n is launched at
+half edge R(n) + 1. ``fft_in_first`` is therefore launched 12 half cycles
+before the frame's last write. Reads of one frame follow each other without
+a gap, and the next frame's read starts right after sample 63.
+
+A read never overtakes its write. Read n takes index ``rev(n)``, written at
+half edge rev(n), so the read comes after the write exactly when
+rev(n) − n ≤ 49. Writing n = Σ b_i 2^i gives
+
+    rev(n) − n = 31 b0 + 14 b1 + 4 b2 − 4 b3 − 14 b4 − 31 b5
+
+whose largest value, 49, needs b0 = b1 = b2 = 1 and b3 = b4 = b5 = 0, so
+n = 7. Read 7 takes index 56 one half edge after its write, and every other
+read has more margin. Starting one half cycle earlier would read index 56 at
+the edge that writes it, so 13 half cycles is the earliest start. The same
+index is written again only four frames later, 256 half cycles after its
+write, while the last read of the frame (n = 63) comes 50 half cycles after
+it, so a read never sees a later frame either.
+
+A flush or a cut frame stops the reader. ``fft_in_valid`` stays low until
+index 49 of the next frame that the assembler starts from ``out_first``. With a
+sync every frame period, the feeder's first sample of a frame follows the
+frame's last write by 164 fast cycles (its 188 from ``fft_in_first`` less
+the 24 by which ``fft_in_first`` comes before the last write), against the
+specification's limit of 200.

@@ -1,0 +1,58 @@
+// Clock dividers
+
+module fca_top_divider (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_mode,
+  input  logic       restart,
+  output logic [6:0] fast_count,
+  output logic       quarter_enable,
+  output logic       clk_half,
+  output logic       clk_quarter
+);
+
+  logic half_enable;
+
+  // Count fast cycles in the frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fast_count <= 7'd0;
+      quarter_enable <= 1'b0;
+    end else if (restart) begin
+      fast_count <= 7'd0;
+      quarter_enable <= 1'b0;
+    end else begin
+      fast_count <= fast_count + 7'd1;
+      quarter_enable <= (fast_count[1:0] == 2'd2);
+    end
+  end
+
+  assign half_enable = fast_count[0];
+
+  // Gate the divided clocks
+  // The test enable is scan_mode, not scan_en, so that every fast edge passes for the whole of a scan test.
+  fca_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (half_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_half)
+  );
+
+  fca_clock_gate u_quarter_gate (
+    .clk         (clk),
+    .enable      (quarter_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_quarter)
+  );
+
+  // Divided edge spacing
+  half_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    !(half_enable && $past(half_enable)));
+
+  quarter_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    !(quarter_enable && ($past(quarter_enable, 1) || $past(quarter_enable, 2) || $past(quarter_enable, 3))));
+
+  quarter_on_half: assert property (@(posedge clk) disable iff (!rst_n)
+    !(quarter_enable && !half_enable));
+
+endmodule

@@ -1,0 +1,161 @@
+// Register port bridge
+
+module fca_top_reg_bridge (
+  input  logic        clk_reg,
+  input  logic        rst_reg_n,
+  input  logic        rst_half_to_reg_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        clk_half,
+  input  logic        rst_half_n,
+  input  logic        rst_reg_to_half_n,
+  output logic        access,
+  output logic        access_write,
+  output logic [11:0] access_addr,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic [31:0] access_rdata
+);
+
+  logic        request_level;
+  logic        retry;
+  logic        accept;
+  logic        write_hold;
+  logic [11:0] address_hold;
+  logic [31:0] wdata_hold;
+  logic        busy_sync;
+  logic        ack_sync;
+  logic        request_sync;
+  logic        busy;
+  logic        ack_level;
+
+  // Register side
+
+  // Accept only with both halves of the internal handshake idle and the half side out of reset
+  assign accept = reg_req && !request_level && !retry && !reg_ack
+               && rst_half_to_reg_n && !busy_sync && !ack_sync;
+
+  // Hold the request without reset, so no reset can change what the half side reads
+  always_ff @(posedge clk_reg) begin
+    if (accept) begin
+      write_hold <= reg_write;
+      address_hold <= reg_addr;
+      wdata_hold <= reg_wdata;
+    end
+  end
+
+  // Sequence the request
+  // A half-side reset before the acknowledge withdraws the request and raises it again once that side is back.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      request_level <= 1'b0;
+      retry <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else if (request_level || retry) begin
+      if (ack_sync) begin
+        request_level <= 1'b0;
+        retry <= 1'b0;
+        reg_ack <= reg_req;
+        reg_rdata <= access_rdata;
+      end else if (!rst_half_to_reg_n) begin
+        request_level <= 1'b0;
+        retry <= 1'b1;
+      end else if (retry && !busy_sync) begin
+        request_level <= 1'b1;
+        retry <= 1'b0;
+      end
+    end else if (reg_ack) begin
+      if (!reg_req) begin
+        reg_ack <= 1'b0;
+      end
+    end else if (accept) begin
+      request_level <= 1'b1;
+    end
+  end
+
+  // Synchronize the half side's state
+  fca_sync u_busy_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (busy),
+    .q     (busy_sync)
+  );
+
+  fca_sync u_ack_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (ack_level),
+    .q     (ack_sync)
+  );
+
+  // Half side
+
+  fca_sync u_request_sync (
+    .clk   (clk_half),
+    .rst_n (rst_half_n),
+    .d     (request_level),
+    .q     (request_sync)
+  );
+
+  // Start only while the register side is out of reset, so a request cut by rst_reg_n is dropped
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      busy <= 1'b0;
+      ack_level <= 1'b0;
+      access <= 1'b0;
+      access_write <= 1'b0;
+      access_addr <= 12'd0;
+      access_wdata <= 32'd0;
+    end else begin
+      access <= 1'b0;
+      if (!busy) begin
+        if (request_sync && rst_reg_to_half_n) begin
+          busy <= 1'b1;
+          access <= 1'b1;
+          access_write <= write_hold;
+          access_addr <= address_hold;
+          access_wdata <= wdata_hold;
+        end
+      end else if (!ack_level) begin
+        if (access_done) begin
+          ack_level <= 1'b1;
+        end
+      end else if (!request_sync) begin
+        busy <= 1'b0;
+        ack_level <= 1'b0;
+      end
+    end
+  end
+
+  // Port handshake
+  ack_needs_request: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
+    !(reg_ack && !$past(reg_ack) && !$past(reg_req)));
+
+  ack_holds: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
+    !($past(reg_ack) && $past(reg_req) && !reg_ack));
+
+  ack_releases: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
+    !($past(reg_ack) && !$past(reg_req) && reg_ack));
+
+  hold_stable: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
+    !($past(request_level) && request_level && ($past(address_hold) != address_hold || $past(wdata_hold) != wdata_hold)));
+
+  // Internal handshake
+  request_after_idle: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
+    !(request_level && !$past(request_level) && $past(ack_sync)));
+
+  start_needs_request: assert property (@(posedge clk_half) disable iff (!rst_half_n)
+    !(busy && !$past(busy) && !$past(request_sync)));
+
+  ack_until_release: assert property (@(posedge clk_half) disable iff (!rst_half_n)
+    !($past(ack_level) && $past(request_sync) && !ack_level));
+
+  done_while_busy: assert property (@(posedge clk_half) disable iff (!rst_half_n)
+    !(access_done && !busy));
+
+endmodule
