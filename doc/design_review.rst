@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had only the
-requirements and the plan, each working concrete cases through it for one
-kind of failure. A second review of the plan added cases S1 to S6. Every
-fault below was shown with a failing case, the plan was corrected, and each
-row names the test or run that covers it.
+The plan was reviewed before design work against the requirements alone.
+Concrete cases were worked through it for three kinds of failure (ordinary
+operation, limits and mode changes, budgets), and a second pass added cases
+S1 to S6. Every fault below was shown with a failing case, the plan was
+corrected, and each row names the test or run that covers it.
 
 Ordinary operation
 ------------------
