@@ -8,11 +8,14 @@ shapes the channels, and a fixed 2x halfband interpolator doubles the rate
 to the fast clock. The output stage rounds to 14-bit I and Q and drives the
 ports.
 
-The IFFT, the arithmetic of the branch filter and the halfband run on the
-half clock, because each of them handles exactly one sample per half cycle.
-The state and coefficient memories, the coefficient capture and the output
-interleave run on the fast clock. Every crossing between the two clocks is
-synchronous and is timed as a single fast period.
+The IFFT runs on the half clock and takes one sample per half cycle. The
+branch filter's memories and arithmetic, the halfband and the output run on
+the fast clock, which gives two fast cycles for every branch. One bank of
+multipliers in the filter and one adder tree in the halfband serve the I part
+in one fast cycle and the Q part in the next. The sample hold, the slot
+count and the register read data of the filter stay on the half clock. Every
+crossing between the two clocks is synchronous and is timed as a single fast
+period.
 
 This document is the reference for the model in ``model/feeder_model.py``.
 Where the two disagree, the model is wrong.
@@ -144,8 +147,8 @@ negative frequencies.
 It is a radix-2² single-path delay feedback pipeline with decimation in
 time. The input register is followed by six butterfly stages with delay
 lines of 1, 2, 4, 8, 16 and 32 samples and two twiddle multipliers ahead of
-stages 2 and 4. Each twiddle multiplier registers its four products and
-then combines and rounds them. Samples leave in natural order. In what follows ``i`` is
+stages 2 and 4. Each twiddle multiplier registers three products and then
+combines and rounds them. Samples leave in natural order. In what follows ``i`` is
 the index of a sample at the input of the unit concerned.
 
 .. list-table::
@@ -176,6 +179,11 @@ Every word in the IFFT is 16-bit I and 16-bit Q.
   and ``S = round(16384 sin(2 pi e / 64))`` (Q1.14, 16-bit, 1.0 is 16384).
 * A twiddle product is ``sat16(floor((P + 8192) / 16384))``, where ``P`` is
   the exact real or imaginary part of ``(I + jQ)(C + jS)``.
+* The multiplier forms ``P`` from the exact products ``C(I + Q)``,
+  ``I(S - C)`` and ``Q(C + S)`` as ``C(I + Q) - Q(C + S)`` for the real part
+  and ``C(I + Q) + I(S - C)`` for the imaginary part. Its table holds ``C``,
+  ``S - C`` and ``C + S``, each within 16 bits. Rounding follows the full
+  sum, so the result equals that of four products bit for bit.
 * ``sat16`` clamps to -32768 and 32767.
 
 The rounding adds half an LSB where the sum is odd, so the output carries a
@@ -262,6 +270,12 @@ one fast cycle with no register. The coefficient read data is captured at
 the end of that phase-0 cycle, before the register port uses the memories.
 The state memories are idle when the IFFT sample is invalid.
 
+The operand registers of the multipliers take the I parts of the new sample
+and of the slots at the end of the same phase-0 cycle, and the Q parts at
+the end of the phase-1 cycle that follows. The state memories keep their
+read data through the write-back, because its read enable is low, so both
+loads come straight from the memory outputs.
+
 Written slots
 ~~~~~~~~~~~~~
 
@@ -277,7 +291,11 @@ Arithmetic
 Coefficients are signed Q1.15. The products of the ``TAPS`` 16-bit
 coefficients with the ``B``-bit samples (``B`` = 16, or 13 at 8 taps) are
 summed exactly in an accumulator of ``B + 19`` bits, which cannot overflow.
-The branch output is
+A bank of ``TAPS`` multipliers registers the products of the I parts in one
+fast cycle and those of the Q parts in the next. The sum of the products,
+its rounding and the saturation take one more fast cycle, so the filter
+output carries the I part of a branch in a phase-1 cycle and its Q part in
+the phase-0 cycle after it. The branch output is
 
 ``y = sat16(floor((sum + 2^(B-2)) / 2^(B-1)))``
 
@@ -295,20 +313,22 @@ Coefficient memory 0 holds taps 0 to 3 of branch ``k`` at address ``k``,
 1 is not built, and words 2 and 3 read as zero and ignore writes. Taps at
 or above ``TAPS`` are stored but not used.
 
-The register port uses the phase-0 cycles.
+The register port uses the phase-0 cycles, and every access is complete
+within the strobe's half cycle, so strobes may follow each other in
+consecutive half cycles.
 
 * A read reads the memory in the phase-0 cycle of the strobe's half cycle.
   ``coef_rdata`` is loaded at the half edge that ends the strobe's half
   cycle and holds until the next read. A write leaves it unchanged.
-* A write reads the 64-bit word in the strobe's phase-0 cycle, merges the
-  32 new bits at the half edge that ends the strobe's half cycle and writes
-  the word back in the phase-0 cycle of the next half cycle.
-* Strobes must be at least two half cycles apart. An assertion checks this.
+* A write writes its 32 bits in the phase-0 cycle of the strobe's half
+  cycle under the bit mask of its half of the 64-bit word. The other half
+  of the word keeps its value, so no read is needed.
 
-The filter reads branch ``k`` of the frame with reference ``f`` in half
-cycle ``f+74+k``. A write whose strobe falls in an earlier half cycle is
-seen by that read. A write whose strobe falls in the same half cycle or
-later is not, and the read gets the old word.
+The filter reads branch ``k`` of the frame with reference ``f`` in the
+phase-1 cycle of half cycle ``f+74+k``. A write whose strobe falls in that
+half cycle or earlier is seen by that read, which gets the new 32 bits and
+the unchanged other half. A write whose strobe falls in a later half cycle
+is seen first by the next frame.
 
 Halfband interpolator
 ---------------------
@@ -324,7 +344,18 @@ feeder sample is
 ``g[27] = 32768`` and is built as a delay, so the odd phase is
 ``z[2p+1] = sat14(floor((x[p-13] + 2) / 4))``. The other nonzero taps are
 ``g[2i] = g[54-2i] = G[i]``, so the even phase is
-``sum_i G[i] (x[p-i] + x[p-27+i])``. The accumulator is 37 bits and exact.
+``sum_i G[i] (x[p-i] + x[p-27+i])``.
+
+The halfband takes the filter output as one stream of I and Q parts in
+turn. Its history holds the last 54 words, so tap ``n`` of either part lies
+``2n`` places back, and one set of pair adders and constant products
+serves both parts. The 14 pair sums are registered, the constant products
+are added in two registered partial sums of seven, and the third fast cycle
+adds the two, rounds and saturates. Each partial sum is kept in 33 bits,
+which is exact because the magnitudes of ``G[i]`` add up to 40716 and a pair
+sum never exceeds 2^16 in magnitude. Two hold registers pair each I result
+with the Q result that follows it, and the center samples are paired the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -461,41 +492,38 @@ Latency
 -------
 
 The frame's first output sample is on ``out_i`` and ``out_q`` from the fast
-edge 188 fast cycles after the half edge that starts half cycle ``f``.
+edge 186 fast cycles after the half edge that starts half cycle ``f``. The
+IFFT sections run on the half clock and take two fast cycles a register.
 
 .. list-table::
    :header-rows: 1
 
    * - Section
-     - Half cycles
      - Fast cycles
-   * - input register
-     - 1
+   * - IFFT input register
      - 2
-   * - delay lines (1 to 32)
-     - 63
+   * - IFFT delay lines (1 to 32)
      - 126
-   * - butterfly and twiddle registers
-     - 10
+   * - IFFT butterfly and twiddle registers
      - 20
-   * - branch filter (hold, operands, accumulator, output)
-     - 4
-     - 8
-   * - halfband to the center tap, and two registers
-     - 15
-     - 30
+   * - branch filter (hold, operands, products, sum and output)
+     - 5
+   * - halfband history to the center tap (13 samples)
+     - 26
+   * - halfband pair sums, partial sums and result
+     - 3
+   * - pairing of I and Q results
+     - 2
    * - output register (center sample follows the phase-0 sample)
-     -
      - 2
    * - total
-     - 93
-     - 188
+     - 186
 
 The frame buffer read starts 13 half cycles before the frame's last write.
 If ``fft_in_first`` is launched ``r`` half cycles after the read starts,
 the time from the last write to the first feeder sample is
-``188 + 2 (r - 13)`` fast cycles, which is 168 for ``r = 3`` and stays
-within 200 for any ``r`` up to 19.
+``186 + 2 (r - 13)`` fast cycles, which is 166 for ``r = 3`` and reaches
+the limit of 200 at ``r = 20``.
 
 Assertions
 ----------
@@ -511,8 +539,6 @@ Assertions
      - state reads only in phase 1, write-backs only in phase 0
    * - ``a_read_then_write``, ``a_write_after_read``
      - each read is followed by the write-back of the same address
-   * - ``a_access_spacing``
-     - register strobes at least two half cycles apart
 
 The phase checks are disabled in the ``flush_fast`` cycle, when a stretched
 half cycle may give two reads in a row.
@@ -528,11 +554,19 @@ tap count against floating point, and the valid rules.
 ``tests/feeder/feeder_bench.py --taps N`` builds a cycle-exact scenario,
 runs the datapath in the simulator and compares every output sample and
 register read with the model. The scenario programs all coefficients
-through the register port, sets ``coef_loaded`` mid-frame, and covers an
-empty frame period, a frame with one invalid sample, full-scale frames, an
-in-phase sync, an out-of-phase sync mid-frame, a misaligned first sample
-and writes in and just before the half cycle of the filter's read. It
-checks the 188-cycle latency of every frame, ``out_valid`` outside the
-frames and zero data while invalid. The runs at 4, 6 and 8 taps compared
-4148, 3380 and 3380 samples without error. ``--break-model`` flips one
-frame's ``coef_loaded`` in the model to show that the comparison fails.
+through the register port with strobes in consecutive half cycles, reads a
+word back in the half cycle after its write, sets ``coef_loaded``
+mid-frame, and covers an empty frame period, a frame with one invalid
+sample, full-scale frames, an in-phase sync, an out-of-phase sync
+mid-frame, a misaligned first sample and writes one half cycle before, in
+and one half cycle after the half cycle of the filter's read. It checks the
+186-cycle latency of every frame, ``out_valid`` outside the frames and zero
+data while invalid. The runs at 4 taps compared 4663 samples and those at
+5, 6, 7 and 8 taps 4407 samples each, all without error.
+``--break-model`` flips one frame's ``coef_loaded`` in the model to show
+that the comparison fails.
+
+The bench also writes its stimulus and a source list (``sources.f``) to
+its build folder. ``--trace FILE`` checks the trace of another simulator run
+on them, such as a four-state one, instead of simulating. A trace that
+misses cycles or holds an unknown value fails.

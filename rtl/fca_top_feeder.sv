@@ -32,12 +32,10 @@ module fca_top_feeder #(
   logic signed [15:0] spectrum_i;
   logic signed [15:0] spectrum_q;
   logic               branch_valid;
-  logic signed [15:0] branch_i;
-  logic signed [15:0] branch_q;
-  logic               even_valid;
+  logic signed [15:0] branch_sample;
+  logic               feeder_valid;
   logic signed [13:0] even_i;
   logic signed [13:0] even_q;
-  logic               center_valid;
   logic signed [13:0] center_i;
   logic signed [13:0] center_q;
 
@@ -75,23 +73,20 @@ module fca_top_feeder #(
     .coef_wdata  (coef_wdata),
     .coef_rdata  (coef_rdata),
     .out_valid   (branch_valid),
-    .out_i       (branch_i),
-    .out_q       (branch_q)
+    .out_sample  (branch_sample)
   );
 
   fca_top_halfband u_halfband (
-    .clk          (clk_half),
-    .rst_n        (rst_half_n),
-    .clear        (restart),
-    .in_valid     (branch_valid),
-    .in_i         (branch_i),
-    .in_q         (branch_q),
-    .even_valid   (even_valid),
-    .even_i       (even_i),
-    .even_q       (even_q),
-    .center_valid (center_valid),
-    .center_i     (center_i),
-    .center_q     (center_q)
+    .clk       (clk_fast),
+    .rst_n     (rst_fast_n),
+    .clear     (restart),
+    .in_valid  (branch_valid),
+    .in_sample (branch_sample),
+    .out_valid (feeder_valid),
+    .even_i    (even_i),
+    .even_q    (even_q),
+    .center_i  (center_i),
+    .center_q  (center_q)
   );
 
   fca_top_output u_output (
@@ -100,10 +95,9 @@ module fca_top_feeder #(
     .fast_phase   (fast_count[0]),
     .flush_fast   (flush_fast),
     .flush_half   (flush_half),
-    .even_valid   (even_valid),
+    .in_valid     (feeder_valid),
     .even_i       (even_i),
     .even_q       (even_q),
-    .center_valid (center_valid),
     .center_i     (center_i),
     .center_q     (center_q),
     .out_valid    (out_valid),

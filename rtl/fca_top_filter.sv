@@ -21,8 +21,7 @@ module fca_top_filter #(
   input  logic        [31:0] coef_wdata,
   output logic        [31:0] coef_rdata,
   output logic               out_valid,
-  output logic signed [15:0] out_i,
-  output logic signed [15:0] out_q
+  output logic signed [15:0] out_sample
 );
 
   localparam int SLOTS = TAPS - 1;
@@ -31,6 +30,7 @@ module fca_top_filter #(
   localparam int STATE = SLOTS * SLOT;
   localparam int MEMORIES = (STATE + 63) / 64;
   localparam int SHIFT = 16 - SAMPLE;
+  localparam int PRODUCT = SAMPLE + 16;
   localparam int ACCUMULATOR = SAMPLE + 19;
 
   logic signed [SAMPLE-1:0]      slot_i;
@@ -47,15 +47,12 @@ module fca_top_filter #(
   logic        [SLOT-1:0]        held_sample;
   logic        [SLOTS-1:0]       written;
   logic                          frame_loaded;
+  logic                          branch_ready;
   logic                          operand_flag;
-  logic signed [SAMPLE-1:0]      operand_i [TAPS];
-  logic signed [SAMPLE-1:0]      operand_q [TAPS];
-  logic signed [15:0]            operand_coefficient [TAPS];
-  logic signed [ACCUMULATOR-1:0] sum_i;
-  logic signed [ACCUMULATOR-1:0] sum_q;
-  logic                          accumulator_flag;
-  logic signed [ACCUMULATOR-1:0] accumulator_i;
-  logic signed [ACCUMULATOR-1:0] accumulator_q;
+  logic signed [SAMPLE-1:0]      operand [TAPS];
+  logic                          product_flag;
+  logic signed [PRODUCT-1:0]     product [TAPS];
+  logic signed [ACCUMULATOR-1:0] sum;
 
   localparam logic signed [16:0] SLOT_BIAS = (SHIFT > 0) ? 17'sd1 <<< (SHIFT - 1) : 17'sd0;
   localparam logic signed [16:0] SLOT_MAX = (17'sd1 <<< (SAMPLE - 1)) - 17'sd1;
@@ -74,7 +71,7 @@ module fca_top_filter #(
 
   function automatic logic signed [15:0] to_output(input logic signed [ACCUMULATOR-1:0] value);
     logic signed [ACCUMULATOR-1:0] rounded;
-    rounded = (value + OUTPUT_BIAS) >>> (SAMPLE - 1);
+    rounded = value >>> (SAMPLE - 1);
     if (rounded > OUTPUT_MAX) begin
       return 16'sh7fff;
     end
@@ -172,70 +169,72 @@ module fca_top_filter #(
     end
   end
 
-  // Register the operands, ignoring slots not written since the flush
-  always_ff @(posedge clk_half or negedge rst_half_n) begin
-    if (!rst_half_n) begin
+  // Pass branches of accepted frames with coefficients
+  assign branch_ready = held_valid && !clear && ((held_index == 6'd0) ? coef_loaded : frame_loaded);
+
+  // Load the I operands at the end of phase 0 and the Q operands at the end
+  // of phase 1, both straight from the memory outputs. The write-back between
+  // them has its read enable low, so the memories keep the read data.
+  // Slots not written since the last restart count as zero.
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
       operand_flag <= 1'b0;
       for (int t = 0; t < TAPS; t++) begin
-        operand_i[t] <= '0;
-        operand_q[t] <= '0;
-        operand_coefficient[t] <= '0;
+        operand[t] <= '0;
       end
     end else begin
-      operand_flag <= held_valid && !clear && ((held_index == 6'd0) ? coef_loaded : frame_loaded);
-      operand_i[0] <= held_sample[SLOT-1:SAMPLE];
-      operand_q[0] <= held_sample[SAMPLE-1:0];
+      operand_flag <= branch_ready;
+      if (fast_phase) begin
+        operand[0] <= held_sample[SAMPLE-1:0];
+      end else begin
+        operand[0] <= held_sample[SLOT-1:SAMPLE];
+      end
       for (int t = 1; t < TAPS; t++) begin
-        if (written[t-1]) begin
-          operand_i[t] <= state_read[SLOT*(t-1)+SAMPLE +: SAMPLE];
-          operand_q[t] <= state_read[SLOT*(t-1) +: SAMPLE];
+        if (!written[t-1]) begin
+          operand[t] <= '0;
+        end else if (fast_phase) begin
+          operand[t] <= state_read[SLOT*(t-1) +: SAMPLE];
         end else begin
-          operand_i[t] <= '0;
-          operand_q[t] <= '0;
+          operand[t] <= state_read[SLOT*(t-1)+SAMPLE +: SAMPLE];
         end
       end
+    end
+  end
+
+  // Multiply, one bank for I and Q in turn
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      product_flag <= 1'b0;
       for (int t = 0; t < TAPS; t++) begin
-        operand_coefficient[t] <= coefficient[t];
+        product[t] <= '0;
+      end
+    end else begin
+      product_flag <= operand_flag && !clear;
+      for (int t = 0; t < TAPS; t++) begin
+        product[t] <= PRODUCT'(operand[t] * coefficient[t]);
       end
     end
   end
 
-  // Multiply and accumulate
+  // Sum the products with the rounding bias
   always_comb begin
-    sum_i = '0;
-    sum_q = '0;
+    sum = OUTPUT_BIAS;
     for (int t = 0; t < TAPS; t++) begin
-      sum_i = sum_i + ACCUMULATOR'(operand_i[t] * operand_coefficient[t]);
-      sum_q = sum_q + ACCUMULATOR'(operand_q[t] * operand_coefficient[t]);
-    end
-  end
-
-  always_ff @(posedge clk_half or negedge rst_half_n) begin
-    if (!rst_half_n) begin
-      accumulator_flag <= 1'b0;
-      accumulator_i <= '0;
-      accumulator_q <= '0;
-    end else begin
-      accumulator_flag <= operand_flag && !clear;
-      accumulator_i <= sum_i;
-      accumulator_q <= sum_q;
+      sum = sum + ACCUMULATOR'(product[t]);
     end
   end
 
   // Round, saturate and zero the output of frames without coefficients
-  always_ff @(posedge clk_half or negedge rst_half_n) begin
-    if (!rst_half_n) begin
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
       out_valid <= 1'b0;
-      out_i <= '0;
-      out_q <= '0;
-    end else if (clear || !accumulator_flag) begin
+      out_sample <= '0;
+    end else if (clear || !product_flag) begin
       out_valid <= 1'b0;
-      out_i <= '0;
-      out_q <= '0;
+      out_sample <= '0;
     end else begin
       out_valid <= 1'b1;
-      out_i <= to_output(accumulator_i);
-      out_q <= to_output(accumulator_q);
+      out_sample <= to_output(sum);
     end
   end
 

@@ -22,14 +22,12 @@ module fca_top_filter_coef #(
 
   logic [63:0] read_data [MEMORIES];
   logic [63:0] selected;
+  logic [63:0] word_mask;
   logic        present;
-  logic        pending;
-  logic        pending_memory;
-  logic [5:0]  pending_address;
-  logic [63:0] pending_data;
 
   assign present = (coef_addr[1] == 1'b0) || (MEMORIES == 2);
   assign selected = read_data[coef_addr[1] && (MEMORIES == 2)];
+  assign word_mask = coef_addr[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // Share each memory between the filter and the register port
   for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
@@ -38,28 +36,26 @@ module fca_top_filter_coef #(
     logic [5:0] address;
 
     // Phase 1 reads for the filter, phase 0 serves the register port.
+    // A register write goes straight in under the bit mask of its half word.
     always_comb begin
       if (fast_phase) begin
         enable = read_enable;
         write = 1'b0;
         address = read_address;
-      end else if (pending) begin
-        enable = (pending_memory == 1'(m));
-        write = 1'b1;
-        address = pending_address;
       end else begin
         enable = coef_access && (coef_addr[1] == 1'(m));
-        write = 1'b0;
+        write = coef_write;
         address = coef_addr[7:2];
       end
     end
 
-    fca_sram_1p64x64 u_sram (
+    fca_sram_1p64x64_mask u_sram (
       .clk        (clk_fast),
       .enable     (enable),
       .write      (write),
       .addr       (address),
-      .write_data (pending_data),
+      .write_data ({coef_wdata, coef_wdata}),
+      .write_mask (word_mask),
       .read_data  (read_data[m])
     );
   end
@@ -77,39 +73,19 @@ module fca_top_filter_coef #(
     end
   end
 
-  // Return read data and merge writes into the 64-bit word
+  // Return the read data of a register read
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       coef_rdata <= '0;
-      pending <= 1'b0;
-      pending_memory <= 1'b0;
-      pending_address <= '0;
-      pending_data <= '0;
-    end else begin
-      pending <= coef_access && coef_write && present;
-      if (coef_access && !coef_write) begin
-        if (!present) begin
-          coef_rdata <= '0;
-        end else if (coef_addr[0]) begin
-          coef_rdata <= selected[63:32];
-        end else begin
-          coef_rdata <= selected[31:0];
-        end
-      end
-      if (coef_access && coef_write) begin
-        pending_memory <= coef_addr[1];
-        pending_address <= coef_addr[7:2];
-        if (coef_addr[0]) begin
-          pending_data <= {coef_wdata, selected[31:0]};
-        end else begin
-          pending_data <= {selected[63:32], coef_wdata};
-        end
+    end else if (coef_access && !coef_write) begin
+      if (!present) begin
+        coef_rdata <= '0;
+      end else if (coef_addr[0]) begin
+        coef_rdata <= selected[63:32];
+      end else begin
+        coef_rdata <= selected[31:0];
       end
     end
   end
-
-  // Register accesses are at least two half cycles apart
-  a_access_spacing: assert property (@(posedge clk_half) disable iff (!rst_half_n)
-    coef_access |=> !coef_access);
 
 endmodule

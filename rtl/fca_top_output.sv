@@ -6,10 +6,9 @@ module fca_top_output (
   input  logic               fast_phase,
   input  logic               flush_fast,
   input  logic               flush_half,
-  input  logic               even_valid,
+  input  logic               in_valid,
   input  logic signed [13:0] even_i,
   input  logic signed [13:0] even_q,
-  input  logic               center_valid,
   input  logic signed [13:0] center_i,
   input  logic signed [13:0] center_q,
   output logic               out_valid,
@@ -37,17 +36,13 @@ module fca_top_output (
   // Interleave the two halfband phases
   always_comb begin
     if (fast_phase) begin
-      next_valid = center_valid;
       next_i = center_i;
       next_q = center_q;
     end else begin
-      next_valid = even_valid;
       next_i = even_i;
       next_q = even_q;
     end
-    if (blocked || flush_fast) begin
-      next_valid = 1'b0;
-    end
+    next_valid = in_valid && !blocked && !flush_fast;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -21,21 +21,23 @@ module fca_top_twiddle #(
   logic        [1:0]           weight;
   logic        [5:0]           exponent;
   logic signed [15:0]          table_cosine;
-  logic signed [15:0]          table_sine;
+  logic signed [15:0]          table_difference;
+  logic signed [15:0]          table_sum;
   logic signed [15:0]          cosine;
-  logic signed [15:0]          sine;
-  logic signed [31:0]          product_ic;
-  logic signed [31:0]          product_qs;
-  logic signed [31:0]          product_is;
-  logic signed [31:0]          product_qc;
+  logic signed [15:0]          difference;
+  logic signed [15:0]          sum;
+  logic signed [16:0]          in_sum;
+  logic signed [32:0]          product_common;
+  logic signed [31:0]          product_i;
+  logic signed [31:0]          product_q;
 
-  function automatic logic signed [15:0] scale(input logic signed [32:0] value);
-    logic signed [32:0] rounded;
-    rounded = (value + 33'sd8192) >>> 14;
-    if (rounded > 33'sd32767) begin
+  function automatic logic signed [15:0] scale(input logic signed [33:0] value);
+    logic signed [33:0] rounded;
+    rounded = (value + 34'sd8192) >>> 14;
+    if (rounded > 34'sd32767) begin
       return 16'sh7fff;
     end
-    if (rounded < -33'sd32768) begin
+    if (rounded < -34'sd32768) begin
       return 16'sh8000;
     end
     return rounded[15:0];
@@ -48,44 +50,50 @@ module fca_top_twiddle #(
   assign exponent = 6'((remainder * weight * STEP) % 64);
 
   fca_top_twiddle_rom u_rom (
-    .exponent (exponent),
-    .cosine   (table_cosine),
-    .sine     (table_sine)
+    .exponent   (exponent),
+    .cosine     (table_cosine),
+    .difference (table_difference),
+    .sum        (table_sum)
   );
 
   // Hold the twiddle for the current sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cosine <= 16'sd16384;
-      sine <= '0;
+      difference <= -16'sd16384;
+      sum <= 16'sd16384;
     end else begin
       cosine <= table_cosine;
-      sine <= table_sine;
+      difference <= table_difference;
+      sum <= table_sum;
     end
   end
 
-  // Multiply, then combine and round in the next half cycle
+  // Form (I + jQ)(C + jS) from three products, C(I + Q), I(S - C) and Q(C + S).
+  // The products are exact and rounding follows the full sum, so the result
+  // equals the four-product form bit for bit.
+  assign in_sum = 17'(in_i) + 17'(in_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_ic <= '0;
-      product_qs <= '0;
-      product_is <= '0;
-      product_qc <= '0;
+      product_common <= '0;
+      product_i <= '0;
+      product_q <= '0;
     end else begin
-      product_ic <= 32'(in_i * cosine);
-      product_qs <= 32'(in_q * sine);
-      product_is <= 32'(in_i * sine);
-      product_qc <= 32'(in_q * cosine);
+      product_common <= 33'(in_sum * cosine);
+      product_i <= 32'(in_i * difference);
+      product_q <= 32'(in_q * sum);
     end
   end
 
+  // Combine and round in the next half cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_i <= '0;
       out_q <= '0;
     end else begin
-      out_i <= scale(33'(product_ic) - 33'(product_qs));
-      out_q <= scale(33'(product_is) + 33'(product_qc));
+      out_i <= scale(34'(product_common) - 34'(product_q));
+      out_q <= scale(34'(product_common) + 34'(product_i));
     end
   end
 

@@ -2,7 +2,7 @@
 """Feeder datapath bench: builds a cycle-exact scenario, runs the
 testbench in the simulator and checks the trace against the model.
 
-usage: feeder_bench.py [--taps N] [--build DIR] [--seed S] [--break-model]
+usage: feeder_bench.py [--taps N] [--build DIR] [--seed S] [--break-model] [--trace FILE]
 """
 
 import argparse
@@ -93,9 +93,16 @@ def generate(taps, seed):
         for word in range(4):
             accesses.append(("read", branch * 4 + word, None))
 
-    # A write in the read's half cycle reaches the next frame, one a half
-    # cycle earlier reaches this frame
-    collisions = [dict(frame=16, branch=10, early=0), dict(frame=18, branch=40, early=-1)]
+    # Overwrite one word and read it back at once, then restore it
+    address = 5 * 4 + 1
+    restore = [a for a in accesses if a[0] == "write" and a[1] == address][0][2]
+    accesses += [("write", address, 0x5A5AA5A5), ("read", address, None),
+                 ("write", address, restore), ("read", address, None)]
+
+    # A write in the read's half cycle or earlier reaches this frame, one a
+    # half cycle later reaches the next frame
+    collisions = [dict(frame=16, branch=10, offset=0), dict(frame=18, branch=40, offset=1),
+                  dict(frame=22, branch=25, offset=-1)]
     changed = coefficients.copy()
     for collision in collisions:
         low = int(np.clip(changed[collision["branch"], 2] + 5000, -32768, 32767))
@@ -104,7 +111,7 @@ def generate(taps, seed):
         changed[collision["branch"], 3] = high
         collision["data"] = ((high & 0xFFFF) << 16) | (low & 0xFFFF)
         collision["coefficients"] = changed.copy()
-        collision["slot"] = collision["frame"] + (1 if collision["early"] == 0 else 0)
+        collision["slot"] = collision["frame"] + (1 if collision["offset"] > 0 else 0)
 
     # Walk the half cycles
     inputs = [None] * cycles
@@ -146,7 +153,7 @@ def generate(taps, seed):
                 for collision in collisions:
                     if collision["frame"] == len(frames) - 1:
                         collision["half"] = (half_index + fm.COEFFICIENT_READ_OFFSET
-                                             + collision["branch"] + collision["early"])
+                                             + collision["branch"] + collision["offset"])
             if current is not None and current["sample"] < 64:
                 t = current["sample"]
                 if current["frame"] is not None:
@@ -165,13 +172,14 @@ def generate(taps, seed):
                     value["addr"] = collision["branch"] * 4 + 1
                     value["wdata"] = collision["data"]
 
-            # Issue register accesses three half cycles apart
+            # Issue register accesses back to back, with a gap after every
+            # seventh
             if started and next_access is None:
                 next_access = half_index + 30
             if next_access is not None and half_index == next_access and access_index < len(accesses):
                 kind, address, data = accesses[access_index]
                 access_index += 1
-                next_access = half_index + 3
+                next_access = half_index + (2 if access_index % 7 == 0 else 1)
                 branch, word = divmod(address, 4)
                 value["access"] = 1
                 value["addr"] = address
@@ -236,7 +244,8 @@ def generate(taps, seed):
     return words, slots, starts, register_log, coefficients
 
 
-def run_simulation(taps, build, words):
+def write_inputs(build, words):
+    """Write the stimulus and the source list that any simulator can take."""
     os.makedirs(build, exist_ok=True)
     stimulus = os.path.join(build, "stimulus.hex")
     with open(stimulus, "w") as handle:
@@ -247,9 +256,16 @@ def run_simulation(taps, build, words):
     sources = sorted(os.path.join(ROOT, "rtl", f) for f in os.listdir(os.path.join(ROOT, "rtl"))
                      if f.startswith(units) and f.endswith(".sv"))
     sources += [os.path.join(ROOT, "rtl", "fca_sram_1p64x64.sv"),
+                os.path.join(ROOT, "rtl", "fca_sram_1p64x64_mask.sv"),
                 os.path.join(SRAM, "RM_IHPSG13_1P_64x64_c2_bm_bist.v"),
                 os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                 os.path.join(HERE, "feeder_tb.sv")]
+    with open(os.path.join(build, "sources.f"), "w") as handle:
+        handle.write("\n".join(sources) + "\n")
+    return stimulus, sources
+
+
+def run_simulation(taps, build, words, stimulus, sources):
     simulator = os.environ.get("FEEDER_SIMULATOR", "verilator")
     command = [simulator, "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-DFUNCTIONAL", "--top-module", "feeder_tb",
@@ -268,12 +284,22 @@ def run_simulation(taps, build, words):
     if result.returncode != 0 or "Assertion failed" in result.stdout + result.stderr:
         print(result.stderr[-3000:])
         raise SystemExit("bench: simulation failed")
-    trace = np.loadtxt(os.path.join(build, "trace.txt"), dtype=object)
+    return os.path.join(build, "trace.txt")
+
+
+def read_trace(path, cycles_total):
+    """Read a trace and refuse one that misses cycles or holds unknown values."""
+    trace = np.loadtxt(path, dtype=object, ndmin=2)
     cycles = trace[:, 0].astype(int)
-    valid = trace[:, 1].astype(int)
-    out_i = trace[:, 2].astype(int)
-    out_q = trace[:, 3].astype(int)
-    rdata = np.array([int(x, 16) for x in trace[:, 4]])
+    if not np.array_equal(cycles, np.arange(1, cycles_total)):
+        raise SystemExit(f"bench: {path} does not cover cycles 1 to {cycles_total - 1}")
+    try:
+        valid = trace[:, 1].astype(int)
+        out_i = trace[:, 2].astype(int)
+        out_q = trace[:, 3].astype(int)
+        rdata = np.array([int(x, 16) for x in trace[:, 4]])
+    except ValueError as error:
+        raise SystemExit(f"bench: {path} holds a value that is not a number ({error})")
     return cycles, valid, out_i, out_q, rdata
 
 
@@ -344,11 +370,19 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "feeder_rtl"))
     parser.add_argument("--break-model", action="store_true",
                         help="flip one frame's coef_loaded in the model to see the check fail")
+    parser.add_argument("--trace", help="check this trace from another simulator run on the "
+                        "stimulus and sources.f that the bench writes, instead of simulating")
     args = parser.parse_args()
     build = os.path.join(args.build, f"taps{args.taps}")
     print(f"bench: generating scenario for {args.taps} taps", flush=True)
     words, slots, starts, register_log, coefficients = generate(args.taps, args.seed)
-    trace = run_simulation(args.taps, build, words)
+    stimulus, sources = write_inputs(build, words)
+    if args.trace:
+        print(f"bench: checking {args.trace} for {len(words)} cycles", flush=True)
+        path = args.trace
+    else:
+        path = run_simulation(args.taps, build, words, stimulus, sources)
+    trace = read_trace(path, len(words))
     failures = check(args.taps, slots, starts, register_log, trace, coefficients, args.break_model)
     print("PASS" if failures == 0 else "FAIL")
     return 1 if failures else 0
