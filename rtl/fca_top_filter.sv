@@ -247,13 +247,13 @@ module fca_top_filter #(
 
   a_single_access: assert property (@(posedge clk_fast) disable iff (!rst_fast_n)
     !(state_reads && state_writes));
-  a_read_phase: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || flush_fast)
+  a_read_phase: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || $sampled(flush_fast))
     state_reads |-> fast_phase);
-  a_write_phase: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || flush_fast)
+  a_write_phase: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || $sampled(flush_fast))
     state_writes |-> !fast_phase);
-  a_read_then_write: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || flush_fast)
+  a_read_then_write: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || $sampled(flush_fast))
     state_reads |=> state_writes && $stable(address));
-  a_write_after_read: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || flush_fast)
+  a_write_after_read: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || $sampled(flush_fast))
     state_writes |-> $past(state_reads) && $stable(address));
 
 endmodule
