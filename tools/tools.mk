@@ -1,0 +1,64 @@
+# Tool commands
+
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+    $(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Synthesis
+SYNTH         ?= gatesyn
+SYNTH_THREADS ?= 4
+
+# Synthesize a level: $(call synthesize,LEVEL,FOLDER,SOURCES)
+define synthesize
+	@mkdir -p $(2)
+	@echo "synthesis: $(1) into $(2), log $(2)/synth.log"
+	@SYNTH_THREADS=$(SYNTH_THREADS) TAPS=$(TAPS) TMPDIR=/tmp $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(2)/synth.log || true
+	@tclsh tools/prepare_scan.tcl $(2)/synth_gates.v $(2)/synth.v $(2)/synth_core.v
+	@awk -f tools/cell_summary.awk $(2)/cells.rpt > $(2)/cell_count.rpt
+	@cat $(2)/cell_count.rpt
+endef
+
+# Place and route, which takes OpenROAD's Tcl
+PNR         ?= laypnr
+PNR_THREADS ?= 4
+PNR_RUN      = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# Simulator, four-state runs and the Verilator bench
+# A run is $(SIM_RUN) $(SIM_TOP) TOP $(SIM_SEED) N $(SIM_DEFINE)NAME FILES, with
+# $(SIM_GATES) for netlists.
+SIM         ?= poppy
+SIM_THREADS ?= 4
+SIM_RUN      = $(SIM) sim --threads $(SIM_THREADS)
+SIM_TOP      = --top
+SIM_SEED     = --seed
+SIM_DEFINE   = +define+
+SIM_GATES    = -nospecify
+SIM_BUILD    = $(SIM) verilate --binary --timing -j $(SIM_THREADS)
+
+# Equivalence check
+EQUIV         ?= eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S  ?= 3600
+
+# Prove a synthesized level equal to its RTL: $(call prove,LEVEL,SYNTH_FOLDER,EQUIV_FOLDER,SOURCES,OPTIONS)
+# The scan outputs, which the layout flow stitches, are left out of both sides.
+# The checker refuses a path through a link and inputs in its working folder,
+# so it runs in the real folder with its inputs one folder below.
+define prove
+	@rm -rf $(3) && mkdir -p $(3)/in
+	@echo "equivalence: $(1) from $(2), log $(3)/eqcheck.log"
+	@cp $(2)/synth_core.v $(3)/in/synth.v
+	@$(SYNTH) ref --top $(1) $(5) --remove-port scan_out $(addprefix --lib ,$(SLOW_LIBERTY)) -o $(3)/in/ref.v \
+	  --findings $(3)/in/findings.txt $(4) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
+	@! grep -E '^stop ' $(3)/in/findings.txt
+	@grep -E '^(x|undriven|full_case|parallel_case) ' $(3)/in/findings.txt | sed 's/^/equivalence: reference finding: /' || true
+	@cp -r $(2)/hints $(3)/in/hints
+	@sed -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'\''$(lib)'\'',)|; s|,\]|]|' \
+	  -e 's|@THREADS@|$(EQUIV_THREADS)|; s|@WALL@|$(EQUIV_WALL_S)|' tools/eqcheck_$(1).yaml > $(3)/job.yaml
+	@cd $$(realpath $(3)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.out; \
+	  echo "equivalence: $(1) exit $$status"; exit $$status
+endef
