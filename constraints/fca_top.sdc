@@ -1,0 +1,175 @@
+# fca_top constraints
+
+# Sign-off names its mode (func or shift). Synthesis and the layout flow read
+# this file without one and get the functional clocks with scan_en left free.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "fca_top.sdc: unknown mode $mode"
+}
+
+set fast_period 7.407
+set fast_uncertainty 0.223
+if {$mode eq "shift"} {
+  set fast_period 40.0
+  set fast_uncertainty 1.2
+}
+
+set half_gate u_divider.u_half_gate.u_cell
+set quarter_gate u_divider.u_quarter_gate.u_cell
+
+# Fast clock
+create_clock -name clk_fast -period $fast_period [get_ports clk]
+set_clock_uncertainty -setup $fast_uncertainty [get_clocks clk_fast]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_fast]
+
+# Divided clocks
+if {$mode ne "shift"} {
+  # Declare the half clock on its divider gate. The gate passes the fast edge
+  # after each enabled cycle, so its output is one fast high phase every two
+  # fast periods. Its only arc is CLK to GCLK, so the latency is never traced
+  # through the counter that drives GATE.
+  create_generated_clock -name clk_half -source [get_ports clk] -master_clock clk_fast \
+    -edges {1 2 5} [get_pins $half_gate/GCLK]
+  set_clock_uncertainty -setup 0.445 [get_clocks clk_half]
+  set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
+
+  # Declare the quarter clock on its divider gate, one fast high phase every
+  # four fast periods. It clocks only the partitions.
+  create_generated_clock -name clk_quarter -source [get_ports clk] -master_clock clk_fast \
+    -edges {1 2 9} [get_pins $quarter_gate/GCLK]
+  set_clock_uncertainty -setup 0.889 [get_clocks clk_quarter]
+  set_clock_uncertainty -hold 0.05 [get_clocks clk_quarter]
+}
+
+# Register clock
+create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_reg]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_reg]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Test controls
+if {$mode eq "shift"} {
+  # Hold scan_mode high in shift, so both divider gates pass every fast edge and
+  # every reset synchronizer passes its reset port through.
+  set_case_analysis 1 [get_ports scan_mode]
+  # Hold scan_en high in shift, so every scan flop takes its scan input.
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Hold scan_mode low outside shift, so the dividers divide and the reset
+  # synchronizers drive the resets.
+  set_case_analysis 0 [get_ports scan_mode]
+}
+if {$mode eq "func"} {
+  # Hold scan_en low in the functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drive and load
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+set scan_ports [get_ports {scan_in[*] scan_out[*]}]
+
+if {$mode eq "shift"} {
+  set fast [at_mean_arrival clk_fast]
+  set register [at_mean_arrival clk_reg]
+
+  # Tester ports on the register clock
+  set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+  set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+  set_input_delay {*}$register -max 16.0 $register_inputs
+  set_input_delay {*}$register -min 0.0 $register_inputs
+  set_output_delay {*}$register -max 16.0 $register_outputs
+  set_output_delay {*}$register -min 0.0 $register_outputs
+
+  # Tester ports on the shift clock
+  set shift_inputs [get_ports {in_valid[*] in_sample[*] in_channel[*] frame_sync scan_in[*]}]
+  set shift_outputs [get_ports {in_ready[*] in_phase[*] out_i[*] out_q[*] out_valid scan_out[*]}]
+  set_input_delay {*}$fast -max 16.0 $shift_inputs
+  set_input_delay {*}$fast -min 0.0 $shift_inputs
+  set_output_delay {*}$fast -max 16.0 $shift_outputs
+  set_output_delay {*}$fast -min 0.0 $shift_outputs
+} else {
+  set fast [at_mean_arrival clk_fast]
+  set quarter [at_mean_arrival clk_quarter]
+  set register [at_mean_arrival clk_reg]
+
+  # Ingress, west edge
+  set ingress_inputs [get_ports {in_valid[*] in_sample[*] in_channel[*]}]
+  set ingress_outputs [get_ports {in_ready[*] in_phase[*]}]
+  set_input_delay {*}$quarter -max 14.8 $ingress_inputs
+  set_input_delay {*}$quarter -min 0.0 $ingress_inputs
+  set_output_delay {*}$quarter -max 14.8 $ingress_outputs
+  set_output_delay {*}$quarter -min 0.0 $ingress_outputs
+
+  # Feeder output and frame sync, east edge
+  set feeder_outputs [get_ports {out_i[*] out_q[*] out_valid}]
+  set_output_delay {*}$fast -max 3.3 $feeder_outputs
+  set_output_delay {*}$fast -min 0.0 $feeder_outputs
+  set_input_delay {*}$fast -max 3.7 [get_ports frame_sync]
+  set_input_delay {*}$fast -min 0.0 [get_ports frame_sync]
+
+  # Register port, south edge
+  set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+  set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+  set_input_delay {*}$register -max 16.0 $register_inputs
+  set_input_delay {*}$register -min 0.0 $register_inputs
+  set_output_delay {*}$register -max 16.0 $register_outputs
+  set_output_delay {*}$register -min 0.0 $register_outputs
+}
+
+# Scan ports outside shift
+if {$mode ne "shift"} {
+  # Give the scan ports the shift budget's 40% of the period. In flow the
+  # chains are timed at the functional clocks, so that shift paths get hold
+  # repair. In func scan_en disables every scan input.
+  set scan_budget [expr {0.4 * $fast_period}]
+  set_input_delay {*}$fast -max $scan_budget [get_ports {scan_in[*]}]
+  set_input_delay {*}$fast -min 0.0 [get_ports {scan_in[*]}]
+}
+if {$mode eq "func"} {
+  # Leave the chain tails untimed in the functional mode. Only the tester reads
+  # scan_out, and only in shift, where it is timed.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+if {$mode eq "flow"} {
+  set_output_delay {*}$fast -max $scan_budget [get_ports {scan_out[*]}]
+  set_output_delay {*}$fast -min 0.0 [get_ports {scan_out[*]}]
+  # Leave scan_en untimed in the flow. It switches only while the clocks are
+  # stopped between shift and capture.
+  set_false_path -from [get_ports scan_en]
+}
+
+# Asynchronous reset ports
+# Bound each reset release to the fastest period of the mode, so that it
+# settles before the next edge of every synchronizer that it clears. Both
+# ports are asynchronous by specification, so no hold check applies.
+set reset_bound [expr {$mode eq "shift" ? 16.0 : $fast_period}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+
+# Register clock crossings
+if {$mode ne "shift"} {
+  # Bound every path between the register and half clocks to one half period.
+  # The request, busy and acknowledge levels cross through two-stage
+  # synchronizers, the held address, data and read data stay still while
+  # those levels pass (assertion hold_stable in fca_top_reg_bridge), and the
+  # reset crossings end on reset synchronizers. The clocks are asynchronous,
+  # so no hold check applies.
+  set_max_delay 14.814 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_half]
+  set_max_delay 14.814 -ignore_clock_latency -from [get_clocks clk_half] -to [get_clocks clk_reg]
+  set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_half]
+  set_false_path -hold -from [get_clocks clk_half] -to [get_clocks clk_reg]
+}

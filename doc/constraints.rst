@@ -1,0 +1,316 @@
+Constraints
+===========
+
+The timing constraints of beijing-fca stand in two files, one for each
+level: ``constraints/fca_top.sdc`` and ``constraints/fca_partition.sdc``.
+Each file serves every mode. Sign-off names the mode in the environment
+variable ``SIGNOFF_MODE`` (``func`` or ``shift``). Synthesis and the layout
+flow read the files without it and get the ``flow`` mode, which is the
+functional mode with ``scan_en`` left free, so that the shift paths between
+scan flops are timed at the functional clocks and get hold repair.
+
+Both files follow the same order: clocks with their uncertainty, on-chip
+variation, test controls, port drive and load, then the port budgets, which
+count from the mean clock arrival at the registers through
+``at_mean_arrival``, and last the exceptions.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Modes
+   * - ``clk_fast``
+     - port ``clk``
+     - 7.407
+     - 0.223
+     - func, flow
+   * - ``clk_half``
+     - ``u_divider.u_half_gate.u_cell/GCLK``, edges 1, 2 and 5 of ``clk_fast``
+     - 14.814
+     - 0.445
+     - func, flow
+   * - ``clk_quarter``
+     - ``u_divider.u_quarter_gate.u_cell/GCLK``, edges 1, 2 and 9 of ``clk_fast``
+     - 29.628
+     - 0.889
+     - func, flow
+   * - ``clk_reg``
+     - port ``clk_reg``
+     - 40.0
+     - 1.2
+     - func, flow
+   * - ``clk_fast``, ``clk_reg``
+     - ports ``clk`` and ``clk_reg``
+     - 40.0
+     - 1.2
+     - shift
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Cell and
+net delays are derated by 5%, early and late.
+
+The divided clocks are declared on the outputs of the two divider gates
+(``sg13g2_slgcp_1`` inside ``fca_clock_gate``). A gate passes the fast edge
+that follows a cycle in which its enable is high, so each divided clock is one
+fast high phase long, and its rising edges fall on fast rising edges. The
+half clock therefore takes master edges 1, 2 and 5 and the quarter clock
+edges 1, 2 and 9. Both start at time zero with ``clk_fast``, as every quarter
+edge is also a half edge. The gate cell has a single timing arc, from
+``CLK`` to ``GCLK``, so the timer never traces the divided clocks' latency
+through the counter that drives ``GATE``. A ``-combinational`` clock, which an
+AND gate or a multiplexer would need, is not used. The generated clocks sit
+on a gate after the counter registers, where the clock tree builder accepts
+them.
+
+A resync can only remove fast edges from a divided clock, so no divided
+period is ever shorter than declared. The assertions ``half_spacing`` and
+``quarter_spacing`` in ``fca_top_divider`` check this in every simulation.
+
+In shift mode the tester drives ``clk`` and ``clk_reg`` at 25 MHz from one
+source. ``scan_mode`` is held high, so both divider gates pass every fast
+edge and the fast clock reaches the half and quarter registers unchanged.
+The two shift clocks are timed together, which suits the scan chains, since
+each chain holds registers of one clock root.
+
+At the partition the quarter clock is declared on port ``clk``. A virtual
+``clk_fast`` of 7.407 ns stands for the top's fast registers that launch
+``slot_sync`` and ``rst_n``. After the clock tree is built, its source
+latency is set to the mean arrival of the quarter clock at the partition's
+registers, so that these two ports count from the same reference as every
+other port. A session that holds several corners must name the corner in the
+Tcl variable ``arrival_corner``.
+
+Test controls
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - func
+     - shift
+     - flow
+   * - ``scan_mode`` (top)
+     - 0
+     - 1
+     - 0
+   * - ``scan_en``
+     - 0
+     - 1
+     - free, not timed
+
+Outside shift, ``scan_in`` keeps 40% of the fast period at the top and of
+the quarter period in a partition, the share that the shift budget gives it.
+In func ``scan_en`` disables every scan input, and ``scan_out`` carries a
+chain tail that nothing reads, so it has a false path. In flow ``scan_out``
+keeps the same 40%, so that the chains' ends are timed and repaired too.
+These budgets stand as ``scan_in*`` entries in the sign-off configurations.
+
+Top port budgets
+----------------
+
+The top's budgets are the specification's and are locked in
+``signoff/fca_top.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns), min / max
+     - Output delay (ns), min / max
+   * - ``in_valid``, ``in_sample``, ``in_channel``
+     - ``clk_quarter``
+     - 0.0 / 14.8
+     -
+   * - ``in_ready``, ``in_phase``
+     - ``clk_quarter``
+     -
+     - 0.0 / 14.8
+   * - ``out_i``, ``out_q``, ``out_valid``
+     - ``clk_fast``
+     -
+     - 0.0 / 3.3
+   * - ``frame_sync``
+     - ``clk_fast``
+     - 0.0 / 3.7
+     -
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``clk_reg``
+     - 0.0 / 16.0
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     -
+     - 0.0 / 16.0
+   * - every port but the clocks, resets and scan controls, in shift
+     - ``clk_fast`` (``reg_*`` on ``clk_reg``)
+     - 0.0 / 16.0
+     - 0.0 / 16.0
+
+Every input is driven by ``sg13g2_buf_4`` and every output carries 10 fF.
+When timing views of a partition are written, set ``TIMING_VIEWS`` in the
+environment. The file then sets no driving cell, because the view would
+otherwise count the clock port's driver into every arc.
+
+Partition port budgets
+----------------------
+
+A partition sees its ports through the top's wiring, through its
+neighbour's outputs, and from a clock pin that is not exactly where the
+other copies' clock pins are. Its budgets add these to the top's figures.
+The following figures come from the clock and floorplan budgets of the
+design plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+     - Source
+   * - spread of the quarter clock between the four partition clock pins
+     - 0.30
+     - top trunk budget
+   * - a port register's offset from its partition's mean arrival
+     - 0.225
+     - half of the 0.45 ns skew inside a partition
+   * - offset between top fast or half sinks and partition sinks
+     - 0.50
+     - top balance budget
+   * - top wiring from the west edge to the ingress pins
+     - 1.2
+     - about 1 mm of buffered wire along the center channel
+   * - top register's clock to output plus wiring to a partition pin
+     - 2.0
+     - 0.5 for the register, 1.5 for up to 2 mm of buffered wire
+   * - wire across the channel between two partitions
+     - 0.2
+     - 30 um
+
+The neighbour's launch offset on a link between partitions is the pin
+spread plus the port register's offset, 0.3 + 0.225 = 0.525 ns, rounded to
+0.55 ns where it sets a hold budget.
+
+The partition budgets are then derived as follows, with T the quarter
+period (29.628 ns) and U its setup uncertainty (0.889 ns). An output delay
+D leaves the partition T - U - D to reach its pin.
+
+* Ingress inputs and outputs take the top's 14.8 ns, the 1.2 ns of top
+  wiring and the 0.3 ns pin spread: 16.3 ns. The minimum is the top's 0.0
+  less the pin spread: -0.3 ns.
+* The output stream (``out_*``) feeds the top's frame assembler, which
+  captures it on the next half edge. That edge comes 14.814 ns after the
+  quarter edge, less its uncertainty (0.445), the sink offset (0.5), the top
+  wiring (1.5) and about 0.3 ns of setup and input gating, so the pin must
+  be reached within 12.0 ns. The output delay is T - U - 12.0 = 16.7 ns. The
+  minimum is 0.0, because the top repairs hold on its own wires and the
+  receiving partition covers the cascade.
+* The cascade inputs arrive at most 12.0 ns after the neighbour's edge, plus
+  the 0.525 ns launch offset and 0.2 ns of channel: 12.8 ns. They may change
+  0.525 ns before this partition's mean edge: -0.55 ns, which the partition's
+  own hold repair covers in every copy.
+* The configuration inputs (``cfg_*``) come from half registers at the top
+  that launch on the half edge between two quarter edges. They arrive at
+  14.814 + 0.5 (sink offset) + 0.3 (pin spread) + 2.0 (register and wiring)
+  = 17.6 ns, rounded to 17.7 ns. Their minimum is the sink offset and the
+  pin spread, -0.8 ns. An outer partition receives them from its neighbour's
+  forward outputs, which are registered and arrive much earlier.
+* The configuration outputs ``cfg_ack`` and ``cfg_rdata`` are captured by the
+  top on the next half edge: 14.814 - 0.445 - 0.5 - 0.3 - 1.5 - 0.3 = 11.77 ns
+  to reach the pin, so the output delay is T - U - 11.77, rounded up to
+  17.0 ns. The minimum is 0.0.
+* The forward outputs (``cfg_fwd_*``) must reach the west neighbour within its
+  17.7 ns input budget, less the launch offset and the channel:
+  17.7 - 0.525 - 0.2 = 16.975 ns. The output delay is T - U - 16.975, rounded
+  up to 11.8 ns. The minimum is 0.0.
+* The forward inputs ``cfg_fwd_ack`` and ``cfg_fwd_rdata`` carry the
+  neighbour's configuration outputs, within 11.77 + 0.525 + 0.2 = 12.5 ns,
+  and change no earlier than -0.55 ns.
+* ``slot_sync`` and ``rst_n`` come from fast registers at the top, launched
+  one fast period before the quarter edge that samples them. On the virtual
+  ``clk_fast`` they arrive 0.5 (sink offset) + 0.3 (pin spread) + 2.0
+  (register and wiring) = 2.8 ns after its edge, which leaves the partition
+  7.407 - 2.8 less uncertainty, about 3.7 ns, to reach the slot counter and
+  every reset pin. Their minimum is -0.8 ns.
+
+.. list-table:: Partition port budgets, func mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns), min / max
+     - Output delay (ns), min / max
+   * - ``in_valid``, ``in_sample``, ``in_channel``
+     - ``clk_quarter``
+     - -0.3 / 16.3
+     -
+   * - ``in_ready``, ``in_phase``
+     - ``clk_quarter``
+     -
+     - -0.3 / 16.3
+   * - ``cascade_in_valid``, ``cascade_in_i``, ``cascade_in_q``
+     - ``clk_quarter``
+     - -0.55 / 12.8
+     -
+   * - ``out_valid``, ``out_first``, ``out_i``, ``out_q``
+     - ``clk_quarter``
+     -
+     - 0.0 / 16.7
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``clk_quarter``
+     - -0.8 / 17.7
+     -
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``clk_quarter``
+     -
+     - 0.0 / 17.0
+   * - ``cfg_fwd_ack``, ``cfg_fwd_rdata``
+     - ``clk_quarter``
+     - -0.55 / 12.5
+     -
+   * - ``cfg_fwd_req``, ``cfg_fwd_write``, ``cfg_fwd_addr``, ``cfg_fwd_wdata``
+     - ``clk_quarter``
+     -
+     - 0.0 / 11.8
+   * - ``slot_sync``, ``rst_n``
+     - virtual ``clk_fast``
+     - -0.8 / 2.8
+     -
+
+In shift mode every partition port but ``clk`` and ``scan_en`` has 0.0 and
+16.0 ns on the quarter clock, which is the 25 MHz shift clock there. The
+same budgets stand as ``[[timing.port]]`` entries in
+``signoff/fca_partition.toml``.
+
+Exceptions
+----------
+
+Each exception has its reason in a comment above it in the SDC. They are:
+
+* Case analysis on ``scan_mode`` and ``scan_en``, by mode, as in the table
+  above.
+* The reset ports ``rst_n`` and ``rst_reg_n`` are asynchronous. Each has a
+  maximum delay of one fast period (16 ns in shift) from the port, ignoring
+  clock latency, and no hold check. The release then settles before the next
+  edge of every reset synchronizer that it clears.
+* Paths between ``clk_reg`` and ``clk_half`` have a maximum delay of one half
+  period (14.814 ns), ignoring clock latency, and no hold check. The
+  request, busy and acknowledge levels cross through ``fca_sync``. The held
+  address, data and read data stay still while those levels pass, which the
+  assertion ``hold_stable`` in ``fca_top_reg_bridge`` checks for the request
+  side. The reset crossings end on ``fca_reset_sync`` stages. A crossing has
+  at least two edges of its capturing clock to settle, so one half period
+  is a safe bound.
+* In func, ``scan_out`` has a false path. Only the tester reads it, in shift.
+* In flow, ``scan_en`` has a false path, since it switches only while the
+  clocks are stopped.
+
+No exception lies inside one clock. The fast, half and quarter clocks are
+timed against each other without exceptions, so every path between them
+gets the closest pair of edges: one fast period from fast to half or
+quarter, one half period from half to quarter and from quarter to half.

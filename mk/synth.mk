@@ -1,0 +1,32 @@
+# Synthesis and equivalence
+
+TAPS ?= 6
+
+SYNTH_DIR ?= $(BUILD)/synth
+EQUIV_DIR ?= $(BUILD)/equiv
+
+PARTITION_RTL ?= $(filter-out rtl/fca_top%,$(wildcard rtl/*.sv))
+TOP_RTL ?= $(wildcard rtl/*.sv)
+
+.PHONY: synth-partition synth-top equiv-partition equiv-top FORCE
+
+synth-partition: $(SYNTH_DIR)/fca_partition/synth.v
+
+synth-top: $(SYNTH_DIR)/fca_top/synth.v
+
+$(SYNTH_DIR)/fca_partition/synth.v: $(PARTITION_RTL) constraints/fca_partition.sdc tools/synth.tcl tools/prepare_scan.tcl
+	$(call synthesize,fca_partition,$(SYNTH_DIR)/fca_partition,$(PARTITION_RTL))
+
+# Rebuild the top when TAPS changes
+$(SYNTH_DIR)/fca_top/taps: FORCE
+	@mkdir -p $(@D)
+	@echo $(TAPS) | cmp -s - $@ || echo $(TAPS) > $@
+
+$(SYNTH_DIR)/fca_top/synth.v: $(TOP_RTL) constraints/fca_top.sdc tools/synth.tcl tools/prepare_scan.tcl $(SYNTH_DIR)/fca_top/taps
+	$(call synthesize,fca_top,$(SYNTH_DIR)/fca_top,$(TOP_RTL))
+
+equiv-partition: $(SYNTH_DIR)/fca_partition/synth.v
+	$(call prove,fca_partition,$(SYNTH_DIR)/fca_partition,$(EQUIV_DIR)/fca_partition,$(PARTITION_RTL))
+
+equiv-top: $(SYNTH_DIR)/fca_top/synth.v
+	$(call prove,fca_top,$(SYNTH_DIR)/fca_top,$(EQUIV_DIR)/fca_top,$(TOP_RTL),--blackbox fca_partition -G TAPS=$(TAPS))

@@ -1,0 +1,164 @@
+First synthesis at full size
+============================
+
+Both levels were synthesized from the RTL at commit ``adb3b9d`` with
+``make synth-partition`` and ``make synth-top`` (slow corner, 1.08 V and
+125 C, with the constraints in flow mode), then proved against their RTL with
+``make equiv-partition`` and ``make equiv-top``. At the top the partitions
+are black boxes. The tools that ran are listed in ``tools/README.rst``.
+
+Cells and area
+--------------
+
+Logic cells leave out buffers, tie cells and macros, since buffers are
+rebuilt by placement and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Buffers
+     - Logic cells
+     - Registers
+     - Clock gates
+     - Macros
+     - Cell area (um2)
+     - Area with macros (um2)
+   * - ``fca_partition``
+     - 12,797
+     - 796
+     - 11,993
+     - 1,489
+     - 264
+     - 3
+     - 186,972
+     - 552,117
+   * - ``fca_top``, TAPS 6
+     - 29,798
+     - 777
+     - 29,001
+     - 4,764
+     - 2 (dividers)
+     - 6 and 4 partitions
+     - 471,625
+     - 820,337
+
+The partition lies below the plan's estimate of 13,000 cells. The top is at
+29,001 logic cells against an estimate of 19,000, so four partitions and the
+top come to 76,973 logic cells at TAPS 6.
+
+Timing estimate
+---------------
+
+Synthesis reports the layout estimate (FLOW-040) and the worst path into each
+clock with ideal clocks and wires by fan-out (``clocks.rpt``). A separate
+OpenSTA 3.1.0 run on each ``synth.v``, with the slow Liberty, the func mode
+of the SDC and no wire parasitics, gives the setup slack per clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Synthesis estimate (ns)
+     - Synthesis, ideal clocks (ns)
+     - OpenSTA, no wires (ns)
+   * - partition, ``clk_quarter``
+     - +0.55 (from ``slot_sync``)
+     - +0.52 (``slot_sync`` to ``u_output.out_i``)
+     - +1.91
+   * - top, ``clk_fast``
+     - +0.08 (halfband partial sums)
+     - -1.03 (filter ``product`` from ``operand``)
+     - +1.29
+   * - top, ``clk_half``
+     - met
+     - -0.41 (IFFT twiddle ``product_common``)
+     - +1.14
+   * - top, ``clk_reg``
+     - met
+     - +7.11 (reset synchronizer recovery)
+     - +21.41
+
+The partition's closest path runs from ``slot_sync`` through the output
+stage to ``u_output.out_i``, inside the one fast period that the top's fast
+register leaves it. The top's fast and half clocks are close in every
+estimate, on the filter's multiplier and the IFFT's twiddle products. Hold
+into the SRAM inputs misses by about 0.8 ns before layout, as the plan
+expects, and the reset nets have no buffer tree yet, so their recovery
+figures mean nothing before placement.
+
+Choice of TAPS
+--------------
+
+The top was synthesized at every accepted tap count with
+``make synth-top TAPS=N SYNTH_DIR=build/synth/tapsN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Top logic cells
+     - Top cells
+     - Top macros
+     - 4 partitions and top, logic cells
+     - Estimate (ns)
+   * - 4
+     - 26,179
+     - 26,910
+     - 4
+     - 74,151
+     - +0.13
+   * - 5
+     - 27,472
+     - 28,236
+     - 5
+     - 75,444
+     - +0.08
+   * - 6
+     - 29,001
+     - 29,798
+     - 6
+     - 76,973
+     - +0.08
+   * - 7
+     - 30,069
+     - 30,876
+     - 6
+     - 78,041
+     - +0.10
+   * - 8
+     - 29,896
+     - 30,704
+     - 6
+     - 77,868
+     - +0.03
+
+TAPS 4 comes nearest the specification's 71,000 placed cells, and every
+value lies above it. Placement, the clock trees, hold repair and about 1,300
+SRAM delay cells will add more, so the total stays over 71,000 at any tap
+count unless the RTL shrinks.
+
+Equivalence
+-----------
+
+The partition's netlist was proved equal to its RTL in 10 s, and the top's,
+with the partitions as boxes, in 21 s (``tools/logs/equivalence.txt``). The
+partition's job was also run on a copy of its netlist with one XNOR gate
+changed to an XOR, and it failed with exit 1 at ``out_i[0]``, as it must.
+
+Open points
+-----------
+
+* Synthesis inferred no clock gates at the top. It reports all 45 groups of
+  enabled registers (about 600 bits, in the frame assembler, the frame
+  reader, the coefficient path and the register bridge) as late or untimed,
+  and keeps their multiplexers. The cause was not found. Dropping the reset
+  exceptions, timing ``scan_mode`` and ``-shut_in_reset`` each changed
+  nothing.
+* The crossing entries in ``signoff/fca_top.toml`` name registers of the
+  synthesized netlist, but the crossing check runs only on a final layout
+  and has not run.
+* The sign-off timing groups ran only as early runs on ``synth.v``, which
+  judge constraints and not slack (``signoff run --early``, both levels
+  SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passed).

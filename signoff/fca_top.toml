@@ -1,0 +1,85 @@
+# fca_top: frame assembly, IFFT, branch filter and halfband, with four fca_partition blocks
+include = "signoff/fca_top.limits.toml"
+design = "designs/fca_top.json"
+
+[files]
+synth = "build/synth/fca_top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+# Kit memories, inside the partitions too
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Hardened partition, one abstract for all four copies
+[[macro]]
+name = "fca_partition"
+lef = "build/partition/fca_partition.lef"
+gds = "build/partition/final.gds"
+lib = { slow = "build/partition/fca_partition_slow.lib", typical = "build/partition/fca_partition_typ.lib", fast = "build/partition/fca_partition_fast.lib" }
+report = "build/signoff/fca_partition/report.json"
+
+# Modes, one file switched by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/fca_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fca_top.sdc"]
+
+# Scan inputs outside shift, 40% of the fast period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.962]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan chains are stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# Asynchronous reset ports, each into its own reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
+reason = "outside pins, released through fca_reset_sync"
+
+# The half side's reset into the register side's reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.u_half_sync.stage2"]
+modes = ["func"]
+reason = "the half side's synchronized reset clears the register side's copy"
+
+# Handshake levels of the register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_level", "u_reg_bridge.busy", "u_reg_bridge.ack_level"]
+modes = ["func"]
+reason = "four-phase handshake levels through fca_sync"
+
+# Held request and read data of the register bridge
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.write_hold", "u_reg_bridge.address_hold", "u_reg_bridge.wdata_hold", "u_regs.access_rdata"]
+modes = ["func"]
+reason = "held still while the synchronized request or acknowledge passes"
+
+# Scan shift, with every reset synchronizer bypassed
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift scan_mode passes the reset ports straight to the registers, and the tester holds them inactive"
