@@ -1,6 +1,6 @@
 # Synthesis and equivalence
 
-TAPS ?= 6
+TAPS ?= 4
 
 SYNTH_DIR ?= $(BUILD)/synth
 EQUIV_DIR ?= $(BUILD)/equiv

@@ -1,7 +1,7 @@
 // Feeder-link channel aggregator
 
 module fca_top #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   input  logic        clk,
   input  logic        clk_reg,

@@ -51,7 +51,7 @@ top come to 76,973 logic cells at TAPS 6.
 Timing estimate
 ---------------
 
-Synthesis reports the layout estimate (FLOW-040) and the worst path into each
+Synthesis reports the layout estimate and the worst path into each
 clock with ideal clocks and wires by fan-out (``clocks.rpt``). A separate
 OpenSTA 3.1.0 run on each ``synth.v``, with the slow Liberty, the func mode
 of the SDC and no wire parasitics, gives the setup slack per clock.
@@ -137,7 +137,11 @@ The top was synthesized at every accepted tap count with
 TAPS 4 comes nearest the specification's 71,000 placed cells, and every
 value lies above it. Placement, the clock trees, hold repair and about 1,300
 SRAM delay cells will add more, so the total stays over 71,000 at any tap
-count unless the RTL shrinks.
+count unless the RTL shrinks. ``TAPS`` is therefore set to 4 in
+``fca_top``. At 4 taps the filter state needs two state memories and one
+coefficient memory, so the top holds four SRAMs and the design 16 in all,
+where the plan's 6 taps needed 18. No memory is added to reach the planned
+count, because it would hold nothing.
 
 Equivalence
 -----------
@@ -154,8 +158,8 @@ Open points
   enabled registers (about 600 bits, in the frame assembler, the frame
   reader, the coefficient path and the register bridge) as late or untimed,
   and keeps their multiplexers. The cause was not found. Dropping the reset
-  exceptions, timing ``scan_mode`` and ``-shut_in_reset`` each changed
-  nothing.
+  exceptions, timing ``scan_mode`` and gating registers held in reset each
+  changed nothing.
 * The crossing entries in ``signoff/fca_top.toml`` name registers of the
   synthesized netlist, but the crossing check runs only on a final layout
   and has not run.
