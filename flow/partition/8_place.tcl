@@ -1,0 +1,23 @@
+# Partition placement
+
+source flow/common.tcl
+source flow/partition/settings.tcl
+load_design 7_scan_stitch
+
+# Place again for timing from where the cells stand, with the chains in
+global_placement -timing_driven -incremental -density $place_density
+
+# Buffer the ports, then repair slew, load and fanout, which builds the scan enable's buffer tree
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -report_file_name [report_file 8_place placement]
+
+estimate_parasitics -placement
+report_stage 8_place
+
+save_design 8_place
