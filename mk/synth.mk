@@ -8,7 +8,7 @@ EQUIV_DIR ?= $(BUILD)/equiv
 PARTITION_RTL ?= $(filter-out rtl/fca_top%,$(wildcard rtl/*.sv))
 TOP_RTL ?= $(wildcard rtl/*.sv)
 
-.PHONY: synth-partition synth-top equiv-partition equiv-top FORCE
+.PHONY: synth-partition synth-top equiv-partition equiv-top equiv-placed-partition FORCE
 
 synth-partition: $(SYNTH_DIR)/fca_partition/synth.v
 
@@ -30,3 +30,16 @@ equiv-partition: $(SYNTH_DIR)/fca_partition/synth.v
 
 equiv-top: $(SYNTH_DIR)/fca_top/synth.v
 	$(call prove,fca_top,$(SYNTH_DIR)/fca_top,$(EQUIV_DIR)/fca_top,$(TOP_RTL),--blackbox fca_partition -G TAPS=$(TAPS))
+
+# Prove the placed partition, scan chains and all, equal to its RTL
+PLACED_EQUIV_SOURCE := $(BUILD)/equiv_placed/source
+
+$(PLACED_EQUIV_SOURCE)/synth_core.v: $(BUILD)/partition/8_place.odb $(SYNTH_DIR)/fca_partition/synth.v scripts/strip_ports.py
+	@mkdir -p $(@D)
+	@SCAN_DATABASE=$< SCAN_NETLIST=$(@D)/placed.v $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -5 $(@D)/netlist.log; exit 1; }
+	@python3 scripts/strip_ports.py scan_out $(@D)/placed.v > $@
+	@rm -rf $(@D)/hints && cp -r $(SYNTH_DIR)/fca_partition/hints $(@D)/hints
+
+equiv-placed-partition: $(PLACED_EQUIV_SOURCE)/synth_core.v
+	$(call prove,fca_partition,$(PLACED_EQUIV_SOURCE),$(BUILD)/equiv_placed/fca_partition,$(PARTITION_RTL))
