@@ -35,7 +35,8 @@
     "rtl/fca_part_slot.sv",
     "rtl/fca_part_state.sv",
     "rtl/fca_sram_1p64x64.sv",
-    "rtl/fca_sram_2p1024x32.sv"
+    "rtl/fca_sram_2p1024x32.sv",
+    "rtl/fca_sram_1p64x64_mask.sv"
   ],
   "inc": [],
   "clocks": [
