@@ -154,15 +154,103 @@ changed to an XOR, and it failed with exit 1 at ``out_i[0]``, as it must.
 Open points
 -----------
 
-* Synthesis inferred no clock gates at the top. It reports all 45 groups of
-  enabled registers (about 600 bits, in the frame assembler, the frame
-  reader, the coefficient path and the register bridge) as late or untimed,
-  and keeps their multiplexers. The cause was not found. Dropping the reset
-  exceptions, timing ``scan_mode`` and gating registers held in reset each
-  changed nothing.
+* Synthesis inferred no clock gates at the top. The cause is found and no
+  fix is adopted yet (section Clock gating at the top).
 * The crossing entries in ``signoff/fca_top.toml`` name registers of the
   synthesized netlist, but the crossing check runs only on a final layout
   and has not run.
 * The sign-off timing groups ran only as early runs on ``synth.v``, which
   judge constraints and not slack (``signoff run --early``, both levels
   SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passed).
+
+Clock gating at the top
+-----------------------
+
+The top at TAPS 4 still gets no inferred clock gate
+(``make synth-top SYNTH_DIR=build/gating/base``). The divided clocks are not
+the cause. The scan bypass of the reset synchronizers is.
+
+Synthesis turns an enable into a clock gate only where every signal that
+reaches the enable is timed to the clock of the registers behind the gate. A
+register that drives an enable counts as timed only if its asynchronous clear
+is timed as well, or is a reset port itself. Every clear at the top comes out
+of ``fca_reset_sync``, which selects the reset port in place of the second
+stage while ``scan_mode`` is high. ``scan_mode`` is cut by case analysis and
+has no input delay, and both reset ports carry the asynchronous bound
+(``set_max_delay -ignore_clock_latency``), which is an exception. Synthesis
+does not carry the case analysis through the selection, so no clear at the
+top is timed and every enable at the top is refused. In the partition the
+clear is the ``rst_n`` port, and its 264 gates are inferred.
+
+A second limit lies behind the first. Synthesis gates no register whose
+enable is launched on another clock, even one generated from the same
+source. The frame assembler's capture enable (``quarter_enable`` and the
+flush) and the frame reader's stop are launched on ``clk_fast`` and enable
+registers on ``clk_half``, about 120 bits.
+
+The trials below ran a copy of the synthesis script in ``build/gating/exp``
+that reads another SDC file or another copy of the RTL. The copy of the RTL
+drives ``rst_out_n`` from the second stage alone. It only locates the cause,
+since it removes the scan bypass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Inferred gates
+     - Gated bits
+     - Cells
+     - Area (um2)
+     - Estimate (ns)
+   * - ``base``
+     - none
+     - 0
+     - 0
+     - 26,910
+     - 686,331
+     - +0.13
+   * - ``A``
+     - input delay on ``scan_mode``
+     - 0
+     - 0
+     - 26,910
+     - 686,331
+     - +0.13
+   * - ``F``
+     - as A, and the reset ports timed at their clock without the bound
+     - 18
+     - 103
+     - 26,661
+     - 684,339
+     - +0.11
+   * - ``nomux_full``
+     - RTL copy without the bypass
+     - 52
+     - 289
+     - 26,353
+     - 682,965
+     - +0.09
+   * - ``nomux_D``, ``nomux_E``
+     - as nomux_full, ``clk_half`` by a divide ratio or by 50% edges
+     - 52
+     - 289
+     - 26,353
+     - 682,965
+     - +0.09
+
+Run F gated only the fast-clock groups of the filter, because the reset
+ports, timed at ``clk_fast``, then reach the half-clock clears from another
+clock. Without the bypass the frame assembler and frame reader keep their
+multiplexers for the second reason. Neither the form of the generated
+clocks (edges, divide ratio, source pin, master), a clock-only SDC file,
+nor gating registers held in reset changed the count.
+
+No fix has been adopted. Timing the reset ports as synchronous inputs would
+misstate two asynchronous ports and remove the bound that sign-off asks of
+them, and the bypass is part of the reset synchronizer that every level
+shares. A fix needs a synthesis that keeps a reset port's standing through
+the test-mode selection, or an agreed change to the reset synchronizer.
+The frame assembler and frame reader would also need enables launched on
+``clk_half``. The partition was not resynthesized, since no shared setting
+changed, and no equivalence check ran.
