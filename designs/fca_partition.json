@@ -53,6 +53,7 @@
       "rtl/fca_reset_sync.sv",
       "rtl/fca_sync.sv",
       "rtl/fca_sram_2p256x32.sv",
+      "rtl/fca_sram_1p64x64_mask.sv",
       "tb/fca_tb_divider.sv",
       "tb/fca_tb_monitor.sv",
       "tb/fca_tb.sv"
@@ -64,6 +65,15 @@
     "instance": "dut.u_partition1",
     "plusargs": [
       "+test=workload +period_ns=7.407",
+      "+test=channels +period_ns=7.407",
+      "+test=overflow +period_ns=7.407",
+      "+test=limits +period_ns=7.407",
+      "+test=bins +period_ns=7.407",
+      "+test=resync +period_ns=7.407",
+      "+test=phase +period_ns=7.407",
+      "+test=reset_fast +period_ns=7.407",
+      "+test=reset_reg +period_ns=7.407",
+      "+test=resets_both +period_ns=7.407",
       "+test=regs +period_ns=7.407"
     ]
   },

@@ -76,6 +76,15 @@
     ],
     "plusargs": [
       "+test=workload",
+      "+test=channels",
+      "+test=overflow",
+      "+test=limits",
+      "+test=bins",
+      "+test=resync",
+      "+test=phase",
+      "+test=reset_fast",
+      "+test=reset_reg",
+      "+test=resets_both",
       "+test=regs"
     ]
   },

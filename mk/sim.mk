@@ -1,0 +1,42 @@
+# Top-level testbench
+
+BENCH_RUNS := workload channels overflow limits bins resync phase reset_fast reset_reg resets_both regs
+BENCH_FOLDER := $(BUILD)/bench/top
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS := $(addprefix $(SRAM_MODEL_DIR)/, \
+  RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_1024x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+BENCH_SOURCES := tb/fca_tb.sv tb/fca_tb_divider.sv tb/fca_tb_monitor.sv tb/models/sg13g2_slgcp_1.v \
+  $(sort $(wildcard rtl/*.sv)) $(BENCH_MODELS)
+BENCH_CASES := $(wildcard tests/cases/*.hex)
+
+# The simulator leaves the program in this folder under the top's name
+SIM_PROGRAM ?= obj_dir/Vfca_tb
+BENCH_PROGRAM := $(BENCH_FOLDER)/$(SIM_PROGRAM)
+
+.PHONY: bench bench-cases $(addprefix bench-,$(BENCH_RUNS))
+
+$(BENCH_PROGRAM): $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_FOLDER)
+	@echo "bench: building in $(BENCH_FOLDER), log build.log"
+	@cd $(BENCH_FOLDER) && $(SIM_BUILD) $(abspath $(BENCH_SOURCES)) > build.log 2>&1 || { tail -20 build.log; exit 1; }
+
+# Runs start from the project's root, where the bench finds its cases
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_PROGRAM) $(BENCH_CASES)
+	@echo "bench: run $*, log $(BENCH_FOLDER)/$*.log"
+	@$(BENCH_PROGRAM) +test=$* > $(BENCH_FOLDER)/$*.log 2>&1; status=$$?; \
+	  grep -h -e '^FIGURE' -e '^ERROR' -e '^bins:' $(BENCH_FOLDER)/$*.log | head -20; \
+	  verdict=$$(grep '^BENCH ' $(BENCH_FOLDER)/$*.log | tail -1); \
+	  echo "bench: $* $$verdict"; \
+	  test $$status -eq 0 -a "$$verdict" = "BENCH PASS"
+
+# Every run, also after one has failed
+bench: $(BENCH_PROGRAM) $(BENCH_CASES)
+	@failed=""; \
+	  for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory bench-$$run || failed="$$failed $$run"; done; \
+	  if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi; \
+	  echo "bench: all $(words $(BENCH_RUNS)) runs passed"
+
+# Write the cases again from the reference model
+bench-cases:
+	python3 tests/cases/gen_cases.py --taps $(or $(TAPS),4)
