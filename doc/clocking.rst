@@ -323,6 +323,6 @@ it, so a read never sees a later frame either.
 A flush or a cut frame stops the reader. ``fft_in_valid`` stays low until
 index 49 of the next frame that the assembler starts from ``out_first``. With a
 sync every frame period, the feeder's first sample of a frame follows the
-frame's last write by 164 fast cycles (its 188 from ``fft_in_first`` less
+frame's last write by 162 fast cycles (its 186 from ``fft_in_first`` less
 the 24 by which ``fft_in_first`` comes before the last write), against the
 specification's limit of 200.

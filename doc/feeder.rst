@@ -522,8 +522,9 @@ IFFT sections run on the half clock and take two fast cycles a register.
 The frame buffer read starts 13 half cycles before the frame's last write.
 If ``fft_in_first`` is launched ``r`` half cycles after the read starts,
 the time from the last write to the first feeder sample is
-``186 + 2 (r - 13)`` fast cycles, which is 166 for ``r = 3`` and reaches
-the limit of 200 at ``r = 20``.
+``186 + 2 (r - 13)`` fast cycles. The frame reader launches it one half
+cycle after the read starts (``r = 1``), which gives 162, and the limit of
+200 would be reached at ``r = 20``.
 
 Assertions
 ----------
@@ -563,8 +564,10 @@ and one half cycle after the half cycle of the filter's read. It checks the
 186-cycle latency of every frame, ``out_valid`` outside the frames and zero
 data while invalid. The runs at 4 taps compared 4663 samples and those at
 5, 6, 7 and 8 taps 4407 samples each, all without error.
-``--break-model`` flips one frame's ``coef_loaded`` in the model to show
-that the comparison fails.
+``--break-model`` flips one frame's ``coef_loaded`` in the model, and
+``--latency-offset N`` expects every frame ``N`` fast cycles late, to show
+that the comparison fails. At 4 taps the flipped frame gave 153 mismatched
+samples and an offset of one cycle either way over 4,600.
 
 The bench also writes its stimulus and a source list (``sources.f``) to
 its build folder. ``--trace FILE`` checks the trace of another simulator run

@@ -2,7 +2,8 @@
 """Feeder datapath bench: builds a cycle-exact scenario, runs the
 testbench in the simulator and checks the trace against the model.
 
-usage: feeder_bench.py [--taps N] [--build DIR] [--seed S] [--break-model] [--trace FILE]
+usage: feeder_bench.py [--taps N] [--build DIR] [--seed S] [--break-model]
+                       [--latency-offset N] [--trace FILE]
 """
 
 import argparse
@@ -303,7 +304,7 @@ def read_trace(path, cycles_total):
     return cycles, valid, out_i, out_q, rdata
 
 
-def check(taps, slots, starts, register_log, trace, coefficients, break_model):
+def check(taps, slots, starts, register_log, trace, coefficients, break_model, latency_offset):
     cycles, valid, out_i, out_q, rdata = trace
     model = fm.FeederModel(taps, coefficients)
     if break_model:
@@ -316,7 +317,7 @@ def check(taps, slots, starts, register_log, trace, coefficients, break_model):
     counts = {fm.VALID: 0, fm.INVALID: 0, fm.PARTIAL: 0}
     last = cycles[-1]
     for s, slot in enumerate(slots):
-        begin = starts[s] + fm.LATENCY_FAST
+        begin = starts[s] + fm.LATENCY_FAST + latency_offset
         status = result.status[s]
         if begin + fm.BLOCK > last:
             status = "unchecked"
@@ -370,10 +371,12 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "feeder_rtl"))
     parser.add_argument("--break-model", action="store_true",
                         help="flip one frame's coef_loaded in the model to see the check fail")
+    parser.add_argument("--latency-offset", type=int, default=0,
+                        help="expect every frame this many fast cycles late to see the check fail")
     parser.add_argument("--trace", help="check this trace from another simulator run on the "
                         "stimulus and sources.f that the bench writes, instead of simulating")
     args = parser.parse_args()
-    build = os.path.join(args.build, f"taps{args.taps}")
+    build = os.path.join(os.path.abspath(args.build), f"taps{args.taps}")
     print(f"bench: generating scenario for {args.taps} taps", flush=True)
     words, slots, starts, register_log, coefficients = generate(args.taps, args.seed)
     stimulus, sources = write_inputs(build, words)
@@ -383,7 +386,8 @@ def main():
     else:
         path = run_simulation(args.taps, build, words, stimulus, sources)
     trace = read_trace(path, len(words))
-    failures = check(args.taps, slots, starts, register_log, trace, coefficients, args.break_model)
+    failures = check(args.taps, slots, starts, register_log, trace, coefficients, args.break_model,
+                     args.latency_offset)
     print("PASS" if failures == 0 else "FAIL")
     return 1 if failures else 0
 
