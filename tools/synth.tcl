@@ -51,7 +51,7 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
 # Read the design, partitions as black boxes at the top
 if {$design eq "fca_top"} {
-  set taps 6
+  set taps 4
   if {[info exists ::env(TAPS)]} {
     set taps $::env(TAPS)
   }
@@ -63,6 +63,13 @@ if {$design eq "fca_top"} {
 
 # Read the constraints of the layout flow
 read_sdc -read_dir /opt/signoff constraints/$design.sdc
+
+# Leave the layout room on the fast clock
+# Synthesis sizes each path just to its clock, and the halfband sums then
+# placed 8 ps short, so the fast clock gets 0.5 ns more setup uncertainty here.
+if {$design eq "fca_top"} {
+  set_clock_uncertainty -setup 0.723 [get_clocks clk_fast]
+}
 
 # Build, with inner stages for the equivalence check
 synthesize -stages $out/stages
