@@ -218,7 +218,13 @@ high. An access that it has started runs to the end, so a write takes effect
 completely or not at all. The held address and data have no reset, so no
 reset can turn a request into a write of 0 to address 0. The register side
 accepts a new request once its own synchronizer has released and the half
-side has finished. The data path is not affected.
+side has finished. Its synchronizers of the half side's busy and acknowledge
+levels are cleared with it and read as idle, so it waits two more
+``clk_reg`` edges for them to refill before it trusts them. Without that
+wait, a request taken while the half side still finishes a cut write would
+be acknowledged by that write, with its read data. The first request is
+therefore accepted at the fifth ``clk_reg`` edge after ``rst_reg_n`` rises
+at the earliest. The data path is not affected.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

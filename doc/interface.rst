@@ -289,13 +289,17 @@ Collisions and special cases
    * - ``rst_reg_n`` during an access
      - ``reg_ack`` goes low and the access is abandoned. A write takes effect
        completely or not at all, and it takes effect when the half side
-       started it before it saw the reset.
+       started it before it saw the reset. The next request is not accepted
+       until the half side has finished the abandoned access, so the next
+       read already sees the register as that access left it.
    * - Both resets together
      - As ``rst_reg_n`` alone for the port, and as ``rst_n`` alone for the
        data path. No access is issued again.
    * - Access in the first ``clk_reg`` cycle after a reset ends
-     - Accepted once the register side's reset synchronizer and, after
-       ``rst_n``, the half side's have released. It then completes normally.
+     - After ``rst_reg_n``, accepted at the fifth ``clk_reg`` edge after
+       ``rst_reg_n`` rises, or later if the half side is still busy. After
+       ``rst_n``, accepted once the half side's reset synchronizer has
+       released. It then completes normally.
    * - Partition access before the first sync after ``rst_n``
      - Acknowledged with read data 0, a write is discarded, CFG_DROPPED is
        set. No request reaches a partition in reset.

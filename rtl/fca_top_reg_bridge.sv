@@ -32,12 +32,27 @@ module fca_top_reg_bridge (
   logic        request_sync;
   logic        busy;
   logic        ack_level;
+  logic [1:0]  refill;
+  logic        settled;
 
   // Register side
 
+  // Wait for both synchronizers to refill after a register-side reset
+  // Their reset reads as an idle half side, which may still be finishing an access cut by rst_reg_n, so a
+  // request taken earlier would be acknowledged by that access.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      refill <= 2'b00;
+    end else begin
+      refill <= {refill[0], 1'b1};
+    end
+  end
+
+  assign settled = refill[1];
+
   // Accept only with both halves of the internal handshake idle and the half side out of reset
   assign accept = reg_req && !request_level && !retry && !reg_ack
-               && rst_half_to_reg_n && !busy_sync && !ack_sync;
+               && rst_half_to_reg_n && settled && !busy_sync && !ack_sync;
 
   // Hold the request without reset, so no reset can change what the half side reads
   always_ff @(posedge clk_reg) begin
@@ -157,5 +172,8 @@ module fca_top_reg_bridge (
 
   done_while_busy: assert property (@(posedge clk_half) disable iff (!rst_half_n)
     !(access_done && !busy));
+
+  withdrawn_until_idle: assert property (@(posedge clk_half) disable iff (!rst_half_n)
+    !($past(busy) && !$past(request_sync) && busy && request_sync));
 
 endmodule
