@@ -80,7 +80,13 @@ set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-set scan_ports [get_ports {scan_in[*] scan_out[*]}]
+# Scan ports by clock root. The layout flow puts the register clock's chain
+# on port 15 and the fast clock root's chains on ports 8 to 14, and passes
+# ports 0 to 7 to the partitions.
+set fast_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set fast_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set register_scan_input [get_ports {scan_in[15]}]
+set register_scan_output [get_ports {scan_out[15]}]
 
 if {$mode eq "shift"} {
   set fast [at_mean_arrival clk_fast]
@@ -94,9 +100,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$register -max 16.0 $register_outputs
   set_output_delay {*}$register -min 0.0 $register_outputs
 
+  set_input_delay {*}$register -max 16.0 $register_scan_input
+  set_input_delay {*}$register -min 0.0 $register_scan_input
+  set_output_delay {*}$register -max 16.0 $register_scan_output
+  set_output_delay {*}$register -min 0.0 $register_scan_output
+
   # Tester ports on the shift clock
-  set shift_inputs [get_ports {in_valid[*] in_sample[*] in_channel[*] frame_sync scan_in[*]}]
-  set shift_outputs [get_ports {in_ready[*] in_phase[*] out_i[*] out_q[*] out_valid scan_out[*]}]
+  set shift_inputs [concat [get_ports {in_valid[*] in_sample[*] in_channel[*] frame_sync}] $fast_scan_inputs]
+  set shift_outputs [concat [get_ports {in_ready[*] in_phase[*] out_i[*] out_q[*] out_valid}] $fast_scan_outputs]
   set_input_delay {*}$fast -max 16.0 $shift_inputs
   set_input_delay {*}$fast -min 0.0 $shift_inputs
   set_output_delay {*}$fast -max 16.0 $shift_outputs
@@ -136,8 +147,11 @@ if {$mode ne "shift"} {
   # chains are timed at the functional clocks, so that shift paths get hold
   # repair. In func scan_en disables every scan input.
   set scan_budget [expr {0.4 * $fast_period}]
-  set_input_delay {*}$fast -max $scan_budget [get_ports {scan_in[*]}]
-  set_input_delay {*}$fast -min 0.0 [get_ports {scan_in[*]}]
+  set_input_delay {*}$fast -max $scan_budget $fast_scan_inputs
+  set_input_delay {*}$fast -min 0.0 $fast_scan_inputs
+  set register_scan_budget [expr {0.4 * 40.0}]
+  set_input_delay {*}$register -max $register_scan_budget $register_scan_input
+  set_input_delay {*}$register -min 0.0 $register_scan_input
 }
 if {$mode eq "func"} {
   # Leave the chain tails untimed in the functional mode. Only the tester reads
@@ -145,8 +159,10 @@ if {$mode eq "func"} {
   set_false_path -to [get_ports {scan_out[*]}]
 }
 if {$mode eq "flow"} {
-  set_output_delay {*}$fast -max $scan_budget [get_ports {scan_out[*]}]
-  set_output_delay {*}$fast -min 0.0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$fast -max $scan_budget $fast_scan_outputs
+  set_output_delay {*}$fast -min 0.0 $fast_scan_outputs
+  set_output_delay {*}$register -max $register_scan_budget $register_scan_output
+  set_output_delay {*}$register -min 0.0 $register_scan_output
   # Leave scan_en untimed in the flow. It switches only while the clocks are
   # stopped between shift and capture.
   set_false_path -from [get_ports scan_en]
