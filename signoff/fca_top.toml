@@ -83,3 +83,10 @@ scheme = "other"
 from = ["rst_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in shift scan_mode passes the reset ports straight to the registers, and the tester holds them inactive"
+
+# The twiddle stages form exponent k*m with k below 16 and m below 4, and
+# multiples of 4 in the second stage, so these table entries are never read.
+[[coverage.exclude]]
+module = "fca_top_twiddle_rom"
+text = ["6'd17: begin", "6'd19: begin", "6'd23: begin", "6'd25: begin", "6'd29: begin", "6'd31: begin", "6'd32: begin", "6'd34: begin", "6'd35: begin", "6'd37: begin", "6'd38: begin", "6'd40: begin", "6'd41: begin", "6'd43: begin", "6'd44: begin", "6'd46: begin", "6'd47: begin", "6'd48: begin", "6'd49: begin", "6'd50: begin", "6'd51: begin", "6'd52: begin", "6'd53: begin", "6'd54: begin", "6'd55: begin", "6'd56: begin", "6'd57: begin", "6'd58: begin", "6'd59: begin", "6'd60: begin", "6'd61: begin", "6'd62: begin", "6'd63: begin"]
+reason = "the radix-2^2 schedule never forms these exponents: the first twiddle stage forms k*m for k from 0 to 15 and m from 0 to 3, the second only multiples of 4"
