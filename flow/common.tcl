@@ -7,20 +7,72 @@ proc flow_env {name default} {
   return $default
 }
 
+# Liberty of the corners in timing_corners, the slow one alone by default
 proc read_libraries {} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  foreach lib $::liberty_files {
-    read_liberty $lib
+  set corners [expr {[info exists ::timing_corners] ? $::timing_corners : {slow}}]
+  if {[llength $corners] == 1} {
+    foreach lib [dict get $::liberty_by_corner $corners] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::liberty_by_corner $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
+# Name the corner whose mean clock arrival the constraints take in a session of several corners.
+# The constraints set arrival_corner empty before they read it, at global scope, so a write trace
+# keeps the name.
+proc set_arrival_corner {corner} {
+  foreach trace [trace info variable ::arrival_corner] {
+    trace remove variable ::arrival_corner {*}$trace
+  }
+  set ::arrival_corner $corner
+  trace add variable ::arrival_corner write [list apply {{corner args} {set ::arrival_corner $corner}} $corner]
+}
+
+# Behind a tree, the constraints count port delays from the registers' mean clock arrival
 proc read_constraints {} {
   read_sdc $::sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+      }
+    }
+    follow_virtual_clocks
+  }
   source $::rc_file
+}
+
+# A virtual clock whose latency the constraints set to a real clock's mean arrival takes that arrival
+# at one corner only. With the slow and fast corners in one session, give it the fast corner's
+# arrival as its early latency and the slow corner's as its late one, as sessions of one corner
+# each would see it.
+proc follow_virtual_clocks {} {
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  if {![info exists ::virtual_clock_follows] || "slow" ni $scenes || "fast" ni $scenes} {
+    return
+  }
+  foreach {virtual real} $::virtual_clock_follows {
+    if {[get_clocks -quiet $virtual] eq ""} {
+      continue
+    }
+    set early [mean_clock_arrival $real fast]
+    set late [mean_clock_arrival $real slow]
+    set_clock_latency -source -early $early [get_clocks $virtual]
+    set_clock_latency -source -late $late [get_clocks $virtual]
+    puts [format "flow: %s latency %.3f ns early, %.3f ns late, after %s" $virtual $early $late $real]
+  }
 }
 
 # Needs the tracks that the floorplan lays
@@ -38,10 +90,16 @@ proc load_design {{stage ""}} {
   } else {
     read_db $::results_dir/$stage.odb
   }
-  read_constraints
   if {$stage ne ""} {
+    source $::rc_file
     set_layers
   }
+
+  # Measure the tree on estimated wires before the constraints take its mean arrival
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_constraints
 }
 
 proc save_design {stage} {
@@ -78,13 +136,13 @@ proc compare_inst_names {a b} {
   return [string compare [$a getName] [$b getName]]
 }
 
-# Worst and total negative setup slack by capturing clock
-proc report_clock_slack {stage} {
+# Worst and total negative slack by capturing clock, setup (max) or hold (min) over every corner
+proc report_clock_slack {stage {delay max}} {
   set worst [dict create]
   set worst_end [dict create]
   set total [dict create]
   set count [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
     set clock [$path_end target_clk]
     set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
     set slack [sta::time_sta_ui [$path_end slack]]
@@ -93,15 +151,17 @@ proc report_clock_slack {stage} {
       dict set worst $name $slack
       dict set worst_end $name [get_full_name [[$path_end vertex] pin]]
     }
-    if {$slack < 0} {
-      dict set total $name [expr {[dict get $total $name] + $slack}]
-    } elseif {![dict exists $total $name]} {
+    if {![dict exists $total $name]} {
       dict set total $name 0.0
     }
+    if {$slack < 0} {
+      dict set total $name [expr {[dict get $total $name] + $slack}]
+    }
   }
-  set report [open [report_file $stage clock_slack] w]
+  set report [open [report_file $stage [expr {$delay eq "max" ? "clock_slack" : "clock_hold"}]] w]
   foreach name [lsort [dict keys $count]] {
-    set line [format "%-12s endpoints %6d  worst %8.3f ns  wns %8.3f ns  tns %10.3f ns  at %s" $name \
+    set line [format "%-4s %-12s endpoints %6d  worst %8.3f ns  wns %8.3f ns  tns %10.3f ns  at %s" \
+      [expr {$delay eq "max" ? "setup" : "hold"}] $name \
       [dict get $count $name] [dict get $worst $name] [expr {min(0.0, [dict get $worst $name])}] \
       [dict get $total $name] [dict get $worst_end $name]]
     puts $report $line
@@ -114,12 +174,16 @@ proc report_stage {stage} {
   report_design_area
   tee -file [report_file $stage area] {report_design_area}
   report_clock_slack $stage
+  if {[info exists ::timing_corners] && [llength $::timing_corners] > 1} {
+    report_clock_slack $stage min
+  }
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 3 > [report_file $stage setup]
   report_checks -path_delay min -group_path_count 3 -digits 3 > [report_file $stage hold]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file $stage electrical]
   check_setup -verbose > [report_file $stage setup_checks]
   report_clock_gating_checks $stage
+  puts "flow: [llength [unbuffered_ports]] switching ports without a buffer"
 }
 
 # Setup and hold of every clock gate's enable
@@ -142,4 +206,315 @@ proc report_clock_gating_checks {stage} {
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
+}
+
+proc is_buffer_master {master} {
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# True for a port net that only a tie cell, or a buffer of one, drives
+proc tied_net {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 0
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 1
+  }
+  set master [[$driver getInst] getMaster]
+  if {[string match *tie* [$master getName]]} {
+    return 1
+  }
+  if {[is_buffer_master $master]} {
+    set input_net [[[$driver getInst] getFirstInput] getNet]
+    return [expr {$input_net eq "NULL" || [tied_net $input_net]}]
+  }
+  return 0
+}
+
+# Ports that the constraints make clock sources, which the tree buffers
+proc clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_ports -quiet [get_full_name $source]] ne ""} {
+        lappend ports [get_full_name $source]
+      }
+    }
+  }
+  return $ports
+}
+
+# True if a port's net already has a buffer of its own at the port. Antenna diodes don't count.
+proc port_buffered {bterm} {
+  set net [$bterm getNet]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    return [expr {[llength $loads] == 1 && [is_buffer_master [[[lindex $loads 0] getInst] getMaster]]}]
+  }
+  return [expr {$driver ne "" && [is_buffer_master [[$driver getInst] getMaster]] && [llength $loads] == 0 && \
+    [llength [$net getBTerms]] == 1}]
+}
+
+# Switching ports without a buffer of their own. Tied outputs and unread inputs never switch.
+proc unbuffered_ports {} {
+  set clocks [clock_ports]
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clocks} {
+      continue
+    }
+    if {([$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 0) || \
+        ([$bterm getIoType] eq "OUTPUT" && [tied_net $net])} {
+      continue
+    }
+    if {![port_buffered $bterm]} {
+      lappend missing $bterm
+    }
+  }
+  return $missing
+}
+
+# Put a buffer at each switching port that has none. buffer_ports leaves out inputs under case
+# analysis and inputs that reach only a block's pins.
+proc buffer_every_port {buffer_cell} {
+  set ports [unbuffered_ports]
+  foreach bterm $ports {
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $buffer_cell -buffer_name port_buffer -net_name port_net
+  }
+  puts "flow: [llength $ports] port buffers inserted"
+}
+
+# Take the macros' clock pins off the clock ports' nets, and return them. The tree builder would
+# give them a branch of their own, far ahead of the registers.
+proc detach_macro_clocks {} {
+  set block [ord::get_db_block]
+  set detached {}
+  foreach port [clock_ports] {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        $iterm disconnect
+        lappend detached $iterm
+      }
+    }
+  }
+  return $detached
+}
+
+# Leaf nets of the tree: driven by a tree buffer, loading register clock pins alone
+proc clock_leaf_nets {max_loads} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer_master [[$driver getInst] getMaster]]} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads < 1 || $loads >= $max_loads || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && ([[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock] || \
+          [[[$iterm getInst] getMaster] getName] eq $::clock_gate_master)} {
+        set registers 0
+        break
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each detached macro clock pin on the nearest leaf net with room under the fanout limit, so
+# that the macro is clocked with the registers around it
+proc attach_macro_clocks {iterms max_loads} {
+  set leaves [clock_leaf_nets $max_loads]
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach net $leaves {
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads >= $max_loads} {
+        continue
+      }
+      lassign [inst_center [[net_driver $net] getInst]] driver_x driver_y
+      set span [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $span < $best_span} {
+        set best $net
+        set best_span $span
+      }
+    }
+    if {$best eq ""} {
+      error "flow: no clock leaf net has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    puts [format "flow: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$best getName] [microns $best_span]]
+  }
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Rising clock arrival at a pin, midway between early and late, or empty if no clock reaches it
+proc rise_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Register latency and spread at each corner, and each macro clock pin against the registers that
+# feed it or that it feeds (advance: how far the macro is clocked ahead of them)
+proc report_clock_tree {stage} {
+  set report [open [report_file $stage clock_tree] w]
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::clock_gate_master} {
+      lappend register_pins $pin
+    }
+  }
+  set arrival [dict create]
+  foreach scene $scenes {
+    set values {}
+    foreach pin $register_pins {
+      set time [rise_arrival $pin $scene]
+      if {$time ne ""} {
+        dict set arrival $scene [get_full_name $pin] $time
+        lappend values $time
+      }
+    }
+    set line [format "%-5s registers %5d  latency %.3f to %.3f ns, mean %.3f, spread %.3f" $scene [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    puts $report $line
+    puts "flow: $line"
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set inputs [get_pins -quiet -filter "direction == input" $name/*]
+    set outputs [get_pins -quiet -filter "direction == output" $name/*]
+    set group {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+      lappend group [get_full_name $pin]
+    }
+    foreach pin [get_fanout -from $outputs -endpoints_only] {
+      set cell [get_full_name [$pin instance]]
+      if {[get_pins -quiet $cell/CLK] ne ""} {
+        lappend group $cell/CLK
+      }
+    }
+    foreach clock_pin $::macro_clock_pins {
+      if {[get_pins -quiet $name/$clock_pin] eq ""} {
+        continue
+      }
+      foreach scene $scenes {
+        set time [rise_arrival [get_pins $name/$clock_pin] $scene]
+        set values {}
+        foreach pin [lsort -unique $group] {
+          if {[dict exists $arrival $scene $pin]} {
+            lappend values [dict get $arrival $scene $pin]
+          }
+        }
+        if {$time eq "" || [llength $values] == 0} {
+          continue
+        }
+        set line [format "%-5s %s/%s at %.3f ns, %d registers at %.3f, advance %.3f" $scene $name $clock_pin $time \
+          [llength $values] [mean $values] [expr {[mean $values] - $time}]]
+        puts $report $line
+        puts "flow: $line"
+      }
+    }
+  }
+  close $report
+}
+
+# Buffers that a net feeds, through buffers alone or inverters too
+proc buffers_behind {net {through_inverters 0}} {
+  set found {}
+  set todo [list $net]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] || ![is_buffer_master [$inst getMaster]] || \
+          (!$through_inverters && [string match *inv* $master])} {
+        continue
+      }
+      lappend found $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Rebuild the net behind a reset port's buffer as a balanced tree, with the clock tree builder on a
+# clock of its own that is deleted again. Hold padding at the root then serves every register alike,
+# where the repair's unbalanced tree spread the arrivals over 2 ns.
+proc build_reset_tree {port fanout} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set root [[lindex [$port_net getITerms] 0] getInst]
+  set root_net [[$root findITerm X] getNet]
+  set old [lmap inst [buffers_behind $root_net] {$inst getName}]
+  if {[llength $old] > 0} {
+    remove_buffers {*}$old
+  }
+  create_clock -name reset_tree -period 100.0 [get_pins [$root getName]/X]
+  clock_tree_synthesis -sink_clustering_size $fanout -apply_ndr none -clk_nets [list [$root_net getName]]
+  delete_clock [get_clocks reset_tree]
+  set buffers [buffers_behind $root_net 1]
+  foreach inst $buffers {
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        [$output getNet] setSigType SIGNAL
+      }
+    }
+  }
+  $root_net setSigType SIGNAL
+  puts "flow: $port tree of [llength $buffers] buffers in place of [llength $old]"
 }

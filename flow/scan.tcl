@@ -70,20 +70,6 @@ proc unscanned_flops {scan_map} {
   return $missed
 }
 
-proc is_buffer_master {master} {
-  set cell [get_lib_cells -quiet */[$master getName]]
-  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # Follow a clock pin back through buffers, inverters and clock gates to a port or a clock source
 proc clock_root {iterm} {
   set net [$iterm getNet]
@@ -117,28 +103,6 @@ proc clock_root {iterm} {
   error "flow: clock of [[$iterm getInst] getName] is deeper than 64 stages"
 }
 
-# True for a port net that only a tie cell, or a buffer of one, drives
-proc tied_net {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return 0
-    }
-  }
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return 1
-  }
-  set master [[$driver getInst] getMaster]
-  if {[string match *tie* [$master getName]]} {
-    return 1
-  }
-  if {[is_buffer_master $master]} {
-    set input_net [[[$driver getInst] getFirstInput] getNet]
-    return [expr {$input_net eq "NULL" || [tied_net $input_net]}]
-  }
-  return 0
-}
-
 # Scan ports whose input reads nothing and whose output is tied, by index
 proc free_scan_ports {in_pattern out_pattern} {
   set block [ord::get_db_block]
@@ -162,11 +126,6 @@ proc free_scan_ports {in_pattern out_pattern} {
     lappend ports [list $index $bterm $scan_out]
   }
   return [lsort -integer -index 0 $ports]
-}
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc pin_center {bterm} {
@@ -265,7 +224,21 @@ proc find_clock_sources {} {
   }
 }
 
-# Stitch chains by place, one clock root a chain, at most scan_chain_max flops each
+# True for a flop that may end a chain: one with an asynchronous reset, so that the scan output is
+# known from reset on, and no synchronizer's first stage
+proc chain_end_allowed {flop} {
+  if {[regexp $::sync_first_stage [$flop getName]]} {
+    return 0
+  }
+  set reset [$flop findITerm $::scan_reset_pin]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  return [expr {![tied_net [$reset getNet]]}]
+}
+
+# Stitch chains by place, each on the scan ports that scan_chain_ports gives its clock root, at most
+# scan_chain_max flops each
 proc stitch_scan_chains {report_path} {
   find_clock_sources
   set scan_masters [dict values $::scan_map]
@@ -275,44 +248,42 @@ proc stitch_scan_chains {report_path} {
       dict lappend groups [clock_root [$inst findITerm CLK]] $inst
     }
   }
-  set ports [free_scan_ports $::scan_in_ports $::scan_out_ports]
-  puts "flow: [dict size $groups] clock roots, [llength $ports] free scan port pairs"
+  set free [dict create]
+  foreach port [free_scan_ports $::scan_in_ports $::scan_out_ports] {
+    dict set free [lindex $port 0] [lrange $port 1 2]
+  }
+  puts "flow: [dict size $groups] clock roots, [dict size $free] free scan port pairs"
 
-  # Give each root the chains that its length needs, then spare ports to the longest chains
-  set chains [dict create]
-  set needed 0
+  # Hold the roots and ports to the fixed map
   dict for {root flops} $groups {
-    dict set chains $root [expr {([llength $flops] + $::scan_chain_max - 1) / $::scan_chain_max}]
-    incr needed [dict get $chains $root]
+    if {![dict exists $::scan_chain_ports $root]} {
+      error "flow: clock root $root of [llength $flops] scan flops has no scan ports in scan_chain_ports"
+    }
+    set count [llength [dict get $::scan_chain_ports $root]]
+    if {[llength $flops] > $count * $::scan_chain_max} {
+      error "flow: [llength $flops] scan flops on $root do not fit $count chains of $::scan_chain_max"
+    }
   }
-  if {$needed > [llength $ports]} {
-    error "flow: $needed chains needed, [llength $ports] scan port pairs free"
-  }
-  for {set spare [expr {[llength $ports] - $needed}]} {$spare > 0} {incr spare -1} {
-    set longest ""
-    dict for {root count} $chains {
-      set length [expr {double([llength [dict get $groups $root]]) / $count}]
-      if {$length > 1 && ($longest eq "" || $length > $best)} {
-        set longest $root
-        set best $length
+  dict for {root indices} $::scan_chain_ports {
+    if {![dict exists $groups $root]} {
+      error "flow: scan_chain_ports names $root, which clocks no scan flop"
+    }
+    foreach index $indices {
+      if {![dict exists $free $index]} {
+        error "flow: scan port pair $index of $root is not free"
       }
     }
-    if {$longest eq ""} {
-      break
-    }
-    dict incr chains $longest
   }
 
   set report [open $report_path w]
-  set port_index 0
-  foreach root [lsort [dict keys $chains]] {
+  dict for {root indices} $::scan_chain_ports {
     set ordered [serpentine [dict get $groups $root] [dbu $::scan_stripe_height]]
-    set count [dict get $chains $root]
+    set count [llength $indices]
     set size [expr {([llength $ordered] + $count - 1) / $count}]
     for {set part 0} {$part < $count} {incr part} {
       set chain [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-      lassign [lindex $ports $port_index] index scan_in scan_out
-      incr port_index
+      set index [lindex $indices $part]
+      lassign [dict get $free $index] scan_in scan_out
 
       # Run the chain from the end nearer its scan input
       set forward [expr {[distance [pin_center $scan_in] [inst_center [lindex $chain 0]]] + \
@@ -323,14 +294,14 @@ proc stitch_scan_chains {report_path} {
         set chain [lreverse $chain]
       }
 
-      # End no chain on a synchronizer's first stage
+      # End on the last flop that may end a chain
       for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-        if {![regexp $::sync_first_stage [[lindex $chain $last] getName]]} {
+        if {[chain_end_allowed [lindex $chain $last]]} {
           break
         }
       }
       if {$last < 0} {
-        error "flow: chain $index holds only synchronizer first stages"
+        error "flow: chain $index has no flop with a reset outside a synchronizer's first stage"
       }
       set end [lindex $chain $last]
       set chain [linsert [lreplace $chain $last $last] end $end]
@@ -346,7 +317,7 @@ proc stitch_scan_chains {report_path} {
       }
       drive_scan_out $scan_out $previous
       set line "chain $index root $root length [llength $chain] from [$scan_in getName] to [$scan_out getName]"
-      puts "flow: $line"
+      puts "flow: $line, ends on [$end getName]"
       puts $report $line
       foreach flop $chain {
         puts $report "  [$flop getName]"

@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 OPENROAD ?= openroad
@@ -14,22 +14,24 @@ EXTRA_top := $(PARTITION_LEF)
 .PHONY: place-partition place-top picture-partition picture-top check-floorplan-partition check-floorplan-top FORCE
 FORCE:
 
-place-partition: $(PARTITION_LEF)
+place-partition: $(BUILD)/partition/8_place.odb
 place-top: $(BUILD)/top/8_place.odb
 
 # A stage runs again when the hash of its inputs changes: its script, the level's settings, the
 # common procedures, the previous stage's database (or the netlist) and the constraints.
-# $(1) level, $(2) stage, $(3) previous stage, $(4) the stage's product
+# $(1) level, $(2) stage, $(3) previous stage's database, $(4) the stage's product,
+# $(5) script if not flow/$(1)/$(2).tcl, $(6) environment of the run
 define flow_stage
 $(BUILD)/$(1)/$(2).inputs: FORCE $(if $(3),$(BUILD)/$(1)/$(3).odb,$$(NETLIST_$(1))) $$(SDC_$(1)) $$(EXTRA_$(1))
 	@mkdir -p $$(@D)/logs
-	@sha256sum flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $$(filter-out FORCE,$$^) > $$@.new
+	@{ echo "$(6)"; sha256sum $(or $(5),flow/$(1)/$(2).tcl) flow/$(1)/settings.tcl $(FLOW_COMMON) \
+	  $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(4): $(BUILD)/$(1)/$(2).inputs
 	@echo "flow: $(1) $(2)"
-	@FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$$(NETLIST_$(1)) FLOW_SDC=$$(SDC_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) \
-	  $$(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	@FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$$(NETLIST_$(1)) FLOW_SDC=$$(SDC_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) $(6) \
+	  $$(PNR_RUN) $(or $(5),flow/$(1)/$(2).tcl) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; rm -f $$@; exit 1; }
 	@grep -h "^flow:" $(BUILD)/$(1)/logs/$(2).log || true
 
@@ -50,7 +52,34 @@ endef
 
 $(call flow_level,partition)
 $(call flow_level,top)
-$(eval $(call flow_stage,partition,9_abstract,8_place,$(PARTITION_LEF)))
+# Partition back end: tree, routing, the final layout, its abstract and a timing view a corner
+PARTITION_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/partition/fca_partition_$(corner).lib)
+$(eval $(call flow_stage,partition,9_cts,8_place,$(BUILD)/partition/9_cts.odb))
+$(eval $(call flow_stage,partition,10_route,9_cts,$(BUILD)/partition/10_route.odb))
+$(eval $(call flow_stage,partition,11_finish,10_route,$(BUILD)/partition/11_finish.odb))
+$(eval $(call flow_stage,partition,12_abstract,11_finish,$(PARTITION_LEF)))
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,13_views_$(corner),11_finish,\
+  $(BUILD)/partition/fca_partition_$(corner).lib,flow/partition/13_views.tcl,FLOW_CORNER=$(corner))))
+
+.PHONY: route-partition views-partition gds-partition
+route-partition: $(BUILD)/partition/11_finish.odb
+views-partition: $(PARTITION_LEF) $(PARTITION_VIEWS)
+gds-partition: $(BUILD)/partition/final.gds
+
+# Merge the kit's cell and SRAM layouts into the final DEF, read in place with the LEFs of the layout
+KLAYOUT ?= klayout
+PARTITION_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+PNR_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+PARTITION_GDS_LEFS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+$(BUILD)/partition/final.gds: $(BUILD)/partition/11_finish.odb flow/merge_gds.py
+	@echo "flow: partition GDS"
+	@$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/partition/final.def -rd gds_file=$@ \
+	  -rd lef_files="$(PARTITION_GDS_LEFS)" -rd cell_layouts="$(PARTITION_GDS_CELLS)" \
+	  -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map > $(BUILD)/partition/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/partition/logs/gds.log; rm -f $@; exit 1; }
+	@grep -h "^flow:" $(BUILD)/partition/logs/gds.log
 
 # Pictures and floorplan checks of the placed levels
 define flow_views
@@ -65,3 +94,9 @@ endef
 
 $(eval $(call flow_views,partition))
 $(eval $(call flow_views,top))
+
+.PHONY: picture-partition-routed
+picture-partition-routed: $(BUILD)/partition/11_finish.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=partition FLOW_RESULTS=$(BUILD)/partition PICTURE_WIRES=1 \
+	  PICTURE_DEF=$(BUILD)/partition/final.def PICTURE_IMAGE=doc/images/partition_routed.png \
+	  $(OPENROAD) -no_splash -exit scripts/picture.tcl

@@ -4,9 +4,11 @@
 # point is about 650 cells of the netlist, and the clock tree and hold buffers still to come add
 # about one point.
 #
-# Seen to fail on a bad input: a copy of build/partition/8_place.def whose elastic buffer line had
-# its orientation N changed to E (sed) failed keep-outs and the elastic buffer's orientation, and the
-# script exited 1 (first partition placement run record).
+# Seen to fail, with exit 1, on these bad inputs:
+#   the partition's placed DEF with the elastic buffer turned to E (keep-outs, orientation)
+#   the top's placed DEF from before the fixed scan port map (chains 11 and 15, port buffers)
+#   the partition's final DEF with one signal wire moved to TopMetal1 (signal wires)
+# The placement and routing run records give their output.
 
 source flow/common.tcl
 set level [flow_env CHECK_LEVEL partition]
@@ -458,10 +460,38 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     }
   }
   incr chained $length
+
+  # The tail must be known from reset on, and never a synchronizer's first stage
   set ends_on_sync [expr {$last ne "" && [regexp $sync_first_stage [$last getName]]}]
+  set ends_unreset 1
+  if {$last ne "" && [$last findITerm $scan_reset_pin] ne "NULL"} {
+    set reset_net [[$last findITerm $scan_reset_pin] getNet]
+    set ends_unreset [expr {$reset_net eq "NULL" || [tied_net $reset_net]}]
+  }
+
+  # Each root keeps its fixed ports
+  regexp {\[(\d+)\]$} [$bterm getName] -> index
+  set mapped ""
+  dict for {root indices} $scan_chain_ports {
+    if {$index in $indices} {
+      set mapped $root
+    }
+  }
+  set on_map [expr {[dict size $roots] == 1 && [lindex [dict keys $roots] 0] eq $mapped}]
+
   set line "[$bterm getName] to [expr {$tail eq "" ? "no scan output" : $tail}], $length flops, roots [dict keys $roots]"
-  set ok [expr {$tail ne "" && $length <= $scan_chain_max && [dict size $roots] == 1 && !$ends_on_sync}]
-  verdict $ok "chain [$bterm getName]" "$line[expr {$ends_on_sync ? ", ends on [$last getName]" : ""}]"
+  if {$ends_on_sync} {
+    append line ", ends on the synchronizer stage [$last getName]"
+  }
+  if {$ends_unreset} {
+    append line ", ends on [$last getName] without reset"
+  }
+  if {!$on_map} {
+    append line ", port map gives [expr {$mapped eq "" ? "no root" : $mapped}]"
+  }
+  set ok [expr {$tail ne "" && $length <= $scan_chain_max && [dict size $roots] == 1 && !$ends_on_sync && \
+    !$ends_unreset && $on_map}]
+  verdict $ok "chain [$bterm getName]" $line
 }
 verdict [expr {$chained == $scan_flops && $chains > 0}] "chains cover" "$chained of $scan_flops scan flops in $chains chains"
 
@@ -483,6 +513,11 @@ if {$level eq "top"} {
   verdict [expr {$passing == 2 * $partition_count}] "partition chains" \
     "$passing scan inputs reach partition scan inputs, [expr {2 * $partition_count}] expected"
 }
+
+# A buffer at each switching port
+set unbuffered [unbuffered_ports]
+verdict [expr {[llength $unbuffered] == 0}] "port buffers" \
+  "[llength $unbuffered] switching ports without a buffer[expr {[llength $unbuffered] ? ", such as [[lindex $unbuffered 0] getName]" : ""}]"
 
 # Scan enable buffer tree, inverter pairs included
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
@@ -521,19 +556,24 @@ foreach net [$block getNets] {
   }
 }
 verdict [expr {$highest_supply eq $limit_supply}] "supply layers" "grid reaches $highest_supply, limit $limit_supply"
+
+# Signal wires, read from the routed nets of the DEF
 set high_signal 0
 set limit_level [[$tech findLayer $limit_signal] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit_level} {
+set channel [open $def_file]
+set def_text [read $channel]
+close $channel
+set nets_start [string first "\nNETS " $def_text]
+set nets_end [string first "\nEND NETS" $def_text]
+if {$nets_start >= 0 && $nets_end > $nets_start} {
+  foreach {- layer_name} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} [string range $def_text $nets_start $nets_end]] {
+    set layer [$tech findLayer $layer_name]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
       incr high_signal
     }
   }
 }
-verdict [expr {$high_signal == 0}] "signal wires" "$high_signal signal shapes above $limit_signal"
+verdict [expr {$high_signal == 0}] "signal wires" "$high_signal signal wires above $limit_signal"
 
 puts "check: $level $passed passed, $failed failed"
 puts "$passed passed, $failed failed"

@@ -17,12 +17,21 @@ foreach lef $macro_lefs {
 }
 read_def $def_file
 
-# Show every cell, however small, with macros and pins; hide rails, straps and routing
+# Show every cell, however small, with macros and pins. A placed layout hides rails, straps and
+# routing; a routed one shows its signal wires and hides the supply grid above them.
 set options {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-  lappend options -display_option [list Layers/$layer false]
+if {[flow_env PICTURE_WIRES 0]} {
+  foreach layer {TopMetal1 TopMetal2} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  lappend options -display_option {Nets/Power false}
+  lappend options -display_option {Nets/Ground false}
+} else {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  lappend options -display_option {Nets/Signal false}
 }
-lappend options -display_option {Nets/Signal false}
 lappend options -display_option {{Misc/Detailed view} true}
 
 # Narrow the picture until the file is small enough for the documents

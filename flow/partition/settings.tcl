@@ -6,21 +6,41 @@ set results_dir [flow_env FLOW_RESULTS build/partition]
 set netlist [flow_env FLOW_NETLIST build/synth/fca_partition/synth.v]
 set sdc_file [flow_env FLOW_SDC constraints/fca_partition.sdc]
 
-# Kit views at the slow corner
+# The LEFs that sign-off reads, the platform's where it has them. Its technology LEF differs from
+# the kit's in via rules and the TopMetal1 pitch.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_dir [flow_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set elastic_master RM_IHPSG13_2P_1024x32_c2_bm_bist
 set state_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set macro_masters [list $elastic_master $state_master]
 set macro_lefs {}
-set liberty_files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
-  lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
-  lappend liberty_files $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  if {[file exists $platform_dir/lef/$master.lef]} {
+    lappend macro_lefs $platform_dir/lef/$master.lef
+  } else {
+    lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+  }
 }
-set rc_file [flow_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
+
+# Liberty by corner. Placement times the slow corner alone; the SRAMs' fast views are at -55 C.
+set liberty_by_corner [dict create]
+foreach {corner cell_corner sram_corner} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  typ typ_1p20V_25C typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  set files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+  foreach master $macro_masters {
+    lappend files $kit_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
+  }
+  dict set liberty_by_corner $corner $files
+}
+set liberty_files [dict get $liberty_by_corner slow]
+set rc_file $platform_dir/setRC.tcl
 set clock_gate_master sg13g2_slgcp_1
+set macro_clock_pins {A_CLK B_CLK}
 
 # Routing layers
 set signal_layers Metal2-Metal5
@@ -72,8 +92,39 @@ set scan_enable_port scan_en
 set scan_in_ports scan_in*
 set scan_out_ports scan_out*
 set scan_chain_max 1024
+set scan_reset_pin RESET_B
 set scan_stripe_height 40.0
 set sync_first_stage {[./]stage1([$_\[.]|$)}
 
+# Chains by clock root, on fixed scan port pairs
+set scan_chain_ports {
+  clk {0 1}
+}
+
 # 6_global_place and 8_place
+set port_buffer sg13g2_buf_4
 set place_density 0.60
+
+# 9_cts: the fanout limit binds the tree too. Hold is repaired with margin because the SRAMs'
+# inputs need about 1 ns of hold.
+set clock_fanout 8
+set setup_margin 0.15
+set hold_margin 0.1
+
+# The reset port's net is built as a balanced tree. The constraints give the top's fast launch
+# clock the partition registers' mean arrival as its latency.
+set reset_ports rst_n
+set virtual_clock_follows {clk_fast clk_quarter}
+
+# 10_route: global route room by layer, as IHP's crowded Metal2 needs. Decap of 20 pF stands where
+# the grid sags, the cells taken at about 28 and 14 fF by their gate area.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set decap_cells {sg13g2_decap_8 0.028 sg13g2_decap_4 0.014}
+set decap_target 20.0
+set route_iterations 64
+
+# 11_finish: fillers alone, no decap
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules

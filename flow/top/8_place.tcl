@@ -9,8 +9,12 @@ global_placement -timing_driven -incremental -density $place_density
 
 # Buffer the ports, then repair slew, load and fanout, which builds the scan enable's buffer tree
 buffer_ports
+buffer_every_port $port_buffer
 estimate_parasitics -placement
 repair_design
+
+# Buffer the ports whose nets the repair split
+buffer_every_port $port_buffer
 
 # Legalize
 detailed_placement

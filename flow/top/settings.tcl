@@ -7,10 +7,13 @@ set netlist [flow_env FLOW_NETLIST build/synth/fca_top/synth.v]
 set sdc_file [flow_env FLOW_SDC constraints/fca_top.sdc]
 set partition_lef [flow_env FLOW_PARTITION_LEF build/partition/fca_partition.lef]
 
-# Kit views at the slow corner, and the partition's abstract
+# The LEFs that sign-off reads, the platform's where it has them, the partition's abstract, and
+# Liberty at the slow corner. The platform's technology LEF differs from the kit's in via rules and
+# the TopMetal1 pitch.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_dir [flow_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set partition_master fca_partition
 set frame_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set filter_master RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -18,11 +21,16 @@ set macro_masters [list $frame_master $filter_master]
 set macro_lefs {}
 set liberty_files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
-  lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+  if {[file exists $platform_dir/lef/$master.lef]} {
+    lappend macro_lefs $platform_dir/lef/$master.lef
+  } else {
+    lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+  }
   lappend liberty_files $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+set liberty_by_corner [dict create slow $liberty_files]
 lappend macro_lefs $partition_lef
-set rc_file [flow_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
+set rc_file $platform_dir/setRC.tcl
 set clock_gate_master sg13g2_slgcp_1
 
 # Routing layers
@@ -89,10 +97,20 @@ set scan_enable_port scan_en
 set scan_in_ports scan_in*
 set scan_out_ports scan_out*
 set scan_chain_max 1024
+set scan_reset_pin RESET_B
 set scan_stripe_height 40.0
 set sync_first_stage {[./]stage1([$_\[.]|$)}
 
+# Chains by clock root, on fixed scan port pairs. The register clock's chain takes [15], which the
+# constraints time on clk_reg. Pairs [7:0] carry the partitions' chains.
+set scan_chain_ports {
+  clk {8 9 10}
+  u_divider.u_half_gate.u_cell/GCLK {11 12 13 14}
+  clk_reg {15}
+}
+
 # 6_global_place and 8_place, at the density that sized the bands
+set port_buffer sg13g2_buf_4
 set clock_edge_cells {u_divider.* u_sync_control.sync_sample*}
 set clock_edge_width 150.0
 set clock_edge_height 240.0

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/partition/settings.tcl
-load_design 8_place
+load_design final
 
 # Write the LEF that the top places
 set abstract [flow_env FLOW_PARTITION_LEF $results_dir/fca_partition.lef]

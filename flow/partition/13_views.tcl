@@ -1,0 +1,23 @@
+# Partition timing view
+
+source flow/common.tcl
+source flow/partition/settings.tcl
+
+# Write one corner a session, since a view written beside other corners takes the slow corner's
+# clock to output. The constraints leave out the ports' driving cell for views, which would
+# otherwise count into every arc.
+set corner [flow_env FLOW_CORNER slow]
+set timing_corners [list $corner]
+set ::env(TIMING_VIEWS) 1
+set clock_tree_built 1
+load_design final
+
+# Time the extracted layout
+read_spef $results_dir/final.spef
+read_constraints
+report_clock_slack 13_views_$corner
+report_clock_slack 13_views_$corner min
+
+set view $results_dir/fca_partition_$corner.lib
+write_timing_model -library_name fca_partition_$corner -cell_name fca_partition $view
+puts "flow: wrote $view"
