@@ -68,11 +68,11 @@ if {$mode eq "shift"} {
   # Count the fast launch from the quarter registers' mean arrival, as
   # at_mean_arrival does for a real clock. A session with several corners
   # names the one to take in ::arrival_corner.
-  set arrival_corner {}
+  set quarter_corner {}
   if {[info exists ::arrival_corner]} {
-    set arrival_corner $::arrival_corner
+    set quarter_corner $::arrival_corner
   }
-  set arrival [mean_clock_arrival clk_quarter {*}$arrival_corner]
+  set arrival [mean_clock_arrival clk_quarter {*}$quarter_corner]
   if {$arrival != 0.0} {
     set_clock_latency -source $arrival [get_clocks clk_fast]
   }

@@ -29,15 +29,9 @@ proc read_libraries {} {
   }
 }
 
-# Name the corner whose mean clock arrival the constraints take in a session of several corners.
-# The constraints set arrival_corner empty before they read it, at global scope, so a write trace
-# keeps the name.
+# Name the corner whose mean clock arrival the constraints take in a session of several corners
 proc set_arrival_corner {corner} {
-  foreach trace [trace info variable ::arrival_corner] {
-    trace remove variable ::arrival_corner {*}$trace
-  }
   set ::arrival_corner $corner
-  trace add variable ::arrival_corner write [list apply {{corner args} {set ::arrival_corner $corner}} $corner]
 }
 
 # Behind a tree, the constraints count port delays from the registers' mean clock arrival
