@@ -1,0 +1,10 @@
+run,level,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,record
+synth_1,fca_partition,adb3b9d,synthesis,+0.52,0.00,,,,552117,runs/synthesis.rst
+synth_1,fca_top,adb3b9d,synthesis,-1.03,,,,,820337,runs/synthesis.rst
+place_partition_1,fca_partition,489fa89,8_place,0.000,0.000,,0.0998,,588028,runs/place_partition_1.rst
+place_top_1,fca_top,489fa89,8_place,-4.604,-7.277,,0.0997,,5399269,runs/place_top_1.rst
+place_partition_2,fca_partition,3d32ce0,8_place,0.000,0.000,,0.0998,,588043,runs/place_top_2.rst
+place_top_2,fca_top,3d32ce0,8_place,0.000,0.000,,0.0999,,5403606,runs/place_top_2.rst
+route_partition_1,fca_partition,3d32ce0,9_cts,0.000,0.000,0.000,,,605535,runs/route_partition_1.rst
+route_partition_1,fca_partition,3d32ce0,10_route,0.000,0.000,-0.003,0,0,,runs/route_partition_1.rst
+route_partition_1,fca_partition,3d32ce0,11_finish,0.000,0.000,0.000,0,0,606845,runs/route_partition_1.rst
