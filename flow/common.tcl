@@ -316,11 +316,48 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
-# Leaf nets of the tree: driven by a tree buffer, loading register clock pins alone
+# Nets that the clock ports reach through buffers and inverters alone, each with its number of
+# inversions modulo 2. A clock gate ends the walk, so none of these nets is gated.
+proc ungated_clock_nets {} {
+  set block [ord::get_db_block]
+  set reached [dict create]
+  set queue {}
+  foreach port [clock_ports] {
+    lappend queue [list [[$block findBTerm $port] getNet] 0]
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if {[dict exists $reached [$net getName]]} {
+      continue
+    }
+    dict set reached [$net getName] $inverted
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || ![is_buffer_master $master]} {
+        continue
+      }
+      set odd [get_property [lindex [get_lib_cells */[$master getName]] 0] is_inverter]
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ $odd}]]
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+# Leaf nets of the ungated tree: driven by a tree buffer with no net inversion, loading register
+# clock pins alone. A leaf behind a clock gate would clock a macro only while the gate is open.
 proc clock_leaf_nets {max_loads} {
   set leaves {}
+  set ungated [ungated_clock_nets]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {![dict exists $ungated [$net getName]] || [dict get $ungated [$net getName]]} {
       continue
     }
     set driver [net_driver $net]
