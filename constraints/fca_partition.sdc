@@ -124,14 +124,13 @@ if {$mode ne "shift"} {
   set_input_delay {*}$quarter -max $scan_budget [get_ports {scan_in[*]}]
   set_input_delay {*}$quarter -min 0.0 [get_ports {scan_in[*]}]
 }
-if {$mode eq "func"} {
-  # Leave the chain tails untimed in the functional mode. Only the tester reads
-  # scan_out, and only in shift, where it is timed.
-  set_false_path -to [get_ports {scan_out[*]}]
-}
-if {$mode eq "flow"} {
+if {$mode ne "shift"} {
+  # Time the chain tails with the same budget. Each leaves a flop through a
+  # buffer, so the budget costs nothing.
   set_output_delay {*}$quarter -max $scan_budget [get_ports {scan_out[*]}]
   set_output_delay {*}$quarter -min 0.0 [get_ports {scan_out[*]}]
+}
+if {$mode eq "flow"} {
   # Leave scan_en untimed in the flow. It switches only while the clocks are
   # stopped between shift and capture.
   set_false_path -from [get_ports scan_en]

@@ -153,16 +153,15 @@ if {$mode ne "shift"} {
   set_input_delay {*}$register -max $register_scan_budget $register_scan_input
   set_input_delay {*}$register -min 0.0 $register_scan_input
 }
-if {$mode eq "func"} {
-  # Leave the chain tails untimed in the functional mode. Only the tester reads
-  # scan_out, and only in shift, where it is timed.
-  set_false_path -to [get_ports {scan_out[*]}]
-}
-if {$mode eq "flow"} {
+if {$mode ne "shift"} {
+  # Time the chain tails with the same budgets. Each leaves a flop through a
+  # buffer, so the budget costs nothing.
   set_output_delay {*}$fast -max $scan_budget $fast_scan_outputs
   set_output_delay {*}$fast -min 0.0 $fast_scan_outputs
   set_output_delay {*}$register -max $register_scan_budget $register_scan_output
   set_output_delay {*}$register -min 0.0 $register_scan_output
+}
+if {$mode eq "flow"} {
   # Leave scan_en untimed in the flow. It switches only while the clocks are
   # stopped between shift and capture.
   set_false_path -from [get_ports scan_en]

@@ -95,6 +95,14 @@ input_ns = [0.0, 11.851]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Scan outputs outside shift, 40% of the quarter period
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 11.851]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Every port in scan shift, 40% of the scan clock
 [[timing.port]]
 name = "*"
@@ -109,3 +117,9 @@ load_ff = 10
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The forward port never sets its forward bit
+[[allow]]
+what = "constant_output"
+names = ["cfg_fwd_addr[8]"]
+reason = "an access is forwarded west with bit 8 cleared, so the west partition always serves it locally (partition chapter, Configuration link)"

@@ -42,6 +42,14 @@ input_ns = [0.0, 2.962]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Scan outputs outside shift, 40% of the fast period
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.962]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Scan chains are stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
