@@ -72,6 +72,12 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Forwarded address bit
+# An inner partition clears bit 8 of every access that it forwards west, so
+# the outer partitions' cfg_addr[8] is constant. Their timing view gives the
+# tied output no arc, so the constant is stated here.
+set_case_analysis 0 [get_pins {u_partition0/cfg_addr[8] u_partition2/cfg_addr[8]}]
+
 # Port drive and load
 if {![info exists ::env(TIMING_VIEWS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
