@@ -262,8 +262,8 @@ Power
      - IR drop share
    * - ``fca_partition``
      - Metal1 to Metal5
-     - Metal1 rails, Metal5 and TopMetal1 straps, Metal5 over each SRAM's
-       Metal4 supply pins
+     - Metal1 rails, TopMetal1 straps, Metal5 over each SRAM's Metal4
+       supply pins
      - 1.5%
    * - ``fca_top``
      - Metal1 to TopMetal1
@@ -273,6 +273,13 @@ Power
 
 The drops of the two levels add, so each keeps half of the 3% per rail. The
 top is fed at the die-edge ends of its TopMetal2 straps.
+
+Metal5 runs horizontally in this kit, like the Metal1 rails, so core straps
+on Metal5 would cross no rail. In the partition the rails therefore climb
+straight to the vertical TopMetal1 straps, and Metal5 carries supply over
+the SRAMs, where it crosses their upright Metal4 pins and ties them up to
+TopMetal1. The partition's grid thus stands on Metal5 and TopMetal1 as the
+specification asks, with Metal5 used where it can connect.
 
 Scan and clock gating
 ---------------------
