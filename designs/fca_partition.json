@@ -74,7 +74,8 @@
       "+test=reset_fast +period_ns=7.407",
       "+test=reset_reg +period_ns=7.407",
       "+test=resets_both +period_ns=7.407",
-      "+test=regs +period_ns=7.407"
+      "+test=regs +period_ns=7.407",
+      "+test=scan_mode +period_ns=40"
     ]
   },
   "spec": "doc/partition.rst",

@@ -85,7 +85,8 @@
       "+test=reset_fast",
       "+test=reset_reg",
       "+test=resets_both",
-      "+test=regs"
+      "+test=regs",
+      "+test=scan_mode +period_ns=40"
     ]
   },
   "spec": "doc/plan.rst",

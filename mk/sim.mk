@@ -1,6 +1,6 @@
 # Top-level testbench
 
-BENCH_RUNS := workload channels overflow limits bins resync phase reset_fast reset_reg resets_both regs
+BENCH_RUNS := workload channels overflow limits bins resync phase reset_fast reset_reg resets_both regs scan_mode
 BENCH_FOLDER := $(BUILD)/bench/top
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS := $(addprefix $(SRAM_MODEL_DIR)/, \
@@ -21,10 +21,12 @@ $(BENCH_PROGRAM): $(BENCH_SOURCES)
 	@echo "bench: building in $(BENCH_FOLDER), log build.log"
 	@cd $(BENCH_FOLDER) && $(SIM_BUILD) $(abspath $(BENCH_SOURCES)) > build.log 2>&1 || { tail -20 build.log; exit 1; }
 
-# Runs start from the project's root, where the bench finds its cases
+# Runs start from the project's root, where the bench finds its cases. The scan run clocks clk at
+# the tester's 25 MHz.
+BENCH_ARGS_scan_mode := +period_ns=40
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_PROGRAM) $(BENCH_CASES)
 	@echo "bench: run $*, log $(BENCH_FOLDER)/$*.log"
-	@$(BENCH_PROGRAM) +test=$* > $(BENCH_FOLDER)/$*.log 2>&1; status=$$?; \
+	@$(BENCH_PROGRAM) +test=$* $(BENCH_ARGS_$*) > $(BENCH_FOLDER)/$*.log 2>&1; status=$$?; \
 	  grep -h -e '^FIGURE' -e '^ERROR' -e '^bins:' $(BENCH_FOLDER)/$*.log | head -20; \
 	  verdict=$$(grep '^BENCH ' $(BENCH_FOLDER)/$*.log | tail -1); \
 	  echo "bench: $* $$verdict"; \

@@ -24,6 +24,7 @@ module fca_tb;
   logic        reg_write = 1'b0;
   logic [11:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
+  logic        scan_mode = 1'b0;
   logic [3:0]  in_ready;
   logic [3:0]  in_phase;
   logic [13:0] out_i;
@@ -54,7 +55,7 @@ module fca_tb;
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .scan_en    (1'b0),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .scan_in    (16'h0000),
     .scan_out   (scan_out)
   );
@@ -94,6 +95,7 @@ module fca_tb;
   fca_tb_divider u_divider (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
     .judging       (judging),
     .frame_sync    (frame_sync),
     .in_phase      (in_phase),
@@ -356,7 +358,8 @@ module fca_tb;
   // every fourth quarter edge, channels in turn. Channel 15 of the west partitions stays idle.
   // The limits feed sends full-scale values, whose sign changes every 64 quarter edges on channels
   // 0 to 7 and every 1024 on the others, floods channel 3 of partition 1 and starves channel 5 of
-  // partition 3 after the burst.
+  // partition 3 after the burst. Q is the complement of I on channels 0 to 7 and equal to it on
+  // the others, so that both parts of channels c and c + 8 reach opposite full scales.
   localparam int IDLE_CHANNEL = 15;
 
   function automatic logic [31:0] formula_row(input int partition, input int quarter, input int start,
@@ -382,7 +385,7 @@ module fca_tb;
       if (index >= FORMULA_BURST && partition == 3 && channel == 5)
         return '0;
       value_i = quarter / (channel < 8 ? 64 : 1024) % 2 == 1 ? 2047 : -2048;
-      value_q = -1 - value_i;
+      value_q = channel < 8 ? -1 - value_i : value_i;
     end else begin
       value_i = (quarter * 29 + partition * 71 + channel * 5) % 3001 - 1500;
       value_q = (quarter * 53 + partition * 17 + channel * 11 + 1000) % 3001 - 1500;
@@ -912,11 +915,14 @@ module fca_tb;
       miss($sformatf("only %0d of %0d blocks compared", compared_blocks - target + count, count));
   endtask
 
-  // Start the restart case and compare a few blocks before any reset
+  // Start the restart case with its resync and compare a few blocks before any reset
   task automatic start_traffic;
     load_case("restart");
     start_up();
     u_monitor.restart(first_sync);
+    fork
+      case_syncs();
+    join_none
     feeding = 1'b1;
     load_coefficients();
     forbid_valid = 1'b0;
@@ -924,12 +930,16 @@ module fca_tb;
     wait_compared(RESTART_BLOCKS);
   endtask
 
-  // After rst_n: sync, then compare the restart case again from its start
+  // After rst_n: sync, then compare the restart case again from its start. Its resync cancels a
+  // visit in the first frame while the state memories still hold words from before the reset.
   task automatic sync_and_compare;
     reg_expect(CONTROL, 32'hffffffff, 32'h0, "CONTROL after rst_n");
     send_sync(fast_edge + 20);
     first_sync = sync_edge;
     u_monitor.restart(first_sync);
+    fork
+      case_syncs();
+    join_none
     reg_write_word(CONTROL, 32'h1);
     expect_status(RESYNC | RUNNING, "STATUS after rst_n and a sync");
     wait_compared(RESTART_BLOCKS);
@@ -1168,9 +1178,67 @@ module fca_tb;
     $display("phase: syncs 2 to 4 fast cycles apart and a 9-cycle pulse checked");
   endtask
 
+  // Check scan mode at the ports. Every fast edge passes the dividers, and every reset, the partition
+  // reset included, follows rst_n without a synchronizer, so a sync at the first edge after the
+  // release is taken.
+  task automatic test_scan_mode;
+    logic [31:0] got;
+    #1;
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    fast_cycles(4);
+    judging = 1'b1;
+    fast_cycles(2);
+    rst_n = 1'b1;
+    rst_reg_n = 1'b1;
+    frame_sync = 1'b1;
+    @(negedge clk);
+    frame_sync = 1'b0;
+    fast_cycles(40);
+    if (sync_edge != fast_edge - 40)
+      miss($sformatf("the divider model took no sync at the first edge after the release (sync at %0d)",
+                     sync_edge));
+    $display("scan: sync at fast edge %0d, the first after rst_n rose", sync_edge);
+
+    // Registers through the bypassed synchronizers
+    reg_expect(ID, 32'hffffffff, ID_VALUE, "ID in scan mode");
+    // The assembler samples the partitions' streams on the divider's count, which scan mode
+    // does not follow, so FRAME_ERROR has no meaning here
+    reg_expect(STATUS, RESYNC | RUNNING, RESYNC | RUNNING, "STATUS after the sync in scan mode");
+    reg_write_word(CONTROL, 32'h0);
+    reg_expect(CONTROL, 32'hffffffff, 32'h0, "CONTROL in scan mode");
+
+    // rst_n for its minimum length from an arbitrary point of the cycle
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    #0.1;
+    if (in_ready !== 4'b0000 || in_phase !== 4'b0000)
+      miss($sformatf("in_ready %b, in_phase %b just after rst_n fell in scan mode", in_ready, in_phase));
+    #(period_ns);
+    rst_n = 1'b1;
+    fast_cycles(60);
+    reg_expect(CONTROL, 32'hffffffff, 32'h0, "CONTROL after rst_n in scan mode");
+    reg_expect(STATUS, RESYNC, 32'h0, "STATUS after rst_n in scan mode");
+
+    // rst_reg_n for its minimum length, then an access
+    @(negedge clk_reg);
+    #(0.4 * REG_PERIOD_NS);
+    rst_reg_n = 1'b0;
+    #(REG_PERIOD_NS);
+    rst_reg_n = 1'b1;
+    reg_read_word(ID, got);
+    if (got !== ID_VALUE)
+      miss($sformatf("ID read after rst_reg_n in scan mode returned 0x%08h", got));
+    fast_cycles(20);
+    $display("scan: %0d fast edges in scan mode checked", fast_edge);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     $display("bench: test=%s", test);
+    if (test == "scan_mode")
+      scan_mode = 1'b1;
     case (test)
       "workload":    test_workload();
       "channels":    test_channels();
@@ -1183,6 +1251,7 @@ module fca_tb;
       "reset_reg":   test_reset(1'b0, 1'b1);
       "resets_both": test_reset(1'b1, 1'b1);
       "regs":        test_regs();
+      "scan_mode":   test_scan_mode();
       default:       miss($sformatf("no test named %s", test));
     endcase
     finish_run();

@@ -5,6 +5,7 @@
 module fca_tb_divider (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_mode,
   input  logic       judging,
   input  logic       frame_sync,
   input  logic [3:0] in_phase,
@@ -28,6 +29,7 @@ module fca_tb_divider (
   int   last_quarter_edge = -100;
   int   last_half_edge = -100;
   int   last_phase_change = -100;
+  int   release_edge = -1;
   logic [3:0] phase_before = 4'b0000;
   logic [3:0] ready_before = 4'b0000;
 
@@ -70,9 +72,12 @@ module fca_tb_divider (
     if (sync_seen)
       known = 1'b1;
 
-    // Take a sync where frame_sync rises, from the third fast edge after rst_n rises
+    // Take a sync where frame_sync rises, from the third fast edge after rst_n rises, or from the
+    // first in scan mode, where the fast reset is not synchronized
     since_release = rst_n ? since_release + 1 : 0;
-    sync_seen = since_release >= 3 && frame_sync && !sync_before;
+    if (since_release == 1)
+      release_edge = fast_edge;
+    sync_seen = since_release >= (scan_mode ? 1 : 3) && frame_sync && !sync_before;
     sync_before = frame_sync;
     if (sync_seen)
       sync_edge = fast_edge;
@@ -100,10 +105,34 @@ module fca_tb_divider (
     end
   end
 
+  // In scan mode every fast edge is a quarter edge, and the partitions leave reset with rst_n
+  task automatic check_scan;
+    if (!rst_n || since_release == 0) begin
+      if (in_ready !== 4'b0000 || in_phase !== 4'b0000)
+        miss($sformatf("in_ready %b, in_phase %b in scan mode while rst_n is or was just low", in_ready, in_phase));
+    end else if (since_release == 1) begin
+      if (in_ready !== 4'b1111 || in_phase !== 4'b0000)
+        miss($sformatf("in_ready %b, in_phase %b at the first fast edge after rst_n rose in scan mode", in_ready,
+                       in_phase));
+    end else begin
+      if (in_ready !== 4'b1111)
+        miss($sformatf("in_ready %b in scan mode at fast edge %0d", in_ready, fast_edge));
+      if (sync_edge >= release_edge && fast_edge == sync_edge + 5) begin
+        if (in_phase !== 4'b0000)
+          miss($sformatf("in_phase %b at Q0 of the sync at fast edge %0d in scan mode, expected 0", in_phase,
+                         sync_edge));
+      end else if (in_phase !== ~phase_before) begin
+        miss($sformatf("in_phase %b did not toggle at fast edge %0d in scan mode", in_phase, fast_edge));
+      end
+    end
+  endtask
+
   // Check in_ready and in_phase after each fast edge: low until Q0, then in_phase is bit 0 of the
   // slot count, which Q0 of every sync sets to 0 and every other quarter edge steps
   always @(negedge clk) begin
-    if (judging) begin
+    if (judging && scan_mode)
+      check_scan();
+    else if (judging) begin
       if (!started) begin
         if (in_ready !== 4'b0000)
           miss($sformatf("in_ready %b before the first quarter edge after a sync", in_ready));

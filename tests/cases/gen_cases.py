@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 import fca_model  # noqa: E402
 from fca_model import FRAME_FAST, FRAME_QUARTERS, PARTITIONS, QUARTER, Stimulus  # noqa: E402
 from feeder_model import BLOCK, FeederModel, INVALID, PARTIAL, POINTS, Slot, VALID  # noqa: E402
+from partition_model import PartitionModel  # noqa: E402
 
 MAGIC = 0x46434131
 HEADER_WORDS = 32
@@ -155,7 +156,9 @@ def formula_entry(partition, quarter, start, limits=False):
     Channel 15 of the west partitions gets nothing, so that its RATE register is free for
     register tests while the output is compared. The limits feed sends full-scale values: on
     channels 0 to 7 their sign changes every 64 quarter edges, so that the interpolator
-    overshoots, and on the others every 1024, so that the filter sums them past full scale. It
+    overshoots, and on the others every 1024, so that the filter sums them past full scale. Q is
+    the complement of I on channels 0 to 7 and equal to it on the others, so that channels c and
+    c + 8, which meet in the first IFFT butterfly, reach opposite full scales in both parts. It
     also floods one channel with four more samples a frame and starves another.
     """
     index = quarter - start
@@ -176,7 +179,7 @@ def formula_entry(partition, quarter, start, limits=False):
             return None
         period = 64 if channel < 8 else 1024
         value_i = 2047 if quarter // period % 2 else -2048
-        return channel, value_i, -1 - value_i
+        return channel, value_i, -1 - value_i if channel < 8 else value_i
     value_i = (quarter * 29 + partition * 71 + channel * 5) % 3001 - 1500
     value_q = (quarter * 53 + partition * 17 + channel * 11 + 1000) % 3001 - 1500
     return channel, value_i, value_q
@@ -202,10 +205,17 @@ def status_words(models):
     return words
 
 
+def sync_quarters(stimulus):
+    """Quarter indices at which the partitions see slot_sync, resyncs included."""
+    fast_edges = fca_model.SYNC_TO_Q0 + QUARTER * stimulus.quarters + 4 * FRAME_FAST
+    quarters = fca_model.quarter_edges(sorted(stimulus.syncs), fast_edges)[1]
+    return [quarter for quarter in quarters if quarter is not None]
+
+
 def status_at(stimulus, quarter):
     """Partition models stepped to the given quarter, for the sticky flags."""
     copy = Stimulus(**{**stimulus.__dict__, "quarters": quarter})
-    return fca_model.run_partitions(copy, [0])[1]
+    return fca_model.run_partitions(copy, sync_quarters(stimulus))[1]
 
 
 FIRST_SAMPLES = 32
@@ -403,7 +413,7 @@ def quiet_after(stimulus, quarter, flagged):
     copy = Stimulus(**{**stimulus.__dict__, "writes": list(stimulus.writes)})
     for partition, channel in flagged:
         copy.writes.append((quarter, partition, 0x10 + channel, 0x300))
-    models = fca_model.run_partitions(copy, [0])[1]
+    models = fca_model.run_partitions(copy, sync_quarters(stimulus))[1]
     for partition, channel in flagged:
         if models[partition].overflow[channel] or models[partition].underflow[channel]:
             raise SystemExit(f"partition {partition} channel {channel} still sees events after quarter {quarter}")
@@ -444,31 +454,115 @@ def case_channels(taps):
     return expected
 
 
+def step_partition(stimulus, partition, watch=None):
+    """Step one partition model through the stimulus, with its resyncs.
+
+    watch(quarter, model) is called before every edge. The flags do not depend on the cascade,
+    so the partition is stepped alone.
+    """
+    model = PartitionModel(seed=stimulus.seed * 10 + partition)
+    for channel, rate in stimulus.rates[partition].items():
+        model.write_register(channel, rate)
+    if stimulus.loop[partition] is not None:
+        kp, ki = stimulus.loop[partition]
+        model.write_register(0x20, kp | (ki << 4))
+    writes = {}
+    for quarter, target, address, data in stimulus.writes:
+        if target == partition:
+            writes.setdefault(quarter, []).append((address, data))
+    syncs = set(sync_quarters(stimulus))
+    for quarter in range(stimulus.quarters):
+        for address, data in writes.get(quarter, []):
+            model.write_register(address, data)
+        if watch is not None:
+            watch(quarter, model)
+        entry = stimulus.ingress[partition].get(quarter)
+        valid = 1 if entry is not None else 0
+        channel, value_i, value_q = entry if entry is not None else (0, 0, 0)
+        model.step(valid, channel, value_i, value_q, 1 if quarter in syncs else 0)
+    return model
+
+
+def underflow_visits(stimulus, partition, channel):
+    """Quarter edges that end the step slot of an underflowing visit of the channel."""
+    found = []
+
+    def watch(quarter, model):
+        stage = model.s2
+        if stage["valid"] and stage["under"] and stage["channel"] == channel:
+            found.append(quarter)
+    step_partition(stimulus, partition, watch)
+    return found
+
+
+# Flooded and starved channels. CANCEL runs dry and the first visit that would underflow is
+# cancelled by a resync, with a sample arriving before the visit comes again, so its flag must
+# stay clear. The flagged channels then get writes of ones to unmapped registers at their
+# channel's offset, which must leave every flag as it was.
+CANCEL = (2, 4)
+UNMAPPED_BASE = 0x40
+
+
 def case_overflow(taps):
-    rng = random.Random(303)
-    rates = [[0x1000000] * CHANNELS for _ in range(PARTITIONS)]
     writes = []
+    rates = [[0x1000000] * CHANNELS for _ in range(PARTITIONS)]
     feed_start, loaded = layout_times(writes, POINTS * ((taps + 1) // 2))
-    flood = loaded - 8 * FRAME_QUARTERS
-    quiet = flood + 130 * FRAME_QUARTERS
-    quarters = quiet + STATUS_QUARTERS + 8 * PART_ACCESS_QUARTERS
     frame = FRAME_QUARTERS
+    flood = loaded - 8 * frame
+    quiet = flood + 130 * frame
+    quarters = quiet + STATUS_QUARTERS + 8 * PART_ACCESS_QUARTERS
     special = {
         (0, 2): dict(steps=[(flood, 4.0), (flood + 16 * frame, 0.3), (flood + 46 * frame, 0.5)]),
         (3, 7): dict(steps=[(flood, 0.0), (flood + 80 * frame, 0.8), (flood + 110 * frame, 0.5)]),
         (1, 11): dict(steps=[(flood, 1.5), (flood + 50 * frame, 0.3), (flood + 80 * frame, 0.5)]),
+        (3, 10): dict(steps=[(flood + 10 * frame, 0.0), (flood + 85 * frame, 0.8), (flood + 110 * frame, 0.5)]),
+        CANCEL: dict(steps=[(flood, 0.0)]),
     }
-    stimulus = Stimulus(taps=taps, coefficients=prototype(taps), quarters=quarters, seed=7)
-    lay_out(stimulus, rng, rates, feed_start, quarters, special)
-    expected = fca_model.run(stimulus)
+
+    def build(syncs):
+        stimulus = Stimulus(taps=taps, coefficients=prototype(taps), quarters=quarters, syncs=syncs, seed=7)
+        lay_out(stimulus, random.Random(303), rates, feed_start, quarters, special)
+        return stimulus
+
+    # Find the first underflowing visit of the dry channel and place a resync at its step edge
+    stimulus = build([0])
+    cancelled = underflow_visits(stimulus, *CANCEL)[0]
+    syncs = [0, QUARTER * cancelled]
+
+    # Let the channel's source start again so that its next sample comes just after the resync,
+    # while the cancelled visit waits for its slot 2c of the new frame
+    latest = cancelled + 2 * CANCEL[1] - 2
+    for resume in range(cancelled - 2 * frame, cancelled):
+        special[CANCEL] = dict(steps=[(flood, 0.0), (resume, 0.8), (resume + 40 * frame, 0.5)])
+        stimulus = build(syncs)
+        arrival = min(q for q, entry in stimulus.ingress[CANCEL[0]].items()
+                      if q > cancelled - frame and entry[0] == CANCEL[1])
+        if cancelled <= arrival <= latest:
+            break
+    else:
+        raise SystemExit("overflow: no resume time brings a sample between the resync and the repeated visit")
+    visits = underflow_visits(stimulus, *CANCEL)
+    model = step_partition(stimulus, CANCEL[0])
+    if visits != [cancelled] or model.underflow[CANCEL[1]]:
+        raise SystemExit(f"overflow: channel {CANCEL} underflows at {visits}, not only in the cancelled visit")
+    print(f"overflow: resync at quarter {cancelled} cancels an underflowing visit of {CANCEL}, "
+          f"next sample at quarter {arrival}")
+
     flags = status_at(stimulus, quiet)
     flagged = [(p, c) for p in range(PARTITIONS) for c in range(CHANNELS)
                if flags[p].overflow[c] or flags[p].underflow[c]]
     print(f"overflow: flagged channels {flagged}")
-    quiet_after(stimulus, quiet, flagged)
+
+    # Write ones to the unmapped neighbours of the flagged channels once they are quiet
+    write_quarter = quiet - 10 * frame
+    timed = [(write_quarter, quiet - 16, p, UNMAPPED_BASE + c, 0x300) for p, c in flagged]
+    stimulus.writes += [(write_quarter + 1, p, UNMAPPED_BASE + c, 0x300) for p, c in flagged]
+    quiet_after(stimulus, write_quarter, flagged)
+    expected = fca_model.run(stimulus)
     extra = [len(flagged)] + [16 * p + c for p, c in flagged]
-    write_case("overflow", stimulus, expected, writes=writes, extra=extra, min_blocks=30, feed_start=feed_start,
-               status_quarter=quiet, earliest_quarter=feed_start + 8 * POINTS * ((taps + 1) // 2))
+    write_case("overflow", stimulus, expected, writes=writes, timed=timed, extra=extra, min_blocks=30,
+               feed_start=feed_start, status_quarter=quiet,
+               earliest_quarter=feed_start + 8 * POINTS * ((taps + 1) // 2))
     return expected
 
 
@@ -559,11 +653,17 @@ def case_resync(taps):
     return expected
 
 
+# A resync whose Q0 ends slot 9 of the first frame after a reset, where channel 3 has written
+# its state and channel 4 has not: channel 4 must still read its state word as zero.
+RESTART_RESYNC = QUARTER * 10
+
+
 def case_restart(taps):
     feed_start = 1
     loaded = feed_start + COEF_ACCESS_QUARTERS * (POINTS * ((taps + 1) // 2) + 2)
     quarters = loaded + 360 * FRAME_QUARTERS
-    stimulus = Stimulus(taps=taps, coefficients=prototype(taps), quarters=quarters, seed=13)
+    stimulus = Stimulus(taps=taps, coefficients=prototype(taps), quarters=quarters, syncs=[0, RESTART_RESYNC],
+                        seed=13)
     formula_feed(stimulus, feed_start)
     expected = fca_model.run(stimulus)
 
