@@ -191,7 +191,10 @@ small positive bias. For frames with ``|X[g]| <= 32767`` no saturation
 occurs before rounding, and the output differs from the exact value by at
 most 9 LSB in magnitude (6 butterflies at 0.71 LSB, 2 product roundings at
 0.71 LSB and 2 twiddle errors at 1.41 LSB). The model's self-test found at
-most 2.97 LSB and 0.98 LSB rms over 400 random frames.
+most 2.97 LSB and 0.98 LSB rms over 400 random frames. A partition can
+deliver -32768, so a frame that holds components of opposite full scale can
+saturate in the first stage. The testbench's limits run reaches that case
+on both I and Q.
 
 Polyphase branch filter
 -----------------------
