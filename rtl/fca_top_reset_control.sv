@@ -24,9 +24,11 @@ module fca_top_reset_control (
 
   // Release the half logic on half edges
   // The dividers stay stopped until rst_fast_n rises, so this releases on the second half edge after it.
+  // It clears from the port, not from rst_fast_n: the half clock stops in reset, and a synchronizer
+  // cleared by a derived reset that powers up low would never see the clearing edge in simulation.
   fca_reset_sync u_half_sync (
     .clk       (clk_half),
-    .rst_n     (rst_fast_n),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (rst_half_n)
   );
