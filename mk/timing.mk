@@ -1,0 +1,94 @@
+# Flat timing, clock insertion and skew, and the hand-off report
+
+STA ?= sta
+TIMING_DIR ?= $(BUILD)/timing
+TIMING_REPORTS ?= $(BUILD)/reports
+TIMING_CORNERS ?= slow fast
+TIMING_MODES ?= func shift
+TIMING_TIMEOUT ?= 1800
+TIMING_PARTITION_DB ?= $(BUILD)/partition/final.odb
+TIMING_PARTITION_SPEF ?= $(BUILD)/partition/final.spef
+TIMING_TOP_DB ?= $(BUILD)/top/final.odb
+TIMING_TOP_SPEF ?= $(BUILD)/top/final.spef
+
+# A top database from before its clock tree (stages 1 to 8) is timed with ideal top clocks
+TIMING_TOP_TREE ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_% 8_%,$(notdir $(TIMING_TOP_DB))),0,1)
+
+# A level's final database and SPEF come from its 11_finish stage, which make brings up to date.
+# TIMING_AS_BUILT=1 times the databases as they stand instead, so that a run beside a layout in
+# progress never restarts its flow.
+TIMING_AS_BUILT ?= 0
+TIMING_DATABASE = $(if $(filter 1,$(TIMING_AS_BUILT)),timing-as-built,$(patsubst %/final.odb,%/11_finish.odb,$(1)))
+
+# Bad-input runs (TIMING_BREAK_CLOCK=u_partition3, TIMING_BREAK_CELLS=4) keep their reports apart
+TIMING_BREAK_CELLS ?= 4
+TIMING_RUN_DIR = $(TIMING_DIR)$(if $(TIMING_BREAK_CLOCK),/break_$(TIMING_BREAK_CLOCK)_$(TIMING_BREAK_CELLS))
+
+TIMING_PARTITION_NETLIST = $(TIMING_DIR)/fca_partition_$(basename $(notdir $(TIMING_PARTITION_DB))).v
+TIMING_TOP_NETLIST = $(TIMING_DIR)/fca_top_$(basename $(notdir $(TIMING_TOP_DB))).v
+TIMING_INPUTS = $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) constraints/fca_top.sdc scripts/flat_timing.tcl
+TIMING_ENV = TIMING_DIR=$(TIMING_RUN_DIR) TIMING_TOP_TREE=$(TIMING_TOP_TREE) \
+  TIMING_PARTITION_NETLIST=$(TIMING_PARTITION_NETLIST) TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) \
+  TIMING_PARTITION_SPEF=$(TIMING_PARTITION_SPEF) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) \
+  TIMING_BREAK_CLOCK=$(TIMING_BREAK_CLOCK) TIMING_BREAK_CELLS=$(TIMING_BREAK_CELLS)
+
+.PHONY: flat-timing clock-report handoff-report timing-as-built
+timing-as-built:
+
+# Write a level's netlist from its database, which only the router reads: $(call timing_netlist,DATABASE)
+# The netlist is renamed into place, so that a run beside this one never reads half of it.
+define timing_netlist
+	@if [ -z "$(PNR_RUN)" ]; then echo "timing: tools/tools.mk defines no PNR_RUN"; exit 1; fi
+	@if [ ! -s $(1) ]; then echo "timing: no database $(1)"; exit 1; fi
+	@mkdir -p $(@D)
+	@if [ $@ -nt $(1) ]; then echo "timing: $@ is newer than $(1)"; exit 0; fi; \
+	  echo "timing: writing $@ from $(1) of $$(date -r $(1) '+%F %T')"; \
+	  printf 'read_db %s\nwrite_verilog %s\n' $(1) $@.new > $(basename $@).tcl; \
+	  $(PNR_RUN) $(basename $@).tcl > $(basename $@).log 2>&1 && [ -s $@.new ] && mv $@.new $@ \
+	  || { tail -20 $(basename $@).log; rm -f $@.new; exit 1; }
+endef
+
+$(TIMING_PARTITION_NETLIST): $(call TIMING_DATABASE,$(TIMING_PARTITION_DB))
+	$(call timing_netlist,$(TIMING_PARTITION_DB))
+
+$(TIMING_TOP_NETLIST): $(call TIMING_DATABASE,$(TIMING_TOP_DB))
+	$(call timing_netlist,$(TIMING_TOP_DB))
+
+# Run a script once a mode and corner, one corner a session, and fail if any run failed or ran
+# out of time: $(call timing_run,SCRIPT,NAME,MODES,ENVIRONMENT)
+define timing_run
+	@mkdir -p $(TIMING_RUN_DIR)
+	@status=0; for mode in $(3); do for corner in $(TIMING_CORNERS); do \
+	  log=$(TIMING_RUN_DIR)/$(2)_$${mode}_$$corner.log; \
+	  echo "timing: $(2) in $$mode at the $$corner corner, log $$log"; \
+	  { SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner $(TIMING_ENV) $(4) \
+	    timeout $(TIMING_TIMEOUT) $(STA) -no_splash -exit $(1) 2>&1; echo $$? > $$log.status; } \
+	    | tee $$log | grep --line-buffered -E '^(timing:|Error)'; \
+	  [ "$$(cat $$log.status)" = 0 ] \
+	    || { echo "timing: $(2) did not pass in $$mode at the $$corner corner, exit $$(cat $$log.status)"; status=1; }; \
+	done; done; exit $$status
+endef
+
+flat-timing: $(TIMING_INPUTS)
+	$(call timing_run,scripts/flat_timing.tcl,flat,$(TIMING_MODES))
+
+# The insertion caps, skew limits and hand-off groups are those of the functional mode
+clock-report: $(TIMING_INPUTS) scripts/clock_report.tcl
+	$(call timing_run,scripts/clock_report.tcl,clocks,func,CLOCK_REPORT=clocks)
+
+# The hand-off table joins both corners, and is written even where a slack misses
+HANDOFF_TABLE = $(if $(TIMING_BREAK_CLOCK),$(TIMING_RUN_DIR),$(TIMING_REPORTS))/handoff.csv
+handoff-report: $(TIMING_INPUTS) scripts/clock_report.tcl
+	@status=0; $(MAKE) --no-print-directory handoff-corners || status=1; \
+	  mkdir -p $(dir $(HANDOFF_TABLE)); \
+	  first=1; for corner in $(TIMING_CORNERS); do \
+	    table=$(TIMING_RUN_DIR)/handoff_$$corner.csv; \
+	    [ -s $$table ] || { echo "timing: no hand-off table at the $$corner corner" >&2; status=1; continue; }; \
+	    if [ $$first = 1 ]; then cat $$table; first=0; else tail -n +2 $$table; fi; \
+	  done > $(HANDOFF_TABLE); \
+	  echo "timing: hand-off table $(HANDOFF_TABLE)"; exit $$status
+
+.PHONY: handoff-corners
+handoff-corners:
+	@rm -f $(TIMING_RUN_DIR)/handoff_*.csv
+	$(call timing_run,scripts/clock_report.tcl,handoff,func,CLOCK_REPORT=handoff)
