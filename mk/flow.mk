@@ -9,7 +9,8 @@ SDC_partition ?= constraints/fca_partition.sdc
 SDC_top ?= constraints/fca_top.sdc
 PARTITION_LEF := $(BUILD)/partition/fca_partition.lef
 EXTRA_partition :=
-EXTRA_top := $(PARTITION_LEF)
+PARTITION_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/partition/fca_partition_$(corner).lib)
+EXTRA_top := $(PARTITION_LEF) $(PARTITION_VIEWS) $(wildcard flow/top/[a-z]*[a-z].tcl)
 
 .PHONY: place-partition place-top picture-partition picture-top check-floorplan-partition check-floorplan-top FORCE
 FORCE:
@@ -53,7 +54,6 @@ endef
 $(call flow_level,partition)
 $(call flow_level,top)
 # Partition back end: tree, routing, the final layout, its abstract and a timing view a corner
-PARTITION_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/partition/fca_partition_$(corner).lib)
 $(eval $(call flow_stage,partition,9_cts,8_place,$(BUILD)/partition/9_cts.odb))
 $(eval $(call flow_stage,partition,10_route,9_cts,$(BUILD)/partition/10_route.odb))
 $(eval $(call flow_stage,partition,11_finish,10_route,$(BUILD)/partition/11_finish.odb))
@@ -65,6 +65,20 @@ $(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,13_views_$(cor
 route-partition: $(BUILD)/partition/11_finish.odb
 views-partition: $(PARTITION_LEF) $(PARTITION_VIEWS)
 gds-partition: $(BUILD)/partition/final.gds
+
+# Top back end: tree, routing, the final layout, its ECO and its timing a corner a session
+TOP_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/top/reports/13_views_$(corner).clock_slack.rpt)
+$(eval $(call flow_stage,top,9_cts,8_place,$(BUILD)/top/9_cts.odb))
+$(eval $(call flow_stage,top,10_route,9_cts,$(BUILD)/top/10_route.odb))
+$(eval $(call flow_stage,top,11_finish,10_route,$(BUILD)/top/11_finish.odb))
+$(eval $(call flow_stage,top,12_eco,11_finish,$(BUILD)/top/12_eco.odb))
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,top,13_views_$(corner),12_eco,\
+  $(BUILD)/top/reports/13_views_$(corner).clock_slack.rpt,flow/top/13_views.tcl,FLOW_CORNER=$(corner))))
+
+.PHONY: route-top views-top gds-top
+route-top: $(BUILD)/top/12_eco.odb
+views-top: $(TOP_VIEWS)
+gds-top: $(BUILD)/top/final.gds
 
 # Merge the kit's cell and SRAM layouts into the final DEF, read in place with the LEFs of the layout
 KLAYOUT ?= klayout
@@ -81,6 +95,22 @@ $(BUILD)/partition/final.gds: $(BUILD)/partition/11_finish.odb flow/merge_gds.py
 	  || { tail -20 $(BUILD)/partition/logs/gds.log; rm -f $@; exit 1; }
 	@grep -h "^flow:" $(BUILD)/partition/logs/gds.log
 
+# Merge the top's DEF with the partitions' and the kit's layouts, read in place. The reader takes
+# relative LEF paths from the DEF's folder, so the partition's files go in whole.
+TOP_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT_REF)/sg13g2_sram/gds/$(macro).gds) \
+  $(abspath $(BUILD)/partition/final.gds)
+TOP_GDS_LEFS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+  $(abspath $(PARTITION_LEF))
+$(BUILD)/top/final.gds: $(BUILD)/top/12_eco.odb $(BUILD)/partition/final.gds flow/merge_gds.py
+	@echo "flow: top GDS"
+	@$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/top/final.def -rd gds_file=$@ \
+	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_layouts="$(TOP_GDS_CELLS)" \
+	  -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map > $(BUILD)/top/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/top/logs/gds.log; rm -f $@; exit 1; }
+	@grep -h "^flow:" $(BUILD)/top/logs/gds.log
+
 # Pictures and floorplan checks of the placed levels
 define flow_views
 picture-$(1): $(BUILD)/$(1)/8_place.odb
@@ -95,8 +125,13 @@ endef
 $(eval $(call flow_views,partition))
 $(eval $(call flow_views,top))
 
-.PHONY: picture-partition-routed
+.PHONY: picture-partition-routed picture-top-routed
 picture-partition-routed: $(BUILD)/partition/11_finish.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=partition FLOW_RESULTS=$(BUILD)/partition PICTURE_WIRES=1 \
 	  PICTURE_DEF=$(BUILD)/partition/final.def PICTURE_IMAGE=doc/images/partition_routed.png \
+	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
+
+picture-top-routed: $(BUILD)/top/12_eco.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=top FLOW_RESULTS=$(BUILD)/top PICTURE_WIRES=1 \
+	  FLOW_PARTITION_LEF=$(PARTITION_LEF) PICTURE_DEF=$(BUILD)/top/final.def PICTURE_IMAGE=doc/images/top_routed.png \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl

@@ -1,6 +1,7 @@
 # Top macro placement
 
 source flow/common.tcl
+source flow/top/rows.tcl
 source flow/top/settings.tcl
 load_design 1_floorplan
 
@@ -114,8 +115,24 @@ foreach inst [concat $partitions $frame_buffer $coefficients $states] {
     [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
 }
 
+# Keep the gaps between the SRAMs of a row free for the wires between the bands
+foreach pair [list [list $frame_buffer [lindex $coefficients 0]] [lrange $states 0 1]] {
+  if {[llength $pair] < 2 || [lindex $pair 1] eq ""} {
+    continue
+  }
+  set left [[lindex $pair 0] getBBox]
+  set right [[lindex $pair 1] getBBox]
+  odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]
+}
+
 # Drop row pieces narrower than a strap pitch, which can miss every TopMetal1 strap
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Lay rows beside the partitions for the cells that serve their pins. Both strips are narrower
+# than the strap pitch, so the grid gives them straps of their own.
+foreach box [side_row_boxes] {
+  lay_rows {*}$box
+}
 
 # Keep logic in the bands: close the east half above and below them, but for a strip along
 # the south edge for the register bridge. The dividers' column at the east edge stays open
@@ -129,6 +146,15 @@ set stack_bottom [expr {$state_low_y - $macro_halo}]
 foreach {y0 y1} [list $stack_top $core_y1 [expr {$core_y0 + $bridge_strip}] $stack_bottom] {
   odb::dbBlockage_create $block [dbu $closed_x0] [dbu $y0] [dbu $closed_x1] [dbu $y1]
   puts [format "flow: placement closed over (%.2f, %.2f) to (%.2f, %.2f)" $closed_x0 $y0 $closed_x1 $y1]
+}
+
+# Close the column beside the partitions above and below the bands until the logic is placed,
+# when its buffers and diodes may go there. Left open, it drew the IFFT's registers away from
+# band H along the whole height of the die.
+set column_x0 [expr {[tcl::mathfunc::max {*}[lmap inst $partitions {microns [[$inst getBBox] xMax]}]] + $partition_halo}]
+foreach {y0 y1} [list $stack_top $core_y1 $core_y0 $stack_bottom] {
+  odb::dbBlockage_create $block [dbu $column_x0] [dbu $y0] [dbu $closed_x0] [dbu $y1]
+  puts [format "flow: placement closed over (%.2f, %.2f) to (%.2f, %.2f) until placed" $column_x0 $y0 $closed_x0 $y1]
 }
 
 save_design 2_macros

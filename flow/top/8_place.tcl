@@ -1,11 +1,13 @@
 # Top placement
 
 source flow/common.tcl
+source flow/top/rows.tcl
 source flow/top/settings.tcl
 load_design 7_scan_stitch
 
 # Place again for timing from where the cells stand, with the chains in
 global_placement -timing_driven -incremental -density $place_density
+open_side_rows
 
 # Buffer the ports, then repair slew, load and fanout, which builds the scan enable's buffer tree
 buffer_ports

@@ -7,9 +7,8 @@ set netlist [flow_env FLOW_NETLIST build/synth/fca_top/synth.v]
 set sdc_file [flow_env FLOW_SDC constraints/fca_top.sdc]
 set partition_lef [flow_env FLOW_PARTITION_LEF build/partition/fca_partition.lef]
 
-# The LEFs that sign-off reads, the platform's where it has them, the partition's abstract, and
-# Liberty at the slow corner. The platform's technology LEF differs from the kit's in via rules and
-# the TopMetal1 pitch.
+# The LEFs that sign-off reads, the platform's where it has them, and the partition's abstract.
+# The platform's technology LEF differs from the kit's in via rules and the TopMetal1 pitch.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir [flow_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -19,19 +18,34 @@ set frame_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set filter_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set macro_masters [list $frame_master $filter_master]
 set macro_lefs {}
-set liberty_files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
   if {[file exists $platform_dir/lef/$master.lef]} {
     lappend macro_lefs $platform_dir/lef/$master.lef
   } else {
     lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
   }
-  lappend liberty_files $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
-set liberty_by_corner [dict create slow $liberty_files]
+
+# Liberty by corner, with the partition's timing view of each. The SRAMs' fast views are at -55 C.
+set partition_views [file dirname $partition_lef]
+set liberty_by_corner [dict create]
+foreach {corner cell_corner sram_corner} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  typ typ_1p20V_25C typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  set files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+  foreach master $macro_masters {
+    lappend files $kit_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
+  }
+  lappend files $partition_views/${partition_master}_$corner.lib
+  dict set liberty_by_corner $corner $files
+}
+set liberty_files [dict get $liberty_by_corner slow]
 lappend macro_lefs $partition_lef
 set rc_file $platform_dir/setRC.tcl
 set clock_gate_master sg13g2_slgcp_1
+set macro_clock_pins {A_CLK B_CLK}
 
 # Routing layers
 set signal_layers Metal2-TopMetal1
@@ -52,13 +66,16 @@ set core_margin_y 3.78
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# 2_macros: bands H (half) and F (fast) in the east half
+# 2_macros: bands H (half) and F (fast) in the east half. The 100 um gap between the SRAMs and
+# the 120 um column beside the partitions carry the wires between the bands and from the
+# partitions' east pins; at 30 and 60 um global routing overflowed there. The bands are sized
+# for a density of 0.5, at which the halfband's paths kept their slack on the routes.
 set partition_halo 2.0
 set macro_halo 10.0
-set macro_gap 30.0
-set east_margin 60.0
+set macro_gap 100.0
+set east_margin 120.0
 set cell_growth 1.15
-set place_density 0.60
+set place_density 0.50
 set band_h_share 0.5
 set bridge_strip 120.0
 set row_min_width 60.0
@@ -114,3 +131,53 @@ set port_buffer sg13g2_buf_4
 set clock_edge_cells {u_divider.* u_sync_control.sync_sample*}
 set clock_edge_width 150.0
 set clock_edge_height 240.0
+
+# 9_cts: the fanout limit binds the tree too. Leaves of seven registers keep a place free for an
+# SRAM clock pin beside them.
+set clock_fanout 8
+set clock_cluster_size 7
+
+# The quarter clock reaches the partitions over a trunk of its own, 900 um between repeaters, and
+# their registers are clocked 0.3 ns after the top's, which hold padding on the links into them
+# makes up
+set quarter_gate_name u_divider.u_quarter_gate.u_cell
+set trunk_cell sg13g2_buf_16
+set trunk_spacing 900.0
+set trunk_leaf_offset 10.0
+set partition_lag 0.3
+set clock_delay_cell sg13g2_buf_4
+set clock_tolerance 0.06
+
+# Repair aims at 0.5 ns of setup, since the halfband's paths read up to 1.2 ns worse on global
+# routes than on the placement's estimate. Hold is repaired with margin because the SRAMs' inputs
+# need about 1 ns of hold.
+set setup_margin 0.5
+set hold_margin 0.1
+
+# 10_route: global route room by layer, as IHP's crowded Metal2 needs. TopMetal1 keeps all its
+# tracks, being the only way over the SRAMs from band F to band H. A diode stands beside each
+# partition pin. Repair on the global routes goes round until 0.3 ns of setup stands, which the
+# halfband lost again to detailed routing and extraction. Decap of 20 pF stands where the grid
+# sags, the cells taken at about 28 and 14 fF by their gate area. Detailed routing waits for setup
+# within 0.1 ns.
+set route_layer_adjustments {Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+set antenna_diode sg13g2_antennanp
+set diode_offset 4.0
+set antenna_margin 30
+set decap_cells {sg13g2_decap_8 0.028 sg13g2_decap_4 0.014}
+set decap_target 20.0
+set route_slack_limit 0.1
+set route_setup_margin 0.5
+set route_setup_kept 0.3
+set route_repair_rounds 3
+set route_iterations 64
+
+# 11_finish: fillers alone, no decap
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# 12_eco: where setup holds less than 0.05 ns on the extracted layout, give a larger drive to
+# cells with edges slower than 0.15 ns on the late paths, in up to four rounds
+set eco_setup_target 0.05
+set eco_slew 0.15
+set eco_rounds 4

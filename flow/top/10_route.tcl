@@ -1,0 +1,73 @@
+# Top routing
+
+source flow/common.tcl
+source flow/top/clock.tcl
+source flow/top/antenna.tcl
+source flow/top/settings.tcl
+set timing_corners {slow fast}
+set clock_tree_built 1
+load_design 9_cts
+
+# Protect the gates on both sides of the partitions' pins
+place_partition_diodes $antenna_diode $diode_offset
+detailed_placement
+
+# Route globally, with less room on the crowded lower layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [report_file 10_route congestion]
+estimate_parasitics -global_routing
+read_constraints
+report_clock_slack 10_route_global
+report_clock_slack 10_route_global min
+
+# Balance the partitions' and the register port's clocks again on the routes, which run the long
+# trunk faster than the estimate did
+set clock_cells [lmap cell [get_cells quarter_leaf*] {get_full_name $cell}]
+lappend clock_cells {*}[equalize_partition_columns $clock_cells $clock_delay_cell slow $clock_tolerance \
+  -global_routing]
+lappend clock_cells {*}[balance_partition_clock $quarter_gate_name/CLK slow $partition_lag $clock_delay_cell \
+  $clock_tolerance -global_routing]
+lappend clock_cells {*}[align_port_clock clk_reg clk_reg slow $clock_delay_cell $clock_tolerance -global_routing]
+fix_clock_cells $clock_cells
+
+# Repair on the global routes, and route again only the nets that the repair and legalizing
+# touched. A full second route shifted the critical halfband paths by up to 1.2 ns. The new routes
+# undo part of each repair, so repeat until setup holds a margin for detailed routing on them.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file 10_route congestion]
+  estimate_parasitics -global_routing
+  report_clock_slack 10_route_round$round
+  report_clock_slack 10_route_round$round min
+  if {[worst_slack -max] >= $route_setup_kept && [worst_slack -min] >= 0.0} {
+    break
+  }
+}
+check_placement -report_file_name [report_file 10_route placement]
+report_partition_clock 10_route_repaired
+
+# Mend antennas on the global routes
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas -report_file [report_file 10_route global_antennas]
+
+# Decap where the grid sags, before detailed routing, so that it sits clear of the wires
+analyze_power_grid -net VDD
+insert_decap -target_cap $decap_target -cells $decap_cells
+global_connect
+check_placement -report_file_name [report_file 10_route placement]
+
+# Route in detail only on a design that nearly meets timing
+set worst [worst_slack -max]
+if {$worst < -$route_slack_limit} {
+  error [format "flow: setup slack %.3f ns at global route, past %.3f" $worst -$route_slack_limit]
+}
+detailed_route -output_drc [report_file 10_route drc] -droute_end_iter $route_iterations
+check_antennas -report_file [report_file 10_route antennas]
+
+save_design 10_route
