@@ -8,3 +8,9 @@ place_top_2,fca_top,3d32ce0,8_place,0.000,0.000,,0.0999,,5403606,runs/place_top_
 route_partition_1,fca_partition,3d32ce0,9_cts,0.000,0.000,0.000,,,605535,runs/route_partition_1.rst
 route_partition_1,fca_partition,3d32ce0,10_route,0.000,0.000,-0.003,0,0,,runs/route_partition_1.rst
 route_partition_1,fca_partition,3d32ce0,11_finish,0.000,0.000,0.000,0,0,606845,runs/route_partition_1.rst
+route_top_1,fca_top,c444518,10_route,-6.299,-25.297,-0.168,1213,,,runs/route_top_1.rst
+route_top_2,fca_top,c444518,8_place,-0.481,-0.481,,0.0901,,5413289,runs/route_top_2.rst
+route_top_2,fca_top,c444518,9_cts,0.000,0.000,0.000,,,5431796,runs/route_top_2.rst
+route_top_2,fca_top,c444518,10_route,0.000,0.000,0.000,3,0,,runs/route_top_2.rst
+route_top_2,fca_top,c444518,11_finish,0.000,0.000,0.000,,0,5444753,runs/route_top_2.rst
+route_top_2,fca_top,c444518,12_eco,0.000,0.000,0.000,,0,5444753,runs/route_top_2.rst
