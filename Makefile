@@ -7,6 +7,32 @@ BUILD ?= build
 -include tools/tools.mk
 -include mk/*.mk
 
-.PHONY: help
+.PHONY: help all handoff signoff
+
 help:
-	@echo "targets: see README.rst"
+	@echo "targets: bench, checks, synth-partition, synth-top, place-partition, place-top,"
+	@echo "         route-partition, route-top, handoff, signoff (see README.rst)"
+
+# Every level from RTL to GDS and views
+all: gds-partition views-partition gds-top views-top handoff-views-top
+
+# Netlist of a final database
+$(BUILD)/handoff/%/netlist.v: $(BUILD)/%/final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_DATABASE=$< NETLIST_FILE=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -5 $(@D)/netlist.log; exit 1; }
+
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and constraints
+handoff: all $(BUILD)/handoff/partition/netlist.v $(BUILD)/handoff/top/netlist.v
+	@mkdir -p $(BUILD)/handoff/partition $(BUILD)/handoff/top
+	cp $(BUILD)/partition/final.gds $(BUILD)/partition/final.spef $(BUILD)/partition/fca_partition.lef \
+	  $(BUILD)/partition/fca_partition_*.lib constraints/fca_partition.sdc $(BUILD)/handoff/partition/
+	cp $(BUILD)/top/final.gds $(BUILD)/top/final.spef $(BUILD)/top/fca_top.lef \
+	  $(BUILD)/top/fca_top_*.lib constraints/fca_top.sdc $(BUILD)/handoff/top/
+	@echo "handoff: views in $(BUILD)/handoff"
+
+# Sign-off: every level rebuilt to GDS, the sign-off command on each, then the project's own checks
+signoff: handoff
+	signoff run signoff/fca_partition.toml
+	signoff run signoff/fca_top.toml
+	$(MAKE) checks flat-timing clock-report handoff-report

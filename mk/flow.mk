@@ -135,3 +135,11 @@ picture-top-routed: $(BUILD)/top/12_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=top FLOW_RESULTS=$(BUILD)/top PICTURE_WIRES=1 \
 	  FLOW_PARTITION_LEF=$(PARTITION_LEF) PICTURE_DEF=$(BUILD)/top/final.def PICTURE_IMAGE=doc/images/top_routed.png \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
+
+# Top hand-off views: a timing view a corner a session, and the abstract with the slow one
+TOP_HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/top/fca_top_$(corner).lib)
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,top,14_handoff_$(corner),12_eco,\
+  $(BUILD)/top/fca_top_$(corner).lib,flow/top/14_handoff.tcl,FLOW_CORNER=$(corner))))
+
+.PHONY: handoff-views-top
+handoff-views-top: $(TOP_HANDOFF_VIEWS)
