@@ -207,6 +207,14 @@ the filter, the halfband and the output, with two state memories above it
 and the third below. The dividers and the frame sync capture sit at the east
 edge beside ``clk``, and the register bridge near the south edge.
 
+The top also places rows in the west strip and in the channels between the
+partitions, so that port buffers, antenna diodes and the links' hold cells
+sit beside their pins. A 120 um column separates the partitions from the
+east half, and the top SRAMs stand 100 um apart in a row, so that TopMetal1
+and the lower layers can pass between them. The bands are sized at a
+placement density of 0.50, which the halfband's long adder paths needed
+after routing (run record Top routing, second run).
+
 Timing budgets
 --------------
 
