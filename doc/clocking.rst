@@ -55,7 +55,8 @@ half edge.
 
 A sync only clears the count, so it can delay a divided edge but never bring
 one forward. Between two divided edges there are always at least two fast
-periods (half) and four fast periods (quarter), for a sync in any phase. A
+periods (half) and four fast periods (quarter, once the partitions run), for
+a sync in any phase. A
 sync can stretch one half period to three fast periods and one quarter period
 to as many as seven. Assertions in ``fca_top_divider`` check the minimum
 spacing on the gate enables.
@@ -184,9 +185,16 @@ and the partition reset, passes its reset port straight through.
      - second half edge after ``rst_reg_n`` rises
      - tells the half side that the register side is in reset
 
-The divider count is held at 0 while ``rst_fast_n`` is low, so the divided
-clocks stop. They start with the count at the release, at a phase that
-depends on when ``rst_n`` rose, and run freely until the first sync.
+The divider count is held at 0 while ``rst_fast_n`` is low, so the half
+clock stops. It starts with the count at the release, at a phase that
+depends on when ``rst_n`` rose, and runs freely until the first sync. The
+quarter gate passes every fast edge for as long as the partitions are held
+in reset, from ``rst_n`` until the partition reset is released at e0+4, and
+divides from the first quarter edge at e0+5 on. The partition reset is
+released one fast cycle before that edge, so without these edges no clock
+edge would reach a partition register while its reset is low, and a
+simulation that starts with the reset already low would never clear them.
+Every partition register is held in reset while they come.
 
 rst_n alone
 ~~~~~~~~~~~
@@ -240,7 +248,7 @@ Minimum lengths
      - one ``clk_reg`` period, 40 ns
 
 No clock has to run during the reset, because every register clears
-asynchronously, and the divided clocks are stopped anyway. The minimum
+asynchronously. The minimum
 length only has to clear the first stage of each reset synchronizer. The
 synchronizers then stretch every internal reset, whatever the length of the
 port pulse:

@@ -113,14 +113,15 @@ module fca_top #(
   );
 
   fca_top_divider u_divider (
-    .clk            (clk),
-    .rst_n          (rst_fast_n),
-    .scan_mode      (scan_mode),
-    .restart        (restart),
-    .fast_count     (fast_count),
-    .quarter_enable (quarter_enable),
-    .clk_half       (clk_half),
-    .clk_quarter    (clk_quarter)
+    .clk                (clk),
+    .rst_n              (rst_fast_n),
+    .scan_mode          (scan_mode),
+    .restart            (restart),
+    .partitions_running (running),
+    .fast_count         (fast_count),
+    .quarter_enable     (quarter_enable),
+    .clk_half           (clk_half),
+    .clk_quarter        (clk_quarter)
   );
 
   fca_top_sync_control u_sync_control (

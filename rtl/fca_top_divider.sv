@@ -5,6 +5,7 @@ module fca_top_divider (
   input  logic       rst_n,
   input  logic       scan_mode,
   input  logic       restart,
+  input  logic       partitions_running,
   output logic [6:0] fast_count,
   output logic       quarter_enable,
   output logic       clk_half,
@@ -12,6 +13,7 @@ module fca_top_divider (
 );
 
   logic half_enable;
+  logic quarter_gate_enable;
 
   // Count fast cycles in the frame
   always_ff @(posedge clk or negedge rst_n) begin
@@ -29,6 +31,11 @@ module fca_top_divider (
 
   assign half_enable = fast_count[0];
 
+  // Pass every fast edge to the partitions while they are held in reset
+  // Their reset is released one fast cycle before the first quarter edge, so without these edges a
+  // partition would never see a clock edge in reset. Every partition register is held then.
+  assign quarter_gate_enable = quarter_enable || !partitions_running;
+
   // Gate the divided clocks
   // The test enable is scan_mode, not scan_en, so that every fast edge passes for the whole of a scan test.
   fca_clock_gate u_half_gate (
@@ -40,7 +47,7 @@ module fca_top_divider (
 
   fca_clock_gate u_quarter_gate (
     .clk         (clk),
-    .enable      (quarter_enable),
+    .enable      (quarter_gate_enable),
     .test_enable (scan_mode),
     .gated_clk   (clk_quarter)
   );

@@ -82,9 +82,11 @@ module phase_tb;
 
   always @(posedge clk) begin
     bit reset_low;
+    bit partitions_held;
     bit half_edge;
     bit quarter_edge;
     reset_low = !rst_n;
+    partitions_held = scan_mode === 1'b0 && dut.u_partition0.rst_n === 1'b0;
     #0.5;
     reset_low = reset_low && !rst_n;
     half_edge = dut.u_feeder.clk_half;
@@ -114,13 +116,17 @@ module phase_tb;
       e0 = pending.pop_front();
     end
 
-    // no divided edge in reset, and the minimum spacing always
-    if (reset_low && (half_edge || quarter_edge)) fail("divided edge while rst_n is low");
+    // no half edge in reset, every fast edge to partitions held in reset, and the minimum spacing
+    // once they run
+    if (reset_low && half_edge) fail("half edge while rst_n is low");
     if (half_edge) begin
       if (edge_index - last_half < 2) fail("half edges closer than two fast periods");
       last_half = edge_index;
     end
-    if (quarter_edge) begin
+    if (partitions_held) begin
+      if (!quarter_edge) fail("fast edge withheld from partitions held in reset");
+      last_quarter = -100;
+    end else if (quarter_edge) begin
       if (edge_index - last_quarter < 4) fail("quarter edges closer than four fast periods");
       if (!half_edge) fail("quarter edge that is not a half edge");
       last_quarter = edge_index;
@@ -132,9 +138,9 @@ module phase_tb;
       d = edge_index - e0;
       if (half_edge != (d >= HALF_OFFSET && (d - HALF_OFFSET) % 2 == 0))
         fail($sformatf("half edge %0s at e0+%0d", half_edge ? "present" : "missing", d));
-      if (quarter_edge != (d >= QUARTER_OFFSET && (d - QUARTER_OFFSET) % 4 == 0))
+      if (!partitions_held && quarter_edge != (d >= QUARTER_OFFSET && (d - QUARTER_OFFSET) % 4 == 0))
         fail($sformatf("quarter edge %0s at e0+%0d", quarter_edge ? "present" : "missing", d));
-      if (quarter_edge) begin
+      if (quarter_edge && !partitions_held) begin
         quarter_edges_checked++;
         if (d < 9) begin
           if (int'(d) < quarter_offset_min) quarter_offset_min = int'(d);
