@@ -66,9 +66,10 @@ read_sdc -read_dir /opt/signoff constraints/$design.sdc
 
 # Leave the layout room on the fast clock
 # Synthesis sizes each path just to its clock, and the halfband sums then
-# placed 8 ps short, so the fast clock gets 0.5 ns more setup uncertainty here.
+# placed 8 ps short and later missed by 0.1 ns on global routes, so the fast clock gets 1.0 ns
+# more setup uncertainty here.
 if {$design eq "fca_top"} {
-  set_clock_uncertainty -setup 0.723 [get_clocks clk_fast]
+  set_clock_uncertainty -setup 1.223 [get_clocks clk_fast]
 }
 
 # Build, with inner stages for the equivalence check
