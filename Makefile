@@ -7,7 +7,7 @@ BUILD ?= build
 -include tools/tools.mk
 -include mk/*.mk
 
-.PHONY: help all handoff signoff
+.PHONY: help all handoff signoff power-sources
 
 help:
 	@echo "targets: bench, checks, synth-partition, synth-top, place-partition, place-top,"
@@ -31,8 +31,12 @@ handoff: all $(BUILD)/handoff/partition/netlist.v $(BUILD)/handoff/top/netlist.v
 	  $(BUILD)/top/fca_top_*.lib constraints/fca_top.sdc $(BUILD)/handoff/top/
 	@echo "handoff: views in $(BUILD)/handoff"
 
+# Feed points of the top's grid for sign-off's drop analysis, from its final layout
+power-sources: $(BUILD)/top/12_eco.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/top/final.def > signoff/fca_top_power.toml
+
 # Sign-off: every level rebuilt to GDS, the sign-off command on each, then the project's own checks
-signoff: handoff
+signoff: handoff power-sources
 	signoff run signoff/fca_partition.toml
 	signoff run signoff/fca_top.toml
 	$(MAKE) checks flat-timing clock-report handoff-report
