@@ -248,3 +248,28 @@ Second review
        halfband history invalid, exactly as after reset.
      - bench run ``resync``, compared with the model from the first valid
        sample; feeder unit bench
+
+Results
+-------
+
+Every covering test and run named above exists and passes on the design as
+committed. The bench runs pass in RTL and in sign-off's gate simulation of
+both levels from three random starts and from all ones. The phase test
+released ``rst_n`` at 128 offsets and resynced at 128 phases with the first
+quarter edge always five fast cycles after the sampled sync. The scan shift
+check passed all sixteen chains of the top and both of the partition. Flat
+timing, the clock report and the hand-off report met every limit at both
+corners (``runs/handoff.rst``), and sign-off's grid, drop, macro, DRC and
+LVS checks passed at both levels (``runs/signoff/``).
+
+Two rows needed more than their planned fix once the design ran:
+
+* S1 and L2: the partition reset is released one fast cycle before the first
+  quarter edge, so a partition never saw a clock edge in reset, and gate
+  simulation from a random start left its registers unset. The quarter gate
+  now passes every fast edge while the partitions are held in reset, and the
+  phase test checks it.
+* L4: after ``rst_reg_n`` the register side read its cleared synchronizers
+  of the half side as idle and could take a new request while a cut access
+  finished. It now waits for both synchronizers to refill (bench run
+  ``reset_reg``).
