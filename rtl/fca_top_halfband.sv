@@ -14,7 +14,7 @@ module fca_top_halfband (
 );
 
   logic signed [15:0] history [1:54];
-  logic               history_valid [1:32];
+  logic [31:0]        history_valid;
   logic signed [15:0] tap [28];
   logic signed [16:0] pair [14];
   logic signed [16:0] pair_low [14];
@@ -69,12 +69,10 @@ module fca_top_halfband (
   // invalid, so the data history is all zeros before the next valid frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 1; n < 33; n++) begin
-        history_valid[n] <= 1'b0;
-      end
+      history_valid <= '0;
     end else begin
-      history_valid[1] <= in_valid && !clear;
-      for (int n = 2; n < 33; n++) begin
+      history_valid[0] <= in_valid && !clear;
+      for (int n = 1; n < 32; n++) begin
         history_valid[n] <= history_valid[n-1] && !clear;
       end
     end
@@ -148,7 +146,7 @@ module fca_top_halfband (
     end
   end
 
-  assign out_valid = history_valid[32];
+  assign out_valid = history_valid[31];
   assign even_i = even_before;
   assign even_q = even_last;
   assign center_i = center_last;
