@@ -48,14 +48,17 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $spef
 read_spef $spef
 read_constraints
+# A worse ECO leaves the final layout that of 11_finish, whose slack the timing stages and sign-off
+# then judge.
 if {$mended && [worst_slack -max] < $before_slack} {
-  error [format "flow: setup %.3f ns after the ECO, %.3f before it; the final layout stays that of 11_finish" \
+  puts [format "flow: WARNING setup %.3f ns after the ECO, %.3f before it; the final layout stays that of 11_finish" \
     [worst_slack -max] $before_slack]
+} else {
+  foreach {from to} {12_eco.def final.def 12_eco.odb final.odb 12_eco.v final.v 12_eco.spef final.spef} {
+    file copy -force $results_dir/$from $results_dir/$to
+  }
+  puts "flow: wrote $results_dir/final.def and final.v"
 }
-foreach {from to} {12_eco.def final.def 12_eco.odb final.odb 12_eco.v final.v 12_eco.spef final.spef} {
-  file copy -force $results_dir/$from $results_dir/$to
-}
-puts "flow: wrote $results_dir/final.def and final.v"
 report_stage 12_eco
 report_clock_tree 12_eco
 report_partition_clock 12_eco
