@@ -46,6 +46,11 @@ proc read_constraints {} {
     follow_virtual_clocks
   }
   source $::rc_file
+
+  # Hold data edges to the level's own slew limit in the layout, tighter than the library's
+  if {[info exists ::data_max_transition]} {
+    set_max_transition $::data_max_transition [current_design]
+  }
 }
 
 # A virtual clock whose latency the constraints set to a real clock's mean arrival takes that arrival

@@ -181,3 +181,8 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set eco_setup_target 0.05
 set eco_slew 0.15
 set eco_rounds 4
+
+# Data slew limit of the repairs
+# A weak gate beside a state memory drove 105 fF across band F with a 1.38 ns edge and missed
+# setup by 0.116 ns at sign-off, under the library's 2.5 ns limit. Repairs keep edges to 0.6 ns.
+set data_max_transition 0.6
