@@ -14,3 +14,5 @@ route_top_2,fca_top,c444518,9_cts,0.000,0.000,0.000,,,5431796,runs/route_top_2.r
 route_top_2,fca_top,c444518,10_route,0.000,0.000,0.000,3,0,,runs/route_top_2.rst
 route_top_2,fca_top,c444518,11_finish,0.000,0.000,0.000,,0,5444753,runs/route_top_2.rst
 route_top_2,fca_top,c444518,12_eco,0.000,0.000,0.000,,0,5444753,runs/route_top_2.rst
+route_top_3,fca_top,afccd9e,10_route,-0.111,,,,,,runs/route_top_3.rst
+route_top_3,fca_top,cb60d9a,11_finish,0.000,0.000,0.000,,0,,runs/route_top_3.rst
