@@ -7,7 +7,7 @@ BUILD ?= build
 -include tools/tools.mk
 -include mk/*.mk
 
-.PHONY: help all handoff signoff power-sources
+.PHONY: help all handoff signoff power-sources handoff-table
 
 help:
 	@echo "targets: bench, checks, synth-partition, synth-top, place-partition, place-top,"
@@ -35,8 +35,13 @@ handoff: all $(BUILD)/handoff/partition/netlist.v $(BUILD)/handoff/top/netlist.v
 power-sources: $(BUILD)/top/12_eco.odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/top/final.def > signoff/fca_top_power.toml
 
+# Hand-off timing report from the clock and path-group reports
+handoff-table:
+	python3 scripts/handoff_table.py $$(git rev-parse --short HEAD) $(BUILD)/timing/clocks_slow.rpt \
+	  $(BUILD)/timing/clocks_fast.rpt $(BUILD)/reports/handoff.csv > runs/handoff.rst
+
 # Sign-off: every level rebuilt to GDS, the sign-off command on each, then the project's own checks
 signoff: handoff power-sources
 	signoff run signoff/fca_partition.toml
 	signoff run signoff/fca_top.toml
-	$(MAKE) checks flat-timing clock-report handoff-report
+	$(MAKE) checks flat-timing clock-report handoff-report handoff-table

@@ -1,7 +1,7 @@
 Hand-off timing report
 ======================
 
-``make flat-timing clock-report handoff-report`` timed the final layouts built from commit ``e13dc30``: the top linked with the partition's netlist in all four copies, each level's extracted parasitics, ``constraints/fca_top.sdc`` in func mode, one corner a session. Insertion delays are late rising arrivals from the ``clk`` pin (``clk_reg`` for its own registers), with 5% derates. Skew is the capture insertion delay less the launch insertion delay of the paths in each group.
+This report is written by ``scripts/handoff_table.py`` from the reports of ``make flat-timing clock-report handoff-report`` on the final layouts built from commit ``cb60d9a``. The top is linked with the partition's netlist in all four copies, with each level's extracted parasitics and ``constraints/fca_top.sdc`` in func mode, one corner a session. Insertion delays are late rising arrivals from the clock pin with 5% derates. Skew in the path groups is the capture insertion delay less the launch insertion delay of the paths in each group.
 
 Insertion delay
 ---------------
@@ -13,29 +13,32 @@ Insertion delay
      - Sinks
      - Slow corner (ns)
      - Fast corner (ns)
+     - Skew, slow (ns)
      - Specification's cap (ns)
    * - ``clk_fast``
      - top sinks
-     - 1.725 to 1.822
-     - 0.727 to 0.782
+     - 1.836 to 1.937
+     - 0.781 to 0.836
+     - 0.101
      - 3.0
    * - ``clk_half``
      - top sinks
-     - 1.616 to 1.755
-     - 0.709 to 0.777
+     - 1.738 to 1.882
+     - 0.752 to 0.812
+     - 0.144
      - 3.0
    * - ``clk_quarter``
-     - partition sinks, divider included
-     - 1.993 to 2.164
-     - 0.895 to 0.978
+     - partition sinks
+     - 1.981 to 2.152
+     - 0.890 to 0.974
+     - 0.144
      - 4.6
    * - ``clk_reg``
      - top sinks
-     - 1.721 to 1.744
-     - 0.740 to 0.756
+     - 1.813 to 1.836
+     - 0.783 to 0.800
+     - 0.023
      - 3.0
-
-Skew within a domain is at most 0.139 ns at the top and 0.144 ns in each partition, and the quarter clock spreads 0.171 ns over the four partitions (limits 0.6 and 0.8 ns).
 
 Path groups
 -----------
@@ -54,82 +57,80 @@ Path groups
    * - slow
      - ``clk_fast`` to ``clk_half``
      - 2:1
-     - 1.760 to 1.792
-     - 1.698 to 1.752
-     - -0.094 to -0.024
-     - 0.579
-     - 0.873
+     - 1.859 to 1.920
+     - 1.790 to 1.847
+     - -0.130 to -0.012
+     - 0.549
+     - 0.612
    * - slow
      - ``clk_half`` to ``clk_fast``
      - 2:1
-     - 1.720 to 1.755
-     - 1.736 to 1.822
-     - -0.000 to 0.096
-     - 2.501
-     - 0.381
+     - 1.812 to 1.878
+     - 1.857 to 1.937
+     - -0.007 to 0.124
+     - 2.204
+     - 0.332
    * - slow
      - ``clk_half`` to ``clk_quarter``
      - 2:1
-     - 1.723 to 1.741
-     - 2.004 to 2.137
-     - 0.264 to 0.414
-     - 5.783
-     - 2.707
+     - 1.819 to 1.842
+     - 1.992 to 2.125
+     - 0.160 to 0.295
+     - 5.520
+     - 2.683
    * - slow
      - ``clk_quarter`` to ``clk_half``
      - 2:1
-     - 2.005 to 2.124
-     - 1.698 to 1.753
-     - -0.391 to -0.274
-     - 11.311
-     - 0.944
+     - 1.993 to 2.112
+     - 1.813 to 1.847
+     - -0.293 to -0.152
+     - 10.964
+     - 0.839
    * - slow
      - ``clk_fast`` to ``clk_quarter``
      - 4:1
-     - 1.760 to 1.786
-     - 1.993 to 2.164
-     - 0.218 to 0.403
-     - 2.248
-     - 2.427
+     - 1.890 to 1.890
+     - 1.981 to 2.152
+     - 0.091 to 0.262
+     - 2.048
+     - 2.461
    * - fast
      - ``clk_fast`` to ``clk_half``
      - 2:1
-     - 0.756 to 0.760
-     - 0.743 to 0.777
-     - -0.017 to 0.017
-     - 4.613
-     - 0.293
+     - 0.789 to 0.836
+     - 0.777 to 0.803
+     - -0.051 to 0.015
+     - 4.591
+     - 0.204
    * - fast
      - ``clk_half`` to ``clk_fast``
      - 2:1
-     - 0.756 to 0.769
-     - 0.733 to 0.774
-     - -0.031 to 0.018
-     - 5.202
-     - 0.162
+     - 0.784 to 0.811
+     - 0.788 to 0.834
+     - -0.016 to 0.046
+     - 5.098
+     - 0.142
    * - fast
      - ``clk_half`` to ``clk_quarter``
      - 2:1
-     - 0.757 to 0.769
-     - 0.895 to 0.951
-     - 0.126 to 0.189
-     - 10.545
-     - 1.060
+     - 0.785 to 0.798
+     - 0.890 to 0.946
+     - 0.097 to 0.155
+     - 10.420
+     - 1.058
    * - fast
      - ``clk_quarter`` to ``clk_half``
      - 2:1
-     - 0.896 to 0.943
-     - 0.743 to 0.765
-     - -0.184 to -0.137
-     - 13.090
-     - 0.365
+     - 0.891 to 0.938
+     - 0.785 to 0.803
+     - -0.153 to -0.091
+     - 12.950
+     - 0.326
    * - fast
      - ``clk_fast`` to ``clk_quarter``
      - 4:1
-     - 0.756 to 0.782
-     - 0.895 to 0.978
-     - 0.114 to 0.222
-     - 4.729
-     - 0.945
-
-The fast-to-quarter group holds the partition reset and slot sync. Its recovery and removal slack are 2.041 and 2.551 ns at the slow corner and 4.692 and 0.983 ns at the fast corner. The quarter clock has no register-to-register path to the fast clock.
+     - 0.836 to 0.836
+     - 0.890 to 0.974
+     - 0.055 to 0.138
+     - 4.633
+     - 0.954
