@@ -165,7 +165,7 @@ Budgets
        across the hierarchy
    * - B3
      - The cascade and forward links cross the channel between partitions
-       whose trees are not shared for about 3 ns, so they miss hold by about
+       whose trees part for about 3 ns, so they miss hold by about
        0.2 ns.
      - moderate
      - The partition's port budgets for these links carry the neighbour's

@@ -252,5 +252,5 @@ them, and the bypass is part of the reset synchronizer that every level
 shares. A fix needs a synthesis that keeps a reset port's standing through
 the test-mode selection, or an agreed change to the reset synchronizer.
 The frame assembler and frame reader would also need enables launched on
-``clk_half``. The partition was not resynthesized, since no shared setting
+``clk_half``. The partition was not resynthesized, since no common setting
 changed, and no equivalence check ran.
