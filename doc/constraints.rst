@@ -106,10 +106,11 @@ Test controls
 
 Outside shift, ``scan_in`` keeps 40% of the fast period at the top and of
 the quarter period in a partition, the share that the shift budget gives it.
-In func ``scan_en`` disables every scan input, and ``scan_out`` carries a
-chain tail that nothing reads, so it has a false path. In flow ``scan_out``
-keeps the same 40%, so that the chains' ends are timed and repaired too.
-These budgets stand as ``scan_in*`` entries in the sign-off configurations.
+In func ``scan_en`` disables every scan input. ``scan_out`` keeps the same
+40% in func and flow, so that the chains' ends are timed and repaired too.
+At the top, port 15 carries the chain of ``clk_reg`` registers and is timed
+on ``clk_reg`` with 40% of its period. These budgets stand as ``scan_in*``
+and ``scan_out*`` entries in the sign-off configurations.
 
 Top port budgets
 ----------------
@@ -306,7 +307,10 @@ Each exception has its reason in a comment above it in the SDC. They are:
   side. The reset crossings end on ``fca_reset_sync`` stages. A crossing has
   at least two edges of its capturing clock to settle, so one half period
   is a safe bound.
-* In func, ``scan_out`` has a false path. Only the tester reads it, in shift.
+* At the top, case analysis holds ``u_partition0/cfg_addr[8]`` and
+  ``u_partition2/cfg_addr[8]`` at 0. The inner partitions clear that bit on
+  every access they forward west, and the partition's timing view gives the
+  tied output no arc.
 * In flow, ``scan_en`` has a false path, since it switches only while the
   clocks are stopped.
 

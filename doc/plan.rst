@@ -145,17 +145,19 @@ Memories
      - write on port A, bit-reversed read on port B, half clock
    * - branch filter state
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
-     - 3
+     - 2 at 4 taps, 3 at 6 to 8
      - top
      - read and write on alternate fast cycles
    * - branch filter coefficients
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
-     - 2
+     - 1 at 4 taps, 2 at 5 to 8
      - top
      - read every other fast cycle, register accesses between
 
-Every SRAM sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` high and
-the BIST inputs inactive. SRAM contents are never reset, so no output may
+Only the memories that the state slots and taps need are built, so the
+design holds 16 SRAMs at the chosen 4 taps (18 at 6). Every SRAM sits
+behind a wrapper that ties ``A_DLY`` and ``B_DLY`` high and the BIST inputs
+inactive. SRAM contents are never reset, so no output may
 depend on a word before it has been written.
 
 Floorplan
@@ -297,4 +299,7 @@ and at most 1,024 registers: two chains in each partition and the top's own
 chains, all reached through the top's ``scan_in`` and ``scan_out`` ports. No
 chain ends on a synchronizer's first stage. Synthesis infers clock gates
 (``sg13g2_slgcp_1``) for register groups with an enable, with the test
-enable on ``scan_en``, and ``scan_en`` gets a buffer tree.
+enable on ``scan_en``, and ``scan_en`` gets a buffer tree. At the top the
+synthesis tool infers none, because it counts no enable as timed whose
+register is cleared through the reset synchronizers' scan bypass, so the
+top's enabled registers keep their multiplexers (an open item).
