@@ -16,5 +16,5 @@ route_top_2,fca_top,c444518,11_finish,0.000,0.000,0.000,,0,5444753,runs/route_to
 route_top_2,fca_top,c444518,12_eco,0.000,0.000,0.000,,0,5444753,runs/route_top_2.rst
 route_top_3,fca_top,afccd9e,10_route,-0.111,,,,,,runs/route_top_3.rst
 route_top_3,fca_top,cb60d9a,11_finish,0.000,0.000,0.000,,0,,runs/route_top_3.rst
-signoff_final,fca_partition,cb60d9a,signoff,+0.060,0.000,+0.095,0,0,606845,runs/signoff/fca_partition.txt
-signoff_final,fca_top,cb60d9a,signoff,+0.478,0.000,+0.065,0,0,5444753,runs/signoff/fca_top.txt
+signoff_final,fca_partition,cb60d9a,signoff,+0.060,0.000,+0.095,0,0,607123,runs/signoff/fca_partition.txt
+signoff_final,fca_top,cb60d9a,signoff,+0.478,0.000,+0.065,0,0,5456241,runs/signoff/fca_top.txt
