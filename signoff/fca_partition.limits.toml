@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at RTL freeze: 52% utilization of cells and memories
+[[goal]]
+figure = "die_area_um2"
+max = 1165000

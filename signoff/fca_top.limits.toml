@@ -95,3 +95,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_output_samples_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: partitions 2x2 at 52% on the west half, 30 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 10100000
