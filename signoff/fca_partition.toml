@@ -7,6 +7,13 @@ synth = "build/synth/fca_partition/synth.v"
 def = "build/partition/final.def"
 gds = "build/partition/final.gds"
 
+# The partition alone against its reference model, every output pin in every cycle
+[[extra_bench]]
+top = "fca_part_tb"
+files = ["tb/fca_part_tb.sv"]
+plusargs = ["+test=traffic", "+test=flags", "+test=loop", "+test=config", "+test=fields", "+test=resync",
+            "+test=reset"]
+
 # Kit memories
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
