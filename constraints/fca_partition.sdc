@@ -112,7 +112,8 @@ if {$mode eq "shift"} {
   # Slot sync and reset from the top's fast registers
   set fast_inputs [get_ports {slot_sync rst_n}]
   set_input_delay -clock clk_fast -max 2.8 $fast_inputs
-  set_input_delay -clock clk_fast -min -0.8 $fast_inputs
+  set_input_delay -clock clk_fast -min -0.55 [get_ports slot_sync]
+  set_input_delay -clock clk_fast -min -0.8 [get_ports rst_n]
 }
 
 # Scan ports outside shift

@@ -237,7 +237,16 @@ D leaves the partition T - U - D to reach its pin.
   ``clk_fast`` they arrive 0.5 (sink offset) + 0.3 (pin spread) + 2.0
   (register and wiring) = 2.8 ns after its edge, which leaves the partition
   7.407 - 2.8 less uncertainty, about 3.7 ns, to reach the slot counter and
-  every reset pin. Their minimum is -0.8 ns.
+  every reset pin. The minimum of ``rst_n`` is the sink offset and the pin
+  spread, -0.8 ns.
+* The minimum of ``slot_sync`` also counts its launch. The sync register
+  sits beside the dividers at the top's east edge, far from every partition
+  pin, and its clock to output and the buffered wire to the nearest pin take
+  at least 0.12 and 0.14 ns at the fast corner (table below). The sync
+  therefore changes no earlier than -0.8 + 0.12 + 0.14 = -0.54 ns, taken as
+  -0.55 ns. The figure matters because every nanosecond of hold delay that
+  the partition adds at the fast corner costs it about 2.4 ns of setup at
+  the slow corner, inside a window of one fast period.
 
 .. list-table:: Partition port budgets, func mode
    :header-rows: 1
@@ -278,10 +287,36 @@ D leaves the partition T - U - D to reach its pin.
      - ``clk_quarter``
      -
      - 0.0 / 11.8
-   * - ``slot_sync``, ``rst_n``
+   * - ``slot_sync``
+     - virtual ``clk_fast``
+     - -0.55 / 2.8
+     -
+   * - ``rst_n``
      - virtual ``clk_fast``
      - -0.8 / 2.8
      -
+
+The launch of ``slot_sync`` was read in the flat timing session
+(``scripts/flat_timing.tcl``, fast corner, func mode) on the layouts of
+commit ``cb60d9a``, whose partition still had the minimum of -0.8 ns:
+
+.. list-table:: Launch of ``slot_sync`` at the fast corner
+   :header-rows: 1
+
+   * - Point
+     - Arrival (ns)
+   * - clock pin of ``u_sync_control.slot_sync``
+     - 0.739
+   * - its output, after 0.127 ns
+     - 0.866
+   * - the nearest partition pin, ``u_partition2/slot_sync``, after 0.145 ns
+     - 1.011
+   * - mean quarter clock at the registers of ``u_partition2``
+     - 0.948
+
+The top thus delivers the sync 0.063 ns after the partition's mean clock
+arrival, which leaves about 0.6 ns of the budget in hand for changes to the
+top's clock tree. Flat timing checks the budget against the top as built.
 
 In shift mode every partition port but ``clk`` and ``scan_en`` has 0.0 and
 16.0 ns on the quarter clock, which is the 25 MHz shift clock there. The

@@ -305,6 +305,83 @@ proc buffer_every_port {buffer_cell} {
   puts "flow: [llength $ports] port buffers inserted"
 }
 
+# Pad the paths from the given ports that miss the hold margin, one delay cell a round, either at each
+# register's own data pin (endpoints) or on each port's own branch, ahead of the first gate that joins
+# it to other paths (branches). Hold repair pads the first failing driver after a port, or the pin where
+# paths meet, so that long branches carry delay that only short ones need, and that delay costs more
+# than twice as much setup at the slow corner. The cells are kept out of later repair.
+proc pad_hold {ports at margin cells rounds parasitics} {
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set needs [dict create]
+    foreach path_end [find_timing_paths -from [get_ports $ports] -path_delay min -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {$at eq "branches"} {
+        set pin [branch_pin $path_end]
+      }
+      set need [expr {$margin - [get_property $path_end slack]}]
+      set name [get_full_name $pin]
+      if {![dict exists $needs $name] || $need > [lindex [dict get $needs $name] 1]} {
+        dict set needs $name [list $pin $need]
+      }
+    }
+    if {[dict size $needs] == 0} {
+      break
+    }
+    dict for {name entry} $needs {
+      lassign $entry pin need
+      set cell [lindex $cells end-1]
+      foreach {candidate delay} $cells {
+        if {$delay <= $need} {
+          set cell $candidate
+          break
+        }
+      }
+      set inst [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad_net]
+      set_dont_touch [$inst getName]
+    }
+    incr added [dict size $needs]
+    estimate_parasitics $parasitics
+    puts "flow: round $round, [dict size $needs] delay cells on paths from $ports"
+  }
+  set worst [find_timing_paths -from [get_ports $ports] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  puts [format "flow: %d delay cells at the %s of paths from %s, worst hold %.3f ns" $added $at $ports \
+    [get_property $worst slack]]
+}
+
+# Nets and gates on the paths from the given ports to their registers, but for the delay cells of
+# pad_hold, which stay kept anyway
+proc fanout_cone {ports} {
+  set names {}
+  foreach pin [get_fanout -from [get_ports $ports] -pin_levels 1000] {
+    lappend names [get_full_name [get_nets -of_objects $pin]]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_sequential] && ![string match hold_pad* [get_full_name $cell]]} {
+      lappend names [get_full_name $cell]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# First input pin of a path that is not on a buffer: where a port's own branch ends
+proc branch_pin {path_end} {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {![get_property $cell is_buffer]} {
+      return $pin
+    }
+  }
+  return [get_property $path_end endpoint]
+}
+
 # Take the macros' clock pins off the clock ports' nets, and return them. The tree builder would
 # give them a branch of their own, far ahead of the registers.
 proc detach_macro_clocks {} {

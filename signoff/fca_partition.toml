@@ -83,7 +83,7 @@ load_ff = 10
 [[timing.port]]
 name = "slot_sync"
 modes = ["func"]
-input_ns = [-0.8, 2.8]
+input_ns = [-0.55, 2.8]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -20,7 +20,12 @@ report_clock_slack 10_route_global min
 # Repair on the global routes, then route again from the legal placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+pad_hold $branch_hold_ports branches $hold_margin $hold_pad_cells $hold_pad_rounds -global_routing
+pad_hold $endpoint_hold_ports endpoints $endpoint_hold_margin $hold_pad_cells $hold_pad_rounds -global_routing
+set held [fanout_cone $endpoint_hold_ports]
+set_dont_touch $held
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $held
 detailed_placement
 check_placement -report_file_name [report_file 10_route placement]
 global_route -congestion_report_file [report_file 10_route congestion]

@@ -21,10 +21,17 @@ set clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 
-# Repair limits, setup, then hold at both corners
+# Repair limits, setup, then hold at both corners. The slot_sync and cascade paths get their hold
+# delay first, and the general repair is kept off the slot_sync cone, where it pads and slows cells for
+# ends that already meet the margin.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+pad_hold $branch_hold_ports branches $hold_margin $hold_pad_cells $hold_pad_rounds -placement
+pad_hold $endpoint_hold_ports endpoints $endpoint_hold_margin $hold_pad_cells $hold_pad_rounds -placement
+set held [fanout_cone $endpoint_hold_ports]
+set_dont_touch $held
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $held
 repair_timing -setup -setup_margin $setup_margin
 
 # Buffer the ports whose nets the repair split, and legalize

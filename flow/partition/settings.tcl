@@ -111,6 +111,18 @@ set clock_fanout 8
 set setup_margin 0.15
 set hold_margin 0.1
 
+# Hold delay for slot_sync goes at each register's data pin, and for the cascade inputs, which meet it
+# at the output register, on their own branches, both ahead of the general repair. Each cell comes
+# with its delay into a register's data pin at the fast corner (ns).
+set endpoint_hold_ports slot_sync
+set branch_hold_ports cascade_in_*
+set hold_pad_cells {sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd2_1 0.14 sg13g2_dlygate4sd1_1 0.10 sg13g2_buf_1 0.04}
+set hold_pad_rounds 6
+
+# The registers behind slot_sync aim past the general margin, since extraction took up to 0.08 ns
+# from them
+set endpoint_hold_margin 0.15
+
 # The reset port's net is built as a balanced tree. The constraints give the top's fast launch
 # clock the partition registers' mean arrival as its latency.
 set reset_ports rst_n
