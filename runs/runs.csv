@@ -18,4 +18,4 @@ route_top_3,fca_top,afccd9e,10_route,-0.111,,,,,,runs/route_top_3.rst
 route_top_3,fca_top,cb60d9a,11_finish,0.000,0.000,0.000,,0,,runs/route_top_3.rst
 signoff_final,fca_partition,cb60d9a,signoff,+0.060,0.000,+0.095,0,0,607123,runs/signoff/fca_partition.txt
 signoff_final,fca_top,cb60d9a,signoff,+0.478,0.000,+0.065,0,0,5456241,runs/signoff/fca_top.txt
-route_partition_2,fca_partition,23bc693,11_finish,0.000,0.000,0.000,0,0,609402,runs/route_partition_2.rst
+route_partition_2,fca_partition,e8a58cd,11_finish,0.000,0.000,0.000,0,0,609402,runs/route_partition_2.rst
