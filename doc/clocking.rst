@@ -66,6 +66,72 @@ every fast edge passes and the half and quarter clocks equal ``clk`` for the
 whole test. The gates use ``scan_mode`` rather than ``scan_en`` so that the
 capture cycles see the same clock as the shift cycles.
 
+Register clock gates
+--------------------
+
+Seven more ``fca_clock_gate`` instances clock the register groups at the
+top that load only under an enable launched on their own clock. Each group
+is clocked by its own gated clock and has no enable multiplexer, and the
+gate's check is timed within one clock like any data path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+     - Registers
+     - Bits
+   * - ``u_reg_bridge.u_hold_gate``
+     - ``clk_reg``
+     - ``accept``
+     - ``write_hold``, ``address_hold``, ``wdata_hold``
+     - 45
+   * - ``u_reg_bridge.u_rdata_gate``
+     - ``clk_reg``
+     - request pending and ``ack_sync``
+     - ``reg_rdata``
+     - 32
+   * - ``u_reg_bridge.u_access_gate``
+     - ``clk_half``
+     - ``start``
+     - ``access_write``, ``access_addr``, ``access_wdata``
+     - 45
+   * - ``u_regs.u_rdata_gate``
+     - ``clk_half``
+     - a local access or a read data strobe
+     - ``access_rdata``
+     - 32
+   * - ``u_feeder.u_filter.u_read_gate``
+     - ``clk_fast``
+     - phase 0 (``!fast_count[0]``)
+     - ``access``, ``address``, ``new_sample``
+     - 39
+   * - ``u_feeder.u_filter.u_coef.u_capture_gate``
+     - ``clk_fast``
+     - phase 0 (``!fast_count[0]``)
+     - ``coefficient``
+     - 64
+   * - ``u_feeder.u_filter.u_coef.u_rdata_gate``
+     - ``clk_half``
+     - register read of a coefficient word
+     - ``coef_rdata``
+     - 32
+
+The test enable of these gates is ``scan_en``, as for the gates that
+synthesis infers in the partitions. They pass every edge while a pattern
+is shifted and follow their enables in the capture cycles.
+
+The frame assembler's capture registers (``north_word``, ``south_word``,
+``position``, ``frame``) and the frame reader's address, count and output
+registers keep their enables as multiplexers. Both enables hold
+``flush_window``, whose term ``flush_pending`` is a fast register, and the
+assembler's also holds ``quarter_enable``. A sync whose flush starts at a
+fast edge between two half edges changes the enable at the next half edge,
+so no half-clock register can carry it one half cycle ahead. Groups of
+fewer than four bits, such as the handshake flags, also keep their
+multiplexers.
+
 Frame sync
 ----------
 

@@ -45,7 +45,7 @@ Ports
      - in
      - 1
      -
-     - test enable of clock gates (the block instantiates none)
+     - test enable of the branch filter's three clock gates
    * - ``fast_count``
      - in
      - 7
@@ -272,6 +272,12 @@ so the read data goes from the memory outputs to the write inputs within
 one fast cycle with no register. The coefficient read data is captured at
 the end of that phase-0 cycle, before the register port uses the memories.
 The state memories are idle when the IFFT sample is invalid.
+
+The registers that load only at the end of a phase-0 cycle (the state
+memory's access, address and new sample, and the coefficient capture) are
+clocked through clock gates enabled by ``!fast_count[0]``, and
+``coef_rdata`` through a gate enabled by a register read strobe. The
+chapter on clocking lists the gates.
 
 The operand registers of the multipliers take the I parts of the new sample
 and of the slots at the end of the same phase-0 cycle, and the Q parts at

@@ -161,7 +161,8 @@ module fca_top #(
     .access_addr       (access_addr),
     .access_wdata      (access_wdata),
     .access_done       (access_done),
-    .access_rdata      (access_rdata)
+    .access_rdata      (access_rdata),
+    .scan_en           (scan_en)
   );
 
   fca_top_regs u_regs (
@@ -188,7 +189,8 @@ module fca_top #(
     .north_dropped (north_dropped),
     .south_dropped (south_dropped),
     .north_rdata   (cfg_rdata[1]),
-    .south_rdata   (cfg_rdata[3])
+    .south_rdata   (cfg_rdata[3]),
+    .scan_en       (scan_en)
   );
 
   // Route partition p to its row's bus, forwarding west when p is in the west column

@@ -59,6 +59,7 @@ module fca_top_feeder #(
     .clk_half    (clk_half),
     .rst_fast_n  (rst_fast_n),
     .rst_half_n  (rst_half_n),
+    .scan_en     (scan_en),
     .fast_phase  (fast_count[0]),
     .flush_fast  (flush_fast),
     .clear       (restart),

@@ -7,6 +7,7 @@ module fca_top_filter #(
   input  logic               clk_half,
   input  logic               rst_fast_n,
   input  logic               rst_half_n,
+  input  logic               scan_en,
   input  logic               fast_phase,
   input  logic               flush_fast,
   input  logic               clear,
@@ -35,6 +36,7 @@ module fca_top_filter #(
 
   logic signed [SAMPLE-1:0]      slot_i;
   logic signed [SAMPLE-1:0]      slot_q;
+  logic                          read_clk;
   logic                          access;
   logic                          write;
   logic        [5:0]             address;
@@ -87,19 +89,30 @@ module fca_top_filter #(
   // Sequence the state memory from the divider phase.
   // A phase-0 cycle loads the read of the next cycle, a phase-1 cycle turns
   // it into the write-back of the same branch.
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+  fca_clock_gate u_read_gate (
+    .clk         (clk_fast),
+    .enable      (!fast_phase),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       access <= 1'b0;
-      write <= 1'b0;
       address <= '0;
       new_sample <= '0;
-    end else if (!fast_phase) begin
+    end else begin
       access <= in_valid;
-      write <= 1'b0;
       address <= in_index;
       new_sample <= {slot_i, slot_q};
+    end
+  end
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      write <= 1'b0;
     end else begin
-      write <= 1'b1;
+      write <= fast_phase;
     end
   end
 
@@ -127,6 +140,7 @@ module fca_top_filter #(
     .clk_half     (clk_half),
     .rst_fast_n   (rst_fast_n),
     .rst_half_n   (rst_half_n),
+    .scan_en      (scan_en),
     .fast_phase   (fast_phase),
     .read_enable  (access),
     .read_address (address),

@@ -7,6 +7,7 @@ module fca_top_filter_coef #(
   input  logic                clk_half,
   input  logic                rst_fast_n,
   input  logic                rst_half_n,
+  input  logic                scan_en,
   input  logic                fast_phase,
   input  logic                read_enable,
   input  logic         [5:0]  read_address,
@@ -24,6 +25,9 @@ module fca_top_filter_coef #(
   logic [63:0] selected;
   logic [63:0] word_mask;
   logic        present;
+  logic        capture_clk;
+  logic        rdata_enable;
+  logic        rdata_clk;
 
   assign present = (coef_addr[1] == 1'b0) || (MEMORIES == 2);
   assign selected = read_data[coef_addr[1] && (MEMORIES == 2)];
@@ -61,12 +65,19 @@ module fca_top_filter_coef #(
   end
 
   // Capture the filter read before the register port reuses the memory
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+  fca_clock_gate u_capture_gate (
+    .clk         (clk_fast),
+    .enable      (!fast_phase),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       for (int t = 0; t < TAPS; t++) begin
         coefficient[t] <= '0;
       end
-    end else if (!fast_phase) begin
+    end else begin
       for (int t = 0; t < TAPS; t++) begin
         coefficient[t] <= read_data[t / 4][16 * (t % 4) +: 16];
       end
@@ -74,17 +85,24 @@ module fca_top_filter_coef #(
   end
 
   // Return the read data of a register read
-  always_ff @(posedge clk_half or negedge rst_half_n) begin
+  assign rdata_enable = coef_access && !coef_write;
+
+  fca_clock_gate u_rdata_gate (
+    .clk         (clk_half),
+    .enable      (rdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_half_n) begin
     if (!rst_half_n) begin
       coef_rdata <= '0;
-    end else if (coef_access && !coef_write) begin
-      if (!present) begin
-        coef_rdata <= '0;
-      end else if (coef_addr[0]) begin
-        coef_rdata <= selected[63:32];
-      end else begin
-        coef_rdata <= selected[31:0];
-      end
+    end else if (!present) begin
+      coef_rdata <= '0;
+    end else if (coef_addr[0]) begin
+      coef_rdata <= selected[63:32];
+    end else begin
+      coef_rdata <= selected[31:0];
     end
   end
 

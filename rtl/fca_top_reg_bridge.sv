@@ -18,7 +18,8 @@ module fca_top_reg_bridge (
   output logic [11:0] access_addr,
   output logic [31:0] access_wdata,
   input  logic        access_done,
-  input  logic [31:0] access_rdata
+  input  logic [31:0] access_rdata,
+  input  logic        scan_en
 );
 
   logic        request_level;
@@ -34,6 +35,11 @@ module fca_top_reg_bridge (
   logic        ack_level;
   logic [1:0]  refill;
   logic        settled;
+  logic        hold_clk;
+  logic        rdata_enable;
+  logic        rdata_clk;
+  logic        start;
+  logic        access_clk;
 
   // Register side
 
@@ -55,12 +61,17 @@ module fca_top_reg_bridge (
                && rst_half_to_reg_n && settled && !busy_sync && !ack_sync;
 
   // Hold the request without reset, so no reset can change what the half side reads
-  always_ff @(posedge clk_reg) begin
-    if (accept) begin
-      write_hold <= reg_write;
-      address_hold <= reg_addr;
-      wdata_hold <= reg_wdata;
-    end
+  fca_clock_gate u_hold_gate (
+    .clk         (clk_reg),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    write_hold <= reg_write;
+    address_hold <= reg_addr;
+    wdata_hold <= reg_wdata;
   end
 
   // Sequence the request
@@ -70,13 +81,11 @@ module fca_top_reg_bridge (
       request_level <= 1'b0;
       retry <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
     end else if (request_level || retry) begin
       if (ack_sync) begin
         request_level <= 1'b0;
         retry <= 1'b0;
         reg_ack <= reg_req;
-        reg_rdata <= access_rdata;
       end else if (!rst_half_to_reg_n) begin
         request_level <= 1'b0;
         retry <= 1'b1;
@@ -90,6 +99,24 @@ module fca_top_reg_bridge (
       end
     end else if (accept) begin
       request_level <= 1'b1;
+    end
+  end
+
+  // Take the read data with the acknowledge
+  assign rdata_enable = (request_level || retry) && ack_sync;
+
+  fca_clock_gate u_rdata_gate (
+    .clk         (clk_reg),
+    .enable      (rdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_rdata <= access_rdata;
     end
   end
 
@@ -118,23 +145,19 @@ module fca_top_reg_bridge (
   );
 
   // Start only while the register side is out of reset, so a request cut by rst_reg_n is dropped
+  assign start = !busy && request_sync && rst_reg_to_half_n;
+
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       busy <= 1'b0;
       ack_level <= 1'b0;
       access <= 1'b0;
-      access_write <= 1'b0;
-      access_addr <= 12'd0;
-      access_wdata <= 32'd0;
     end else begin
       access <= 1'b0;
       if (!busy) begin
-        if (request_sync && rst_reg_to_half_n) begin
+        if (start) begin
           busy <= 1'b1;
           access <= 1'b1;
-          access_write <= write_hold;
-          access_addr <= address_hold;
-          access_wdata <= wdata_hold;
         end
       end else if (!ack_level) begin
         if (access_done) begin
@@ -144,6 +167,26 @@ module fca_top_reg_bridge (
         busy <= 1'b0;
         ack_level <= 1'b0;
       end
+    end
+  end
+
+  // Copy the held request at the start
+  fca_clock_gate u_access_gate (
+    .clk         (clk_half),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      access_write <= 1'b0;
+      access_addr <= 12'd0;
+      access_wdata <= 32'd0;
+    end else begin
+      access_write <= write_hold;
+      access_addr <= address_hold;
+      access_wdata <= wdata_hold;
     end
   end
 

@@ -24,7 +24,8 @@ module fca_top_regs (
   input  logic        north_dropped,
   input  logic        south_dropped,
   input  logic [31:0] north_rdata,
-  input  logic [31:0] south_rdata
+  input  logic [31:0] south_rdata,
+  input  logic        scan_en
 );
 
   localparam logic [31:0] ID_VALUE = 32'h46434131;
@@ -41,6 +42,8 @@ module fca_top_regs (
   logic        status_dropped;
   logic [31:0] local_rdata;
   logic        status_clear;
+  logic        rdata_load;
+  logic        rdata_clk;
 
   // Decode
   assign select_id = (access_addr == 12'h000);
@@ -87,7 +90,16 @@ module fca_top_regs (
   end
 
   // Hold read data without reset, loaded once for each access
-  always_ff @(posedge clk) begin
+  assign rdata_load = local_access || coef_wait || north_strobe || south_strobe || north_dropped || south_dropped;
+
+  fca_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (local_access) begin
       access_rdata <= local_rdata;
     end else if (coef_wait) begin
@@ -96,7 +108,7 @@ module fca_top_regs (
       access_rdata <= north_rdata;
     end else if (south_strobe) begin
       access_rdata <= south_rdata;
-    end else if (north_dropped || south_dropped) begin
+    end else begin
       access_rdata <= 32'd0;
     end
   end

@@ -154,8 +154,8 @@ changed to an XOR, and it failed with exit 1 at ``out_i[0]``, as it must.
 Open points
 -----------
 
-* Synthesis inferred no clock gates at the top. The cause is found and no
-  fix is adopted yet (section Clock gating at the top).
+* Synthesis inferred no clock gates at the top (section Clock gating at the
+  top). The gates are now instantiated in the RTL (``runs/clock_gating_top.rst``).
 * The crossing entries in ``signoff/fca_top.toml`` name registers of the
   synthesized netlist, but the crossing check runs only on a final layout
   and has not run.
@@ -254,3 +254,8 @@ the test-mode selection, or an agreed change to the reset synchronizer.
 The frame assembler and frame reader would also need enables launched on
 ``clk_half``. The partition was not resynthesized, since no common setting
 changed, and no equivalence check ran.
+
+The top's gates were later instantiated in the RTL for the groups whose
+enables are launched on their own clock, which needs neither fix. The frame
+assembler and frame reader keep their multiplexers. The change and its runs
+are recorded in ``runs/clock_gating_top.rst``.

@@ -258,6 +258,8 @@ def write_inputs(build, words):
                      if f.startswith(units) and f.endswith(".sv"))
     sources += [os.path.join(ROOT, "rtl", "fca_sram_1p64x64.sv"),
                 os.path.join(ROOT, "rtl", "fca_sram_1p64x64_mask.sv"),
+                os.path.join(ROOT, "rtl", "fca_clock_gate.sv"),
+                os.path.join(ROOT, "tb", "models", "sg13g2_slgcp_1.v"),
                 os.path.join(SRAM, "RM_IHPSG13_1P_64x64_c2_bm_bist.v"),
                 os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                 os.path.join(HERE, "feeder_tb.sv")]
