@@ -113,3 +113,36 @@ phase: $(CHECK_RTL) tests/phase/phase_tb.sv
 	$(call run_bench,$(CHECKS_DIR)/phase/phase$(if $(PHASE_SHIFT),_shift).log,PHASE,$(SIM_DEFINE)FUNCTIONAL \
 	  $(if $(PHASE_SHIFT),$(SIM_DEFINE)PHASE_SHIFT=$(PHASE_SHIFT)) $(SIM_TOP) phase_tb $(SIM_SEED) $(CHECK_SEED) \
 	  tests/phase/phase_tb.sv $(CELL_MODELS) $(MEMORY_MODELS) $(CHECK_RTL))
+
+# Strict antenna deck on the merged top layout
+# The partition's abstract has no antenna values, so the router's own check misses nets across its
+# edge. This copy of the kit's deck counts a diode, a driver's too, only from the layer that joins it
+# to the gate. Ratios up to ANTENNA_LIMIT against the limit of 200 are accepted and listed.
+ANTENNA_DIR := $(CHECKS_DIR)/antenna
+ANTENNA_GDS ?= $(BUILD)/top/final.gds
+ANTENNA_NAME ?= top
+ANTENNA_LIMIT ?= 220
+ANTENNA_THREADS ?= 4
+ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_REPORT := $(ANTENNA_DIR)/$(ANTENNA_NAME).lyrdb
+
+.PHONY: antenna-strict
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_KIT_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $< > $@
+	@test $$(diff $< $@ | grep -c '^>') = 4 || { echo "antenna: the kit's deck no longer takes the strict edits"; rm $@; exit 1; }
+
+$(ANTENNA_REPORT): $(ANTENNA_GDS) $(ANTENNA_DIR)/strict.drc
+	@echo "antenna: strict deck on $<, log $(basename $@).log"
+	@rm -f $@
+	@$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=fca_top -rd report=$(abspath $@) \
+	  -rd threads=$(ANTENNA_THREADS) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
+
+# Name each marker's instance and net from the layout's DEF
+ANTENNA_DEF ?= $(BUILD)/top/final.def
+
+antenna-strict: $(ANTENNA_REPORT) scripts/antenna_summary.py
+	@python3 scripts/antenna_summary.py $< --limit $(ANTENNA_LIMIT) --def $(ANTENNA_DEF) --lef $(TOP_GDS_LEFS) \
+	  > $(basename $<).summary; status=$$?; cat $(basename $<).summary; exit $$status

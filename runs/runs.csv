@@ -19,3 +19,6 @@ route_top_3,fca_top,cb60d9a,11_finish,0.000,0.000,0.000,,0,,runs/route_top_3.rst
 signoff_final,fca_partition,cb60d9a,signoff,+0.060,0.000,+0.095,0,0,607123,runs/signoff/fca_partition.txt
 signoff_final,fca_top,cb60d9a,signoff,+0.478,0.000,+0.065,0,0,5456241,runs/signoff/fca_top.txt
 route_partition_2,fca_partition,e8a58cd,11_finish,0.000,0.000,0.000,0,0,609402,runs/route_partition_2.rst
+route_top_4,fca_top,23bc693,10_route,0.000,0.000,0.000,0,0,,runs/route_top_4.rst
+route_top_4,fca_top,23bc693,12_eco,0.000,0.000,0.000,,0,5458457,runs/route_top_4.rst
+route_top_4,fca_top,23bc693,signoff_partial,+0.336,0.000,+0.058,0,0,5458457,runs/route_top_4.rst

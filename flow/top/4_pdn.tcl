@@ -40,6 +40,52 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 file delete -force [report_file 4_pdn failed_vias]
 pdngen -failed_via_report [report_file 4_pdn failed_vias]
 
+# Take the core grid's TopMetal1 piece out of the crossing of the two channels. It joins no
+# TopMetal2 strap there, and its via stacks to the rails took the upright tracks where the center
+# channel's wires turn into the column channel, which overflowed at global route. The column
+# channel's own straps feed those rails.
+set partitions [instances_of $partition_master]
+set lefts [lsort -real [lmap inst $partitions {microns [[$inst getBBox] xMin]}]]
+set rights [lsort -real [lmap inst $partitions {microns [[$inst getBBox] xMax]}]]
+set bottoms [lsort -real [lmap inst $partitions {microns [[$inst getBBox] yMin]}]]
+set tops [lsort -real [lmap inst $partitions {microns [[$inst getBBox] yMax]}]]
+set crossing [lmap edge [list [lindex $rights 0] [lindex $tops 0] [lindex $lefts end] [lindex $bottoms end]] {dbu $edge}]
+
+proc in_crossing {box} {
+  lassign $::crossing x0 y0 x1 y1
+  return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+}
+
+set removed 0
+foreach net_name {VDD VSS} {
+  set swires [[[ord::get_db_block] findNet $net_name] getSWires]
+  set spans {}
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [in_crossing $box]} {
+        lappend spans [list [$box xMin] [$box xMax]]
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {![in_crossing $box]} {
+        continue
+      }
+      foreach span $spans {
+        if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "flow: $removed supply shapes taken out of the channel crossing"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
