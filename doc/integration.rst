@@ -1,79 +1,389 @@
 Integration notes
 =================
 
-This chapter is for the chip team that places ``fca_top`` in the modem. It
-lists what the block expects at its ports and what it hands over.
+``fca_top`` is a hard block of 3,660 x 2,733.78 um in IHP SG13G2. It holds
+the four partitions in its west half and the frame buffer, IFFT, branch
+filter and halfband in its east half. It takes the chip's 135 MHz clock and
+the 25 MHz register clock, routes on Metal1 to TopMetal1 and takes its
+supplies on TopMetal2. This chapter tells you how to place and connect it,
+what it expects at its ports and which views you get. Port functions and the
+register map are in the interface chapter, clocks and resets in the clocking
+chapter.
 
-Clocks
-------
+Pins and edges
+--------------
 
-``clk`` must be the 135 MHz chip clock, taken from the root that also
-clocks the modulator bank and the DAC interface. The block divides it by 2
-and by 4 itself. ``clk_reg`` is the 25 MHz register clock and has no phase
-relation to ``clk``.
+Every pin stands on the edge that the plan gives it, on Metal2 (south edge)
+or Metal3 (east and west edges). The LEF gives the exact positions, and
+``make handoff-check`` holds every pin of the LEF to the edge column of the
+interface chapter's port table.
 
-The insertion delays from the clock pins to the sinks are part of the
-hand-off, so that the chip tree can balance the modulator bank and the DAC
-interface against them. The specification caps them at 3.0 ns for the top's
-own sinks and 4.6 ns for the partition sinks, divider included. The
-measured values stand in the hand-off timing report, with the run that made
-them.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``in_valid``, ``in_ready``, ``in_sample``, ``in_channel``, ``in_phase``
+   * - east
+     - ``clk``, ``frame_sync``, ``out_i``, ``out_q``, ``out_valid``
+   * - south
+     - ``clk_reg``, ``rst_n``, ``rst_reg_n``, ``reg_*``, ``scan_en``,
+       ``scan_mode``, ``scan_in``, ``scan_out``
+
+The west pins of partitions 0 and 2 stand beside their partitions. Those of
+partitions 1 and 3 continue along the west edge away from the center line,
+and their wires follow the channel between the partition columns.
+
+Clock connection and insertion delay
+------------------------------------
+
+Connect ``clk`` to the 135 MHz root that also clocks the modulator bank and
+the DAC interface, and ``clk_reg`` to the 25 MHz register clock. The two
+have no phase relation. The block divides ``clk`` by 2 and by 4 itself with
+two clock gates, so the half and quarter clocks start one gate stage after
+``clk``. Their sinks count in the insertion delay of ``clk``.
+
+The insertion delay is measured from the clock pin to every register and
+memory clock pin, through the partitions' own trees. The specification caps
+it at 3.0 ns at the top's sinks and 4.6 ns at the partition sinks, divider
+included. The figures below are the earliest and latest rising arrival at
+each corner, with the SDC's driving cell on the clock pin and 5% derates,
+measured by ``make handoff`` on the hand-off views of the layouts of commit
+``cb60d9a`` (``fca_top_insertion.csv``). Shift mode gives the same figures,
+because the bypassed gates stay in the clock path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Sinks
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``
+     - top (fast and half)
+     - 1.543 to 1.937
+     - 0.984 to 1.224
+     - 0.663 to 0.836
+   * - ``clk``
+     - partitions (quarter)
+     - 1.779 to 2.102
+     - 1.154 to 1.373
+     - 0.796 to 0.952
+   * - ``clk_reg``
+     - top
+     - 1.620 to 1.836
+     - 1.019 to 1.163
+     - 0.698 to 0.800
+
+Flat timing across the hierarchy (``make clock-report``, same layouts) puts
+the latest partition sink at 2.152 ns slow and 0.974 ns fast. In shift,
+where every sink of ``clk`` belongs to one clock, their skew is 0.414 ns
+slow and 0.222 ns fast, inside the specification's 0.8 ns. The top's Liberty views carry the insertion delay as a minimum and
+maximum clock-tree path on ``clk`` and ``clk_reg`` at each corner. They are
+written without the driving cell. A view has one such path for each clock
+pin, so for ``clk`` it covers the top's and the partitions' sinks together,
+and the split above is written into ``fca_top_insertion.csv`` beside the
+views. ``runs/handoff.rst`` holds these tables as regenerated from the final
+layouts.
 
 Frame sync and the quarter phase
 --------------------------------
 
-``frame_sync`` must be driven from a register on ``clk`` at the east edge,
-with at most 3.7 ns of delay outside the block. The block takes a rising
-edge of the sampled ``frame_sync`` as a sync. The first quarter edge follows
-the fast edge that samples the sync by exactly five fast cycles, and every
-fourth fast edge after it is a quarter edge.
+Drive ``frame_sync`` from a register on the same ``clk`` root at the east
+edge, with at most 3.7 ns of delay outside the block. The block takes a
+rising edge of the sampled ``frame_sync`` as a sync. If the sampling edge is
+e0, the first half edge is e0+3 and the first quarter edge e0+5, and every
+fourth fast edge after it is a quarter edge. A sync in phase with the
+running frame changes nothing. One out of phase flushes the data path, and
+``out_valid`` stays low until the first complete frame after it reaches the
+output.
 
-A frame sync is required after every reset of ``rst_n``. Until the first
-sync the partitions stay in reset and ``in_ready`` stays low. A sync in
-phase with the running frame changes nothing. A sync out of phase flushes
-the data path, and ``out_valid`` stays low until the first complete frame
-after it reaches the output.
-
-The modulator bank launches ingress samples on the quarter clock. Each
-partition gives its slot phase on ``in_phase`` (the low bit of its slot
-counter, launched on the quarter clock), so the bank can check that it
-divides in step. The ingress ports are timed with 14.8 ns of outside delay
-in each direction, half the quarter period, because the bank is across the
-die.
+The ingress ports at the west edge belong to the quarter clock. Divide your
+own clock from the same ``clk`` and reset your divider from the same sync, so
+that your quarter edges fall on the block's. Each partition gives the low
+bit of its slot counter on ``in_phase``, launched on the quarter clock and 0
+in slot 0, so you can check that your divider runs in step. The ingress
+budget is 14.8 ns outside the block in each direction, half the quarter
+period, because the modulator bank is across the die. The phase test
+(``runs/phase.rst``) shows that the first quarter edge falls at e0+5 after
+every reset and every resync.
 
 Resets
 ------
 
-``rst_n`` and ``rst_reg_n`` are asynchronous and active low. The clocking
-chapter gives the minimum length of each and what each does alone. During
-scan shift (``scan_mode`` high) the tester holds both resets inactive, and
-the resets pass straight to the registers.
+``rst_n`` and ``rst_reg_n`` are asynchronous and active low. You can assert
+and release them at any time, from glitch-free sources, because the block
+synchronizes each release itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clears
+     - Minimum low time
+   * - ``rst_n``
+     - the fast, half and quarter logic, the dividers, CONTROL and STATUS
+     - one fast period, 7.407 ns
+   * - ``rst_reg_n``
+     - the register side of the register bridge
+     - one ``clk_reg`` period, 40 ns
+
+No clock has to run while a reset is low. You must send a frame sync after
+every ``rst_n``. Until it comes the partitions stay in reset with
+``in_ready`` low and the divided clocks run at a free phase. The first edge
+that can sample the sync is the third fast edge after ``rst_n`` rises. The
+SRAM contents survive both resets. In ``shift`` mode hold both resets high,
+because every reset synchronizer then passes its port straight through.
 
 Register port
 -------------
 
 The register port is a four-phase request and acknowledge handshake on
-``clk_reg``. Drive ``reg_write``, ``reg_addr`` and ``reg_wdata`` with
-``reg_req`` and hold them until ``reg_ack`` rises, then drop ``reg_req`` and
-wait for ``reg_ack`` to fall. The interface chapter gives the register map,
-the acknowledge latencies and the outcome of every collision.
+``clk_reg``.
 
-Before the feeder output is used, software writes the filter coefficients
-and then sets the coefficients-loaded bit in CONTROL. ``out_valid`` stays low
-until then.
+1. Raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and
+   hold all four until ``reg_ack`` is high.
+2. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
+   ``reg_ack`` is high.
+3. Drop ``reg_req``.
+4. The block drops ``reg_ack`` at the next ``clk_reg`` edge.
+
+An access to the top's registers is acknowledged 4 to 6 ``clk_reg`` edges
+after the edge that accepts it, and one to a partition within 16 edges. A
+request is not accepted while either side is in reset and waits on the port.
+Before you use the feeder output, write the filter coefficients and then set
+the coefficients-loaded bit in CONTROL. ``out_valid`` stays low until then.
+The interface chapter gives the register map and the outcome of every
+collision with a reset.
 
 Scan
 ----
 
-In ``shift`` mode the tester drives ``clk`` and ``clk_reg`` at 25 MHz with
-``scan_mode`` and ``scan_en`` high. The top has sixteen chains. Ports 0 to 7
-carry the partitions' chains (two for each partition), ports 8 to 14 the
-top's chains on the ``clk`` root and port 15 the chain on ``clk_reg``. The
-layout flow writes the length of each chain to its chain report.
+Every register is on a scan chain, and every chain holds registers of one
+clock root. The tester drives ``clk`` and ``clk_reg`` at 25 MHz from one
+source, holds ``scan_mode`` high for the whole test and drives ``scan_en``
+high to shift and low to capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock root
+     - Length (registers)
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - two in each partition, ports 2p and 2p+1 for partition p
+     - ``clk`` through the quarter gate
+     - 745 and 744
+   * - ``scan_in[10:8]``, ``scan_out[10:8]``
+     - top
+     - ``clk``
+     - 544 each
+   * - ``scan_in[14:11]``, ``scan_out[14:11]``
+     - top
+     - ``clk`` through the half gate
+     - 729, 729, 729, 727
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - top
+     - ``clk_reg``
+     - 90
+
+The lengths are those of the chain reports of the layouts of commit
+``cb60d9a`` (``7_scan_stitch.chains.rpt`` of each level). A load takes 745
+shift cycles, 29.8 us at 25 MHz.
+
+``scan_mode`` drives the test enable of both divider gates, so every edge
+of ``clk`` reaches the half and quarter registers in shift and capture. The
+partitions' clock gates (``sg13g2_slgcp_1``) take ``scan_en`` as their test
+enable, so their branches are clocked while you shift. The top is getting
+explicit clock gates of the same kind, with the test enable on ``scan_en``.
+``scan_en`` and ``scan_mode`` switch only while the clocks are stopped
+between shift and capture, so the constraints hold them constant in each
+mode and do not time them.
+
+Power
+-----
+
+Connect ``VDD`` and ``VSS`` at the die edge. Both are horizontal TopMetal2
+straps across the whole die, 6 um wide at a 60 um pitch, and the LEF gives
+them as pins at both the west and the east edge. The block's sign-off feeds
+them at those strap ends, as your grid meets them there.
+
+The specification allows 3% of static drop on each rail and splits it
+between the levels, 1.5% for each, because their drops add. Sign-off of the
+layouts of commit ``cb60d9a`` measured 0.0105% in the partition and 0.1925%
+(2.31 mV) at the top with the partitions in place. The block therefore uses
+0.20% of its 3%. The drop of your own grid up to the strap ends comes on
+top. If you hold the block to 3% in total, about 2.8% (34 mV at 1.2 V)
+remains for your grid with these layouts.
+
+Port budgets
+------------
+
+Budgets are delays outside the block against the named clock, counted from
+the mean clock arrival at the block's registers behind the ports. Every
+input is driven by ``sg13g2_buf_4`` and every output carries 10 fF. The
+minimum delay is 0 ns for every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func: clock, maximum delay
+     - shift: clock, maximum delay
+   * - ``in_valid``, ``in_sample``, ``in_channel`` (in), ``in_ready``,
+       ``in_phase`` (out)
+     - ``clk_quarter``, 14.8 ns
+     - ``clk_fast``, 16.0 ns
+   * - ``out_i``, ``out_q``, ``out_valid``
+     - ``clk_fast``, 3.3 ns
+     - ``clk_fast``, 16.0 ns
+   * - ``frame_sync``
+     - ``clk_fast``, 3.7 ns
+     - ``clk_fast``, 16.0 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in),
+       ``reg_ack``, ``reg_rdata`` (out)
+     - ``clk_reg``, 16.0 ns
+     - ``clk_reg``, 16.0 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_fast``, 2.963 ns
+     - ``clk_fast``, 16.0 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_reg``, 16.0 ns
+     - ``clk_reg``, 16.0 ns
+   * - ``rst_n``, ``rst_reg_n``
+     - asynchronous, release within 7.407 ns inside the block
+     - asynchronous, release within 16.0 ns inside the block
+
+In shift ``clk_fast`` is the 25 MHz tester clock on ``clk`` (40 ns), and
+the divided clocks do not exist. ``scan_en`` is held at 0 in func and 1 in
+shift, and ``scan_mode`` at 0 in func and 1 in shift.
 
 Hand-off views
 --------------
 
-The make targets build the views of each level in ``build/``: the GDS, the
-LEF abstract, Liberty timing views at the slow, typical and fast corners,
-the netlist, the extracted parasitics and the constraints of each mode.
+``make handoff`` writes the views of both levels into
+``build/handoff/fca_top`` and ``build/handoff/fca_partition``, and ``make
+handoff-check`` reads them as you would (section Checks below). Each file is
+named after its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner or mode
+     - Made by
+   * - ``LEVEL.gds``
+     - the layout. The top's holds the four partitions and the kit's cell
+       and SRAM layouts, merged in place
+     -
+     - ``make gds-top``, ``make gds-partition`` (``flow/merge_gds.py``)
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins with antenna data, obstructions and
+       supply pins (top on TopMetal2, partition on TopMetal1)
+     -
+     - stage ``14_handoff_slow`` of the top, ``12_abstract`` of the
+       partition
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model with the clock-tree paths of each clock pin
+     - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C (SRAMs at
+       -55 C)
+     - stages ``14_handoff_CORNER`` of the top and ``13_views_CORNER`` of the
+       partition, one corner a session
+   * - ``LEVEL.v``
+     - netlist of the final layout. The top's instantiates
+       ``fca_partition`` four times
+     -
+     - ``scripts/write_netlist.tcl``
+   * - ``LEVEL.spef``
+     - parasitics of the final layout, as the layout flow extracted them
+     - one extraction
+     - stage ``12_eco`` of the top, ``11_finish`` of the partition
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of one mode, with mean arrivals and reference pins
+       resolved. Each file reads on its own
+     - func, shift
+     - ``scripts/handoff_sdc.tcl`` from ``constraints/LEVEL.sdc``
+   * - ``fca_top_insertion.csv``
+     - earliest and latest insertion delay of each clock pin, split into the
+       top's and the partitions' sinks
+     - slow, typical and fast in func and shift
+     - ``scripts/handoff_insertion.tcl``
+   * - ``SHA256SUMS``, ``COMMIT``
+     - a digest of every file, and the commit of the layouts
+     -
+     - ``make handoff``
+
+.. note::
+
+   **Commit of the handed-over layouts.** The views come from the layouts
+   named in ``build/handoff/COMMIT``. ``make handoff-table`` writes that
+   commit and each file's digest into ``runs/handoff.rst``, section Hand-off
+   views, which is the record of the final hand-off. The figures in this
+   chapter are of commit ``cb60d9a``.
+
+The handed-over SDC files are written with ``write_sdc`` after the level's
+own constraints have been read in their mode on the hand-off netlist and
+parasitics, so they carry numbers where ``constraints/LEVEL.sdc`` computes
+them. The reason for each exception stands in ``constraints/LEVEL.sdc`` and
+the constraints chapter. A reference pin is the register nearest the mean
+clock arrival at all three corners. The partition's func file gives the
+virtual ``clk_fast`` a source latency for each corner. Set the Tcl variable
+``sdc_corner`` to ``typ`` or ``fast`` before you read it at those corners;
+without it the file takes the slow corner.
+
+Checks
+------
+
+``make handoff-check`` reads the views as chip integration does and fails
+on any fault:
+
+* every file is there and is not empty,
+* each GDS has its level as its one top cell, the LEF's outline as its
+  extent and the layout of every cell master, and the top's places the
+  partition four times,
+* every signal pin of each LEF stands on its edge (the top's from the
+  interface chapter, the partition's from the plan), and the supply pins
+  stand on TopMetal2 at the top and TopMetal1 in the partition,
+* the netlist's ports, the LEF's pins and each corner's Liberty pins agree,
+  each Liberty is of its corner's voltage and temperature, and each clock
+  pin has a minimum and a maximum clock-tree path that fall from slow to
+  typical to fast,
+* every clock pin's insertion delay is in ``fca_top_insertion.csv`` for
+  each corner and mode, within the specification's caps, within 0.25 ns of
+  the Liberty's clock-tree path and within 0.15 ns of flat timing at the
+  slow and fast corners,
+* each SDC says that it is generated, reads no other file or environment
+  variable, and reads without a warning in a fresh session at each corner
+  that holds only the kit's libraries and the hand-off views (the
+  partition's Liberty, the netlist and the SPEF), with every register
+  clocked and the mode's clocks defined.
+
+``make handoff-check HANDOFF_CHECK_BREAK=lef`` runs the same checks on a
+copy whose top LEF has ``clk`` moved to the west edge, and
+``HANDOFF_CHECK_BREAK=lib`` on one whose fast Liberty has lost its maximum
+clock-tree paths. Both must fail.
+
+Open items
+----------
+
+* The top is getting explicit clock gates with their test enable on
+  ``scan_en``. They change the top's tree, so every figure in this chapter
+  will be measured again on the final layouts.
+* The SPEF files are the layout flow's single extraction. Sign-off extracts
+  each corner again with its own rules, so its slacks differ a little from a
+  session on the hand-off views.
+* The Liberty views leave out path exceptions that are given with
+  ``-through`` or ``-to``, so a model can be tighter than the block. They
+  are written with the functional clocks and ``scan_en`` left free, so no
+  view of the shift mode is handed over. Time shift with the shift SDC on the
+  netlist and SPEF.
+* The partition's view gives its tied output ``cfg_fwd_addr[8]`` no arc. The
+  top's SDC states the constant on ``u_partition0`` and ``u_partition2``.
+* The phase test does not pulse ``rst_reg_n`` or run in scan mode
+  (``runs/phase.rst``).
+* The stricter antenna deck was not run on the merged top GDS. Sign-off's
+  antenna and DRC checks pass.

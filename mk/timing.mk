@@ -72,9 +72,10 @@ endef
 flat-timing: $(TIMING_INPUTS)
 	$(call timing_run,scripts/flat_timing.tcl,flat,$(TIMING_MODES))
 
-# The insertion caps, skew limits and hand-off groups are those of the functional mode
+# Insertion, skew and worst slack in each mode. In shift the dividers are bypassed, and the
+# same caps and skew limits apply to clk_fast at the top's and the partitions' sinks.
 clock-report: $(TIMING_INPUTS) scripts/clock_report.tcl
-	$(call timing_run,scripts/clock_report.tcl,clocks,func,CLOCK_REPORT=clocks)
+	$(call timing_run,scripts/clock_report.tcl,clocks,$(TIMING_MODES),CLOCK_REPORT=clocks)
 
 # The hand-off table joins both corners, and is written even where a slack misses
 HANDOFF_TABLE = $(if $(TIMING_BREAK_CLOCK),$(TIMING_RUN_DIR),$(TIMING_REPORTS))/handoff.csv

@@ -6,8 +6,9 @@ set report_kind [setting CLOCK_REPORT clocks]
 if {$report_kind ni {clocks handoff}} {
   error "timing: unknown report $report_kind"
 }
-if {$::env(SIGNOFF_MODE) ne "func"} {
-  error "timing: the clock report is of the functional mode, not $::env(SIGNOFF_MODE)"
+set mode $::env(SIGNOFF_MODE)
+if {$report_kind eq "handoff" && $mode ne "func"} {
+  error "timing: the hand-off groups are of the functional mode, not $mode"
 }
 
 # Caps on the late insertion delay and skew limits, in ns
@@ -76,10 +77,12 @@ set top_parasitics [expr {$top_spef ne "" ? "extracted" : "none"}]
 set basis "top clocks $top_clocks, top parasitics $top_parasitics"
 
 if {$report_kind eq "clocks"} {
-  # Judge insertion and skew within each level
-  set report_file $output_dir/clocks_$corner.rpt
+  # Judge insertion and skew within each level. In shift the dividers pass every fast edge, so
+  # clk_fast reaches the partition sinks through the bypassed quarter gate and the caps of each
+  # level still apply.
+  set report_file $output_dir/clocks_[expr {$mode eq "func" ? "" : "${mode}_"}]$corner.rpt
   set report [open $report_file w]
-  puts $report "clock insertion delay and skew, corner $corner, $basis"
+  puts $report "clock insertion delay and skew, mode $mode, corner $corner, $basis"
   puts $report [format "%-12s %-13s %6s %8s %8s %8s %8s %6s %6s  %s" clock level sinks min max mean skew cap limit state]
   set misses 0
   foreach key [lsort [dict keys $by_level]] {
@@ -137,17 +140,48 @@ if {$report_kind eq "clocks"} {
     puts $report $line
     puts "timing: $line"
   }
+
+  # Add the worst slack of each check over every path of the mode
+  foreach delay {max min} {
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      set role [$path_end check_role]
+      if {[string match *recovery* $role]} {
+        set check recovery
+      } elseif {[string match *removal* $role]} {
+        set check removal
+      } else {
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+      }
+      set slack [get_property $path_end slack]
+      if {![info exists worst_slack($check)] || $slack < [lindex $worst_slack($check) 0]} {
+        set worst_slack($check) [list $slack [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+  }
+  foreach check {setup hold recovery removal} {
+    if {![info exists worst_slack($check)]} {
+      continue
+    }
+    lassign $worst_slack($check) slack endpoint
+    set state [expr {$slack < 0 ? "MISS" : "met"}]
+    if {$slack < 0} {
+      incr misses
+    }
+    set line [format "slack %-8s %9.3f  %s %s" $check $slack $state $endpoint]
+    puts $report $line
+    puts "timing: $line"
+  }
   close $report
   puts "timing: table in $report_file"
   if {$misses > 0} {
-    puts "timing: FAIL, $misses clock figures miss at the $corner corner"
+    puts "timing: FAIL, $misses clock figures miss in $mode at the $corner corner"
     exit 1
   }
   if {[llength $estimate] > 0} {
     puts "timing: ESTIMATE, every judged figure is met at the $corner corner on [join $estimate { and }], which is no pass"
     exit 1
   }
-  puts "timing: PASS, every clock within its caps at the $corner corner"
+  puts "timing: PASS, every clock within its caps and every slack met in $mode at the $corner corner"
   exit 0
 }
 

@@ -1,0 +1,127 @@
+# Hand-off views of both levels, their checks and the hand-off report
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LEVELS := fca_partition fca_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+# A level's layout folder and the files that its flow leaves there
+layout_dir = $(BUILD)/$(patsubst fca_%,%,$(1))
+HANDOFF_SOURCES_fca_partition := $(BUILD)/partition/final.gds $(PARTITION_LEF) $(PARTITION_VIEWS)
+HANDOFF_SOURCES_fca_top := $(BUILD)/top/final.gds $(TOP_HANDOFF_VIEWS)
+HANDOFF_DATABASE_fca_partition := $(BUILD)/partition/11_finish.odb
+HANDOFF_DATABASE_fca_top := $(BUILD)/top/12_eco.odb
+
+# HANDOFF_AS_BUILT=1 takes the layouts as they stand and never starts their flow, so that the
+# views can be written beside a layout in progress
+HANDOFF_AS_BUILT ?= 0
+handoff_needs = $(if $(filter 1,$(HANDOFF_AS_BUILT)),FORCE,$(1))
+
+HANDOFF_FILES_fca_partition := $(addprefix $(HANDOFF_DIR)/fca_partition/fca_partition, \
+  .gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_FILES_fca_top := $(addprefix $(HANDOFF_DIR)/fca_top/fca_top, \
+  .gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+  _insertion.csv)
+
+.PHONY: handoff handoff-check handoff-table
+
+# The top's abstract is written in the session of its slow view
+$(BUILD)/top/fca_top.lef: $(BUILD)/top/fca_top_slow.lib
+	@test -s $@ || { echo "handoff: $@ was not written with $<"; exit 1; }
+
+# Copy a level's layout, abstract and timing views under the level's own name
+define handoff_copies
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(call handoff_needs,$(call layout_dir,$(1))/final.gds)
+	@mkdir -p $$(@D)
+	cp $(call layout_dir,$(1))/final.gds $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(call handoff_needs,$(call layout_dir,$(1))/$(1).lef)
+	@mkdir -p $$(@D)
+	cp $(call layout_dir,$(1))/$(1).lef $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(call handoff_needs,$(call layout_dir,$(1))/$(1)_%.lib)
+	@mkdir -p $$(@D)
+	cp $(call layout_dir,$(1))/$(1)_$$*.lib $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).spef: $(call handoff_needs,$(HANDOFF_DATABASE_$(1)))
+	@mkdir -p $$(@D)
+	cp $(call layout_dir,$(1))/final.spef $$@
+
+# Write the netlist from the final database, which only the router reads
+$(HANDOFF_DIR)/$(1)/$(1).v: $(call handoff_needs,$(HANDOFF_DATABASE_$(1))) scripts/write_netlist.tcl
+	@mkdir -p $$(@D)
+	@echo "handoff: netlist $$@"
+	@NETLIST_DATABASE=$(call layout_dir,$(1))/final.odb NETLIST_FILE=$$@ $$(PNR_RUN) scripts/write_netlist.tcl \
+	  > $$(@D)/netlist.log 2>&1 || { tail -5 $$(@D)/netlist.log; rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
+
+# Write each mode's constraints with the mode, mean arrivals and reference pins resolved. The
+# top's are resolved against the partition's hand-off views.
+HANDOFF_BLOCK_VIEWS_fca_partition := none
+HANDOFF_BLOCK_VIEWS_fca_top := $(HANDOFF_DIR)/fca_partition/fca_partition_%s.lib
+HANDOFF_SDC_NEEDS_fca_top := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fca_partition/fca_partition_$(corner).lib)
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).sdc \
+    scripts/handoff_sdc.tcl $(HANDOFF_SDC_NEEDS_$(1))
+	@echo "handoff: $(1) constraints in $(2), log $$(@:.sdc=.log)"
+	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_BLOCK_VIEWS=$(HANDOFF_BLOCK_VIEWS_$(1)) HANDOFF_OUTPUT=$$@ \
+	  $$(STA) -no_splash -exit scripts/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
+	  || { tail -20 $$(@:.sdc=.log); rm -f $$@; exit 1; }
+	@grep -h "^handoff:" $$(@:.sdc=.log)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Measure the top's insertion delay from the hand-off views, a session for each corner and mode.
+# The partition sinks take the partition view's clock-tree path, which the top's own view can't
+# carry apart from the top's sinks on the same clock pin.
+HANDOFF_INSERTION_NEEDS := $(HANDOFF_FILES_fca_partition) $(filter-out %_insertion.csv,$(HANDOFF_FILES_fca_top)) \
+  scripts/handoff_insertion.tcl
+$(HANDOFF_DIR)/fca_top/fca_top_insertion.csv: $(HANDOFF_INSERTION_NEEDS)
+	@echo "corner,mode,port,clock,sinks,count,earliest_ns,latest_ns,basis" > $@.new
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_DIR)/fca_top/insertion_$${mode}_$$corner.log; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_OUTPUT=$$log.csv \
+	    $(STA) -no_splash -exit scripts/handoff_insertion.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; rm -f $@.new; exit 1; }; \
+	  grep -h "^handoff:" $$log; cat $$log.csv >> $@.new; \
+	done; done
+	@mv $@.new $@
+
+# Record what was handed over, with the layouts' commit
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES_fca_partition) $(HANDOFF_FILES_fca_top)
+	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > SHA256SUMS
+	@echo "$(LAYOUT_COMMIT)" > $(HANDOFF_DIR)/COMMIT
+	@echo "handoff: views of the layouts of commit $(LAYOUT_COMMIT) in $(HANDOFF_DIR)"
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+
+# Check the views as chip integration reads them. HANDOFF_CHECK_BREAK=lef checks a copy of the
+# top's abstract with clk moved to the west edge, and must fail.
+HANDOFF_CHECK_BREAK ?=
+HANDOFF_CHECK_SOURCE = $(if $(HANDOFF_CHECK_BREAK),$(HANDOFF_CHECK_DIR)/break_$(HANDOFF_CHECK_BREAK),$(HANDOFF_DIR))
+HANDOFF_CHECK_LOGS = $(HANDOFF_CHECK_DIR)/sdc$(if $(HANDOFF_CHECK_BREAK),_break_$(HANDOFF_CHECK_BREAK))
+handoff-check: scripts/handoff_check.py scripts/handoff_sdc_check.tcl $(if $(HANDOFF_CHECK_BREAK),,handoff)
+	@rm -rf $(HANDOFF_CHECK_LOGS) && mkdir -p $(HANDOFF_CHECK_LOGS)
+	@if [ -n "$(HANDOFF_CHECK_BREAK)" ]; then \
+	  python3 scripts/handoff_check.py --break $(HANDOFF_CHECK_BREAK) $(HANDOFF_DIR) $(HANDOFF_CHECK_SOURCE) || exit 1; fi
+	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_CHECK_LOGS)/$${level}_$${mode}_$$corner.log; \
+	  views=none; [ $$level = fca_top ] && views=$(HANDOFF_CHECK_SOURCE)/fca_partition/fca_partition_%s.lib; \
+	  echo "handoff: reading $${level}_$$mode.sdc at the $$corner corner, log $$log"; \
+	  HANDOFF_LEVEL=$$level HANDOFF_DIR=$(HANDOFF_CHECK_SOURCE)/$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_BLOCK_VIEWS=$$views $(STA) -no_splash -exit scripts/handoff_sdc_check.tcl > $$log 2>&1; \
+	done; done; done
+	python3 scripts/handoff_check.py --timing $(TIMING_DIR) --sdc-logs $(HANDOFF_CHECK_LOGS) $(HANDOFF_CHECK_SOURCE)
+
+# Hand-off timing report from the clock, path-group and insertion reports
+handoff-table: scripts/handoff_table.py
+	python3 scripts/handoff_table.py --layout-commit $(LAYOUT_COMMIT) --timing $(TIMING_DIR) \
+	  --groups $(TIMING_REPORTS)/handoff.csv --handoff $(HANDOFF_DIR) > runs/handoff.rst.new
+	@mv runs/handoff.rst.new runs/handoff.rst
+	@echo "handoff: wrote runs/handoff.rst"

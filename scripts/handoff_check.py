@@ -1,0 +1,403 @@
+#!/usr/bin/env python3
+"""Hand-off view checks
+
+Usage: handoff_check.py [--timing DIR] [--sdc-logs DIR] HANDOFF_DIR
+       handoff_check.py --break lef|lib HANDOFF_DIR COPY_DIR
+"""
+
+import argparse
+import csv
+import fnmatch
+import os
+import re
+import shutil
+import sys
+
+LEVELS = ("fca_partition", "fca_top")
+MODES = ("func", "shift")
+CORNERS = ("slow", "typ", "fast")
+CORNER_CONDITIONS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+TOP_CLOCKS = {"func": ["clk_fast", "clk_half", "clk_quarter", "clk_reg"], "shift": ["clk_fast", "clk_reg"]}
+PARTITION_CLOCKS = {"func": ["clk_fast", "clk_quarter"], "shift": ["clk_quarter"]}
+CAPS = {"top": 3.0, "partition": 4.6}
+SUPPLY_LAYER = {"fca_top": "TopMetal2", "fca_partition": "TopMetal1"}
+
+# Partition pin sides from the floorplan: ingress, cascade input and forward link west, the rest east
+PARTITION_EDGES = [
+    ("in_*", "west"), ("cascade_in_*", "west"), ("cfg_fwd_*", "west"),
+    ("out_*", "east"), ("cfg_*", "east"), ("clk", "east"), ("rst_n", "east"), ("slot_sync", "east"),
+    ("scan_*", "east"),
+]
+
+# Views may agree with flat timing to within these, in ns. The views leave out the SDC's
+# driving cell, and the partition's view gives one clock-tree path for its whole tree.
+LIBERTY_TOLERANCE = 0.25
+FLAT_TOLERANCE = 0.15
+
+failures = []
+
+
+def check(condition, text):
+    if condition:
+        print(f"handoff-check: ok    {text}")
+    else:
+        print(f"handoff-check: FAIL  {text}")
+        failures.append(text)
+    return condition
+
+
+def base_name(pin):
+    return pin.split("[")[0]
+
+
+def read_lef(path):
+    text = open(path).read()
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    macro = re.search(r"^MACRO\s+(\S+)", text, re.M)
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        name, body = match.group(1), match.group(2)
+        use = re.search(r"USE\s+(\w+)", body)
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, *map(float, words[1:5])))
+        pins[name] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    return macro.group(1) if macro else None, (float(size.group(1)), float(size.group(2))) if size else None, pins
+
+
+def edges_of(shapes, width, height):
+    found = set()
+    for _, x1, y1, x2, y2 in shapes:
+        if min(x1, x2) <= 0.0:
+            found.add("west")
+        if max(x1, x2) >= width:
+            found.add("east")
+        if min(y1, y2) <= 0.0:
+            found.add("south")
+        if max(y1, y2) >= height:
+            found.add("north")
+    return found
+
+
+def interface_edges(path):
+    """Port name and edge from the ports table of the interface chapter."""
+    rows = []
+    lines = open(path).read().splitlines()
+    start = next(i for i, line in enumerate(lines) if line.strip() == "Ports")
+    table, row = [], None
+    for line in lines[start:]:
+        if line.startswith("   * - "):
+            row = [line[7:].strip()]
+            table.append(row)
+        elif line.startswith("     - ") and row is not None:
+            row.append(line[7:].strip())
+        elif line and not line.startswith(" ") and table and line.strip() not in ("Ports", "-----"):
+            break
+    header = table[0]
+    port_column, edge_column = header.index("Port"), header.index("Edge")
+    for row in table[1:]:
+        for name in re.findall(r"``([^`]+)``", row[port_column]):
+            rows.append((name, row[edge_column]))
+    return rows
+
+
+def expected_edge(name, rules):
+    for pattern, edge in rules:
+        if fnmatch.fnmatchcase(name, pattern):
+            return edge
+    return None
+
+
+def netlist_ports(path, module):
+    text = open(path).read()
+    match = re.search(r"module\s+" + re.escape(module) + r"\s*\((.*?)\);", text, re.S)
+    if not match:
+        return None
+    return {re.sub(r"\\|\s", "", name) for name in match.group(1).split(",") if name.strip()}
+
+
+def liberty_pins(path):
+    text = open(path).read()
+    pins = {}
+    for match in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M):
+        start = match.end()
+        depth, index = 1, start
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        pins[match.group(1)] = text[start:index]
+    buses = {}
+    for match in re.finditer(r'^\s*bus\("([^"]+)"\)', text, re.M):
+        buses[match.group(1)] = True
+    return text, pins, buses
+
+
+def clock_tree_path(body, kind):
+    match = re.search(r"timing_type\s*:\s*" + kind + r"_clock_tree_path\s*;.*?cell_rise\([^)]*\)\s*\{\s*values\(\"([^\"]+)\"",
+                      body, re.S)
+    if not match:
+        return None
+    return float(match.group(1).split(",")[0])
+
+
+def check_lef(folder, level, rules):
+    path = os.path.join(folder, level, f"{level}.lef")
+    macro, size, pins = read_lef(path)
+    check(macro == level and size is not None, f"{level}: LEF holds macro {macro} of size {size}")
+    if size is None:
+        return set()
+    width, height = size
+    signals = {name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    supplies = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
+    check({pin["use"] for pin in supplies.values()} == {"POWER", "GROUND"},
+          f"{level}: LEF has power and ground pins {sorted(supplies)}")
+    layers = {shape[0] for pin in supplies.values() for shape in pin["shapes"]}
+    check(layers == {SUPPLY_LAYER[level]}, f"{level}: supply pins on {sorted(layers)}, expected {SUPPLY_LAYER[level]}")
+    wrong, unknown = [], []
+    for name in sorted(signals):
+        expected = expected_edge(base_name(name), rules)
+        if expected is None:
+            unknown.append(name)
+            continue
+        found = edges_of(pins[name]["shapes"], width, height)
+        if found != {expected}:
+            wrong.append(f"{name} on {sorted(found) or 'no edge'}, not {expected}")
+    check(not unknown, f"{level}: every LEF pin has a specified edge" + (f", not {unknown[:5]}" if unknown else ""))
+    check(not wrong, f"{level}: {len(signals) - len(wrong) - len(unknown)} of {len(signals)} signal pins on their edges"
+          + (f", misplaced {wrong[:5]}" if wrong else ""))
+    return signals
+
+
+def check_gds(folder, level, size):
+    try:
+        import klayout.db as layout_db
+    except ImportError:
+        check(False, f"{level}: GDS readable (no klayout module in this Python)")
+        return
+    layout = layout_db.Layout()
+    layout.read(os.path.join(folder, level, f"{level}.gds"))
+    tops = [cell.name for cell in layout.top_cells()]
+    if not check(tops == [level], f"{level}: GDS has the one top cell {tops}"):
+        return
+    top = layout.top_cells()[0]
+    box = top.dbbox()
+    check(size is not None and abs(box.left) < 1e-3 and abs(box.bottom) < 1e-3
+          and abs(box.right - size[0]) < 1e-3 and abs(box.top - size[1]) < 1e-3,
+          f"{level}: GDS extent {box} matches the LEF outline {size}")
+    masters = [cell.name for cell in layout.each_cell()
+               if cell.name.startswith("sg13g2_") or re.fullmatch(r"RM_IHPSG13_\w+_bm_bist", cell.name)
+               or cell.name == "fca_partition"]
+    empty = [name for name in masters if layout.cell(name).is_empty()]
+    check(masters and not empty, f"{level}: GDS holds the layout of each of its {len(masters)} cell masters"
+          + (f", empty {empty[:5]}" if empty else ""))
+    if level == "fca_top":
+        copies = sum(1 for instance in top.each_inst() if instance.cell.name == "fca_partition")
+        check(copies == 4, f"{level}: GDS places {copies} copies of fca_partition")
+
+
+def check_views(folder, level, lef_pins):
+    ports = netlist_ports(os.path.join(folder, level, f"{level}.v"), level)
+    check(ports is not None, f"{level}: netlist defines module {level}")
+    scalar_lef = {base_name(name) for name in lef_pins}
+    if ports is not None:
+        check(ports == scalar_lef, f"{level}: netlist ports and LEF pins agree ({len(ports)} ports)"
+              + (f", differ in {sorted(ports ^ scalar_lef)[:5]}" if ports != scalar_lef else ""))
+    top_paths = {}
+    for corner in CORNERS:
+        path = os.path.join(folder, level, f"{level}_{corner}.lib")
+        text, pins, buses = liberty_pins(path)
+        name = re.search(r"library\s*\(\s*(\S+?)\s*\)", text)
+        check(name and name.group(1) == f"{level}_{corner}", f"{level}: {corner} Liberty is library "
+              f"{name.group(1) if name else None}")
+        voltage = re.search(r"nom_voltage\s*:\s*([-\d.]+)", text)
+        temperature = re.search(r"nom_temperature\s*:\s*([-\d.]+)", text)
+        expected = CORNER_CONDITIONS[corner]
+        check(voltage and temperature and abs(float(voltage.group(1)) - expected[0]) < 1e-3
+              and abs(float(temperature.group(1)) - expected[1]) < 1e-3,
+              f"{level}: {corner} Liberty at {voltage.group(1) if voltage else '?'} V, "
+              f"{temperature.group(1) if temperature else '?'} C")
+        names = {base_name(pin) for pin in pins} | set(buses)
+        check(names >= scalar_lef, f"{level}: {corner} Liberty has every LEF pin"
+              + (f", not {sorted(scalar_lef - names)[:5]}" if not names >= scalar_lef else ""))
+        clocks = sorted(pin for pin, body in pins.items() if re.search(r"\bclock\s*:\s*true", body))
+        for clock in clocks:
+            low = clock_tree_path(pins[clock], "min")
+            high = clock_tree_path(pins[clock], "max")
+            check(low is not None and high is not None and 0 < low <= high,
+                  f"{level}: {corner} Liberty gives {clock} a clock-tree path of {low} to {high} ns")
+            top_paths[(clock, corner)] = high
+        if level == "fca_top":
+            check(clocks == ["clk", "clk_reg"], f"{level}: {corner} Liberty clock pins {clocks}")
+    for clock in {key[0] for key in top_paths}:
+        values = [top_paths.get((clock, corner)) for corner in CORNERS]
+        check(None not in values and values[0] > values[1] > values[2],
+              f"{level}: {clock} clock-tree path falls from slow to typ to fast ({values})")
+    return top_paths
+
+
+def check_insertion(folder, liberty_paths, timing_dir):
+    path = os.path.join(folder, "fca_top", "fca_top_insertion.csv")
+    if not check(os.path.exists(path), "fca_top: insertion delay file present"):
+        return
+    rows = list(csv.DictReader(open(path)))
+    table = {(row["corner"], row["mode"], row["port"], row["sinks"]): row for row in rows}
+    for mode in MODES:
+        for corner in CORNERS:
+            for port, sinks in (("clk", "top"), ("clk", "partition"), ("clk_reg", "top")):
+                row_list = [row for row in rows if (row["corner"], row["mode"], row["port"], row["sinks"])
+                            == (corner, mode, port, sinks)]
+                if not check(row_list, f"insertion: {port} to {sinks} sinks in {mode} at {corner}"):
+                    continue
+                latest = max(float(row["latest_ns"]) for row in row_list)
+                earliest = min(float(row["earliest_ns"]) for row in row_list)
+                check(0 < earliest <= latest <= CAPS[sinks],
+                      f"insertion: {port} to {sinks} sinks in {mode} at {corner}, {earliest:.3f} to {latest:.3f} ns "
+                      f"within the {CAPS[sinks]} ns cap")
+
+    # Compare the top's view with what its own netlist gives at the same corner
+    for (clock, corner), liberty_high in sorted(liberty_paths.items()):
+        if liberty_high is None:
+            continue
+        measured = [float(row["latest_ns"]) for row in rows
+                    if row["corner"] == corner and row["mode"] == "func" and row["port"] == clock]
+        if not check(measured, f"insertion: {clock} measured at {corner} for the Liberty comparison"):
+            continue
+        check(abs(liberty_high - max(measured)) <= LIBERTY_TOLERANCE,
+              f"insertion: {clock} Liberty clock-tree path {liberty_high:.3f} ns at {corner} against "
+              f"{max(measured):.3f} ns on the netlist, within {LIBERTY_TOLERANCE} ns")
+
+    # Compare with flat timing across the hierarchy
+    if timing_dir is None:
+        return
+    for mode in MODES:
+        for corner in ("slow", "fast"):
+            report = os.path.join(timing_dir, f"clocks_{'' if mode == 'func' else mode + '_'}{corner}.rpt")
+            if not check(os.path.exists(report), f"flat clock report {report} present (make clock-report)"):
+                continue
+            flat = {}
+            for line in open(report).read().splitlines()[2:]:
+                words = line.split()
+                if len(words) < 8 or words[0] in ("port", "slack") or words[1] == "all":
+                    continue
+                clock, level, high = words[0], words[1], float(words[4])
+                sinks = "partition" if level.startswith("u_partition") else "top"
+                port = "clk_reg" if clock == "clk_reg" else "clk"
+                flat[(port, sinks)] = max(flat.get((port, sinks), 0.0), high)
+            for (port, sinks), high in sorted(flat.items()):
+                view = [float(row["latest_ns"]) for row in rows if (row["corner"], row["mode"], row["port"],
+                                                                    row["sinks"]) == (corner, mode, port, sinks)]
+                if check(view, f"insertion: {port} to {sinks} sinks in {mode} at {corner} in both reports"):
+                    check(abs(max(view) - high) <= FLAT_TOLERANCE,
+                          f"insertion: {port} to {sinks} sinks in {mode} at {corner}, views {max(view):.3f} ns, "
+                          f"flat {high:.3f} ns, within {FLAT_TOLERANCE} ns")
+
+
+def check_sdc(folder, log_dir):
+    for level in LEVELS:
+        for mode in MODES:
+            sdc = os.path.join(folder, level, f"{level}_{mode}.sdc")
+            text = open(sdc).read() if os.path.exists(sdc) else ""
+            check(text.startswith(f"# {level} constraints, {mode} mode\n# Generated by"),
+                  f"{level}_{mode}.sdc says that it is generated")
+            outside = [word for word in (r"SIGNOFF_MODE", r"(?m)^\s*source\s", r"/opt/", r"::env") if re.search(word, text)]
+            check(not outside, f"{level}_{mode}.sdc reads nothing from outside" + (f", uses {outside}" if outside else ""))
+            if log_dir is None:
+                continue
+            expected = (TOP_CLOCKS if level == "fca_top" else PARTITION_CLOCKS)[mode]
+            for corner in CORNERS:
+                log = os.path.join(log_dir, f"{level}_{mode}_{corner}.log")
+                lines = open(log).read().splitlines() if os.path.exists(log) else []
+                marks = [i for i, line in enumerate(lines) if line.startswith("handoff: read")]
+                if not check(len(marks) == 2 and any(line == "handoff: done" for line in lines),
+                             f"{level}_{mode}.sdc read to the end at {corner}"):
+                    continue
+                messages = [line for line in lines[marks[0]:marks[1]] if re.match(r"(?i)\s*(warning|error)", line)]
+                check(not messages, f"{level}_{mode}.sdc reads without warnings at {corner}"
+                      + (f", {len(messages)} such as {messages[0]}" if messages else ""))
+                start = lines.index("handoff: check_setup")
+                findings = [line for line in lines[start + 1:] if not line.startswith("handoff:") and line.strip()]
+                check(not findings, f"{level}_{mode}.sdc leaves no unclocked register, loop or bad generated clock "
+                      f"at {corner}" + (f", {findings[0]}" if findings else ""))
+                clocks = next((line.split("clocks ", 1)[1] for line in lines if line.startswith("handoff: clocks ")), "")
+                check(sorted(clocks.split()) == sorted(expected), f"{level}_{mode}.sdc clocks at {corner}: {clocks}")
+                slack = next((line for line in lines if line.startswith("handoff: worst setup")), "")
+                if slack:
+                    print(f"handoff-check: note  {level}_{mode} at {corner}: {slack[9:]}")
+
+
+def make_broken_copy(kind, source, target):
+    """Copy the hand-off folder with one view broken, to see the checks fail."""
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    for level in LEVELS:
+        os.makedirs(os.path.join(target, level))
+        for name in os.listdir(os.path.join(source, level)):
+            os.symlink(os.path.abspath(os.path.join(source, level, name)), os.path.join(target, level, name))
+    if kind == "lef":
+        path = os.path.join(target, "fca_top", "fca_top.lef")
+        text = open(os.path.realpath(path)).read()
+        width = float(re.search(r"SIZE\s+([\d.]+)", text).group(1))
+        block = re.search(r"^\s*PIN clk\s*$.*?^\s*END clk\s*$", text, re.M | re.S)
+
+        def mirror(match):
+            x1, y1, x2, y2 = map(float, match.group(1, 2, 3, 4))
+            return f"RECT {width - x2:g} {y1:g} {width - x1:g} {y2:g}"
+
+        moved = re.sub(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", mirror, block.group(0))
+        os.remove(path)
+        open(path, "w").write(text[:block.start()] + moved + text[block.end():])
+        print(f"handoff-check: bad input, clk of {path} moved to the west edge")
+    elif kind == "lib":
+        path = os.path.join(target, "fca_top", "fca_top_fast.lib")
+        text = open(os.path.realpath(path)).read()
+        os.remove(path)
+        open(path, "w").write(re.sub(r"timing_type\s*:\s*max_clock_tree_path", "timing_type : combinational", text))
+        print(f"handoff-check: bad input, {path} without its clock-tree paths")
+    else:
+        sys.exit(f"handoff-check: unknown break {kind}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hand-off view checks")
+    parser.add_argument("--timing", help="flat clock reports (make clock-report)")
+    parser.add_argument("--sdc-logs", help="logs of scripts/handoff_sdc_check.tcl")
+    parser.add_argument("--break", dest="broken", choices=("lef", "lib"))
+    parser.add_argument("folders", nargs="+")
+    arguments = parser.parse_args()
+    if arguments.broken:
+        make_broken_copy(arguments.broken, *arguments.folders)
+        return
+    folder = arguments.folders[0]
+    print(f"handoff-check: views in {folder}")
+
+    for level in LEVELS:
+        for suffix in [".gds", ".lef", ".v", ".spef"] + [f"_{c}.lib" for c in CORNERS] + [f"_{m}.sdc" for m in MODES]:
+            path = os.path.join(folder, level, level + suffix)
+            check(os.path.exists(path) and os.path.getsize(path) > 0, f"{level}: {level}{suffix} present")
+    if failures:
+        sys.exit("handoff-check: FAIL, views missing")
+
+    doc = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "interface.rst")
+    top_rules = interface_edges(doc)
+    top_pins = check_lef(folder, "fca_top", top_rules)
+    partition_pins = check_lef(folder, "fca_partition", PARTITION_EDGES)
+    for level in LEVELS:
+        check_gds(folder, level, read_lef(os.path.join(folder, level, f"{level}.lef"))[1])
+    liberty_paths = check_views(folder, "fca_top", top_pins)
+    check_views(folder, "fca_partition", partition_pins)
+    check_insertion(folder, liberty_paths, arguments.timing)
+    check_sdc(folder, arguments.sdc_logs)
+
+    if failures:
+        print(f"handoff-check: FAIL, {len(failures)} checks failed")
+        sys.exit(1)
+    print("handoff-check: PASS")
+
+
+if __name__ == "__main__":
+    main()
