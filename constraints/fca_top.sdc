@@ -111,6 +111,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$register -max 16.0 $register_scan_output
   set_output_delay {*}$register -min 0.0 $register_scan_output
 
+  # Time the reset ports as tester inputs in shift. scan_mode passes them
+  # straight to the clear of every register, which keeps its recovery and
+  # removal checks against the shift clocks.
+  set_input_delay {*}$register -max 16.0 [get_ports rst_reg_n]
+  set_input_delay {*}$register -min 0.0 [get_ports rst_reg_n]
+  set_input_delay {*}$fast -max 16.0 [get_ports rst_n]
+  set_input_delay {*}$fast -min 0.0 [get_ports rst_n]
+
   # Tester ports on the shift clock
   set shift_inputs [concat [get_ports {in_valid[*] in_sample[*] in_channel[*] frame_sync}] $fast_scan_inputs]
   set shift_outputs [concat [get_ports {in_ready[*] in_phase[*] out_i[*] out_q[*] out_valid}] $fast_scan_outputs]
@@ -174,12 +182,28 @@ if {$mode eq "flow"} {
 }
 
 # Asynchronous reset ports
-# Bound each reset release to the fastest period of the mode, so that it
-# settles before the next edge of every synchronizer that it clears. Both
-# ports are asynchronous by specification, so no hold check applies.
-set reset_bound [expr {$mode eq "shift" ? 16.0 : $fast_period}]
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+set reset_ports [get_ports {rst_n rst_reg_n}]
+if {$mode eq "flow"} {
+  # Bound every path from the ports in the flow. With scan_mode free this
+  # adds only the six bypass inputs of the synchronizers to the clear pins
+  # below, and sign-off's modes time those by case analysis.
+  set_max_delay $fast_period -ignore_clock_latency -from $reset_ports
+  set_false_path -hold -from $reset_ports
+} else {
+  set reset_clears [get_pins u_reset_control.*/RESET_B]
+  if {$mode eq "func"} {
+    # Bound each reset release to one fast period, so that it settles before
+    # the next edge of every synchronizer that it clears. The bound ends at
+    # the synchronizers' own clear pins, so that no register cleared through
+    # their scan bypass shares it.
+    set_max_delay $fast_period -ignore_clock_latency -from $reset_ports -to $reset_clears
+  }
+
+  # Check no removal at the synchronizers' own clear pins. Both ports are
+  # asynchronous by specification, and the two stages resolve a release
+  # that falls on a clock edge.
+  set_false_path -hold -from $reset_ports -to $reset_clears
+}
 
 # Register clock crossings
 if {$mode ne "shift"} {

@@ -149,8 +149,9 @@ The top's budgets are the specification's and are locked in
      - ``clk_reg``
      -
      - 0.0 / 16.0
-   * - every port but the clocks, resets and scan controls, in shift
-     - ``clk_fast`` (``reg_*`` on ``clk_reg``)
+   * - every port but the clocks and scan controls, in shift
+     - ``clk_fast`` (``reg_*``, ``rst_reg_n`` and ``scan_*[15]`` on
+       ``clk_reg``)
      - 0.0 / 16.0
      - 0.0 / 16.0
 
@@ -326,30 +327,145 @@ same budgets stand as ``[[timing.port]]`` entries in
 Exceptions
 ----------
 
-Each exception has its reason in a comment above it in the SDC. They are:
+Every exception has its reason in a comment beside it in the SDC. None lies
+inside one clock. The fast, half and quarter clocks are timed against each
+other without exceptions, so every path between them gets the closest pair
+of edges: one fast period from fast to half or quarter, one half period from
+half to quarter and from quarter to half. The generated clocks on the two
+divider gates are described under Clocks.
 
-* Case analysis on ``scan_mode`` and ``scan_en``, by mode, as in the table
-  above.
-* The reset ports ``rst_n`` and ``rst_reg_n`` are asynchronous. Each has a
-  maximum delay of one fast period (16 ns in shift) from the port, ignoring
-  clock latency, and no hold check. The release then settles before the next
-  edge of every reset synchronizer that it clears.
-* Paths between ``clk_reg`` and ``clk_half`` have a maximum delay of one half
-  period (14.814 ns), ignoring clock latency, and no hold check. The
-  request, busy and acknowledge levels cross through ``fca_sync``. The held
-  address, data and read data stay still while those levels pass, which the
-  assertion ``hold_stable`` in ``fca_top_reg_bridge`` checks for the request
-  side. The reset crossings end on ``fca_reset_sync`` stages. A crossing has
-  at least two edges of its capturing clock to settle, so one half period
-  is a safe bound.
-* At the top, case analysis holds ``u_partition0/cfg_addr[8]`` and
-  ``u_partition2/cfg_addr[8]`` at 0. The inner partitions clear that bit on
-  every access they forward west, and the partition's timing view gives the
-  tied output no arc.
-* In flow, ``scan_en`` has a false path, since it switches only while the
-  clocks are stopped.
+The table lists the exceptions of the top in the two sign-off modes. The
+endpoint counts are those of sign-off's ``exceptions`` check at the slow
+corner, from
+``signoff run signoff/fca_top.toml --only sdc,constrained,exceptions,slack,crossings,corners,clocks,electrical,parasitics``
+on the top's layout built from commit cb60d9a, which the layout flow
+rebuilds unchanged with these constraints. Sign-off adds them up over lines
+and modes to 190 excepted endpoints of 29,300 timed ones. With the reset
+exceptions as they stood before, the full sign-off of the same layout gave
+9,514 of 29,310 (``runs/signoff/fca_top.txt``).
 
-No exception lies inside one clock. The fast, half and quarter clocks are
-timed against each other without exceptions, so every path between them
-gets the closest pair of edges: one fast period from fast to half or
-quarter, one half period from half to quarter and from quarter to half.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 24 9 22 20
+
+   * - Exception
+     - Modes
+     - Covers
+     - Endpoints
+     - Why it is safe
+     - Backed by
+   * - ``set_case_analysis 0`` on ``scan_mode``
+     - func
+     - The test enables of both divider gates and the bypass select of the
+       five reset synchronizers.
+     - mode setting
+     - ``scan_mode`` is low outside test, so the dividers divide and the
+       synchronizers drive the resets.
+     - The shift mode times the other value. Every bench run but
+       ``scan_mode`` holds it low.
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - func
+     - The scan enable of all 4,636 registers and the partitions'
+       ``scan_en``.
+     - mode setting
+     - ``scan_en`` is low outside shift.
+     - The shift mode times the other value. Sign-off's gate simulation
+       holds it low.
+   * - ``set_case_analysis 1`` on ``scan_mode`` and ``scan_en``
+     - shift
+     - The same pins.
+     - mode setting
+     - The tester holds both high while it shifts.
+     - The scan shift simulation through every chain (``tests/scan``).
+   * - ``set_case_analysis 0`` on ``u_partition0/cfg_addr[8]`` and
+       ``u_partition2/cfg_addr[8]``
+     - func, shift
+     - The forward address bit into the two outer partitions.
+     - 2 pins
+     - An inner partition drives ``cfg_fwd_addr[8]`` with a constant 0,
+       and its timing view gives the tied output no arc.
+     - ``cfg_fwd_addr = {1'b0, forward_addr}`` in ``fca_part_config``,
+       and the partition's ``equiv`` and ``rtl`` sign-off checks.
+   * - ``set_max_delay`` of one fast period with
+       ``-ignore_clock_latency``, from ``rst_n`` and ``rst_reg_n`` to
+       ``u_reset_control.*/RESET_B``
+     - func
+     - The clears of both stages of ``u_fast_sync`` and ``u_half_sync``
+       (from ``rst_n``) and of ``u_reg_sync`` and ``u_reg_to_half_sync``
+       (from ``rst_reg_n``).
+     - 8 (14 before, and 4,661 in shift, where the tester budget now
+       takes its place)
+     - Both ports are asynchronous. The second stage resolves a release
+       that falls on an edge, and the bound settles the release before the
+       next edge.
+     - Sign-off ``crossings`` (reset scheme from both ports) and the bench
+       runs ``reset_fast``, ``reset_reg`` and ``resets_both``.
+   * - ``set_false_path -hold`` on the same paths
+     - func, shift
+     - The same clears. In shift it also covers the clears of
+       ``u_half_to_reg_sync``, which the bypass of ``u_half_sync`` feeds
+       from ``rst_n``.
+     - 8 in func and 10 in shift (14 and 4,661 before)
+     - A removal check means nothing for an asynchronous release into a
+       synchronizer.
+     - As above.
+   * - ``set_max_delay 14.814`` with ``-ignore_clock_latency``, from
+       ``clk_reg`` to ``clk_half``
+     - func
+     - Stage 1 of ``u_request_sync`` and the half side's copy of the held
+       request (``access_write``, ``access_addr``, ``access_wdata``).
+     - 46
+     - The request level crosses through ``fca_sync``. The held request
+       loads only while the handshake is idle and stays still until it is
+       acknowledged, and the half side copies it only once the level has
+       passed both stages.
+     - The assertion ``hold_stable`` in ``fca_top_reg_bridge`` (write
+       bit, address and write data), sign-off ``crossings`` (synchronizer and qualified
+       schemes) and the bench run ``regs``.
+   * - ``set_max_delay 14.814`` with ``-ignore_clock_latency``, from
+       ``clk_half`` to ``clk_reg``
+     - func
+     - Stage 1 of ``u_busy_sync`` and ``u_ack_sync``, ``reg_rdata`` and
+       the clears of ``u_half_to_reg_sync``.
+     - 36
+     - The busy and acknowledge levels cross through ``fca_sync``. The
+       read data loads no later than the end of the access, a half period
+       before the acknowledge level rises, and holds until the next access.
+       The half side's reset crosses through a reset synchronizer.
+     - The assertion ``rdata_stable`` in ``fca_top_reg_bridge`` (read data
+       still while the acknowledge level is high), sign-off ``crossings``
+       (synchronizer, qualified and reset schemes) and the bench runs
+       ``regs``, ``reset_fast``, ``reset_reg`` and ``resets_both``.
+   * - ``set_false_path -hold`` between ``clk_reg`` and ``clk_half``, both
+       ways
+     - func
+     - The same endpoints as the two bounds.
+     - 46 and 36
+     - The clocks are asynchronous, so no hold relation exists.
+     - As for the bounds.
+
+In shift, ``scan_mode`` passes the reset ports straight to the clear of
+every register. The ports then take the tester budget of every other shift
+port (0.0 and 16.0 ns, ``rst_n`` on ``clk_fast`` and ``rst_reg_n`` on
+``clk_reg``), so every clear keeps its recovery and removal checks against
+the shift clocks. Only the synchronizers' own clears go without a removal
+check. In the run above the worst removal slack in shift is 0.263 ns at the
+fast corner, from ``rst_n`` to a register of the IFFT.
+
+The flow mode, which sign-off does not read, keeps the reset bound and its
+hold cut from the ports alone, because the layouts were built with them.
+With ``scan_mode`` held low they end on the same eight clears and on six
+bypass inputs that carry no check. Note that the layout flow's results
+change with any change of its constraints, so if you narrow them there,
+rebuild the top and run sign-off again. The flow mode also cuts every path
+from ``scan_en``, which switches only while the clocks are stopped between
+shift and capture.
+
+The write flag and the read data of the register bridge have no assertion
+of their own. Sign-off's ``crossings`` check takes their stability as
+structure only, and the bench runs check the values that cross.
+
+The partition has no path exception. Its ``scan_en`` is held by case
+analysis as at the top, and its ``rst_n`` and ``slot_sync`` are timed as
+inputs on the virtual ``clk_fast``, so its sign-off counts no excepted
+endpoint.

@@ -109,9 +109,11 @@ scan-top: $(SCAN_TOP_NETLIST) $(SCAN_DIR)/fca_partition.v tests/scan/scan_tb.sv
 	  +chains=$(TOP_CHAINS) +partition_chains=$(PARTITION_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_DIR)/fca_partition.v)
 
 # Divided clock phase against frame sync
+# PHASE_SHIFT=1 and PHASE_BREAK=1, 2 or 3 run the bench against a bad reference, which must fail.
 phase: $(CHECK_RTL) tests/phase/phase_tb.sv
-	$(call run_bench,$(CHECKS_DIR)/phase/phase$(if $(PHASE_SHIFT),_shift).log,PHASE,$(SIM_DEFINE)FUNCTIONAL \
-	  $(if $(PHASE_SHIFT),$(SIM_DEFINE)PHASE_SHIFT=$(PHASE_SHIFT)) $(SIM_TOP) phase_tb $(SIM_SEED) $(CHECK_SEED) \
+	$(call run_bench,$(CHECKS_DIR)/phase/phase$(if $(PHASE_SHIFT),_shift)$(if $(PHASE_BREAK),_break$(PHASE_BREAK)).log,PHASE, \
+	  $(SIM_DEFINE)FUNCTIONAL $(if $(PHASE_SHIFT),$(SIM_DEFINE)PHASE_SHIFT=$(PHASE_SHIFT)) \
+	  $(if $(PHASE_BREAK),$(SIM_DEFINE)PHASE_BREAK=$(PHASE_BREAK)) $(SIM_TOP) phase_tb $(SIM_SEED) $(CHECK_SEED) \
 	  tests/phase/phase_tb.sv $(CELL_MODELS) $(MEMORY_MODELS) $(CHECK_RTL))
 
 # Strict antenna deck on the merged top layout
