@@ -265,9 +265,11 @@ module fca_top_filter #(
     state_reads |-> fast_phase);
   a_write_phase: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || $sampled(flush_fast))
     state_writes |-> !fast_phase);
-  a_read_then_write: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || $sampled(flush_fast))
+  // Both order checks stand down in shift, where the read gate passes every edge and the RTL, which
+  // has no chains, loads the access registers from their functional inputs.
+  a_read_then_write: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || $sampled(flush_fast) || scan_en)
     state_reads |=> state_writes && $stable(address));
-  a_write_after_read: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || $sampled(flush_fast))
+  a_write_after_read: assert property (@(posedge clk_fast) disable iff (!rst_fast_n || $sampled(flush_fast) || scan_en)
     state_writes |-> $past(state_reads) && $stable(address));
 
 endmodule

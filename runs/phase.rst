@@ -174,10 +174,9 @@ The filter's read gate takes ``scan_en`` as its test enable, so in shift its
 access registers are clocked on every fast edge. The RTL has no scan chains
 and loads them from their functional inputs there, where the netlist shifts
 a chain, so the memory access order that the assertions check has no
-meaning in shift. The bench switches these two assertions off while
-``scan_en`` is high and on again before the capture cycles. Their disable
-condition in the RTL does not name ``scan_en``, so a run of any other bench
-that shifts in RTL will meet the same failures.
+meaning in shift. Both assertions now name ``scan_en`` in their disable
+condition, and the run above passed with no assertion switched off by the
+bench. No other assertion failed in shift.
 
 Bad references
 --------------

@@ -418,16 +418,11 @@ module phase_tb;
     scan_mode = 1'b1;
     fast_half_period = half_period;
     for (int pattern = 0; pattern < 8; pattern++) begin
-      // Switch off the filter's state order assertions while shifting. The RTL has no chains, so its
-      // access registers take their functional inputs on every shift edge, which the netlist never does.
-      $assertoff(0, dut.u_feeder.u_filter.a_read_then_write, dut.u_feeder.u_filter.a_write_after_read);
       scan_en = 1'b1;
       #5;
       clock_stopped = 0;
       fast_cycles(24);
       stop_clock();
-      $assertkill(0, dut.u_feeder.u_filter.a_read_then_write, dut.u_feeder.u_filter.a_write_after_read);
-      $asserton(0, dut.u_feeder.u_filter.a_read_then_write, dut.u_feeder.u_filter.a_write_after_read);
       scan_en = 1'b0;
       #5;
       clock_stopped = 0;
