@@ -201,7 +201,12 @@ module fca_top_reg_bridge (
     !($past(reg_ack) && !$past(reg_req) && reg_ack));
 
   hold_stable: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
-    !($past(request_level) && request_level && ($past(address_hold) != address_hold || $past(wdata_hold) != wdata_hold)));
+    !($past(request_level) && request_level && ($past(write_hold) != write_hold || $past(address_hold) != address_hold
+      || $past(wdata_hold) != wdata_hold)));
+
+  // Read data crosses to clk_reg under the acknowledge level
+  rdata_stable: assert property (@(posedge clk_half) disable iff (!rst_half_n)
+    !($past(ack_level) && ack_level && $past(access_rdata) != access_rdata));
 
   // Internal handshake
   request_after_idle: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
