@@ -5,7 +5,7 @@ The phase test shows that the half and quarter clocks take the same phase
 against ``frame_sync`` after every reset and every resync, that a pulse on
 ``rst_reg_n`` alone leaves them on their phase, and that both divider gates
 pass every fast edge in scan mode. It ran with ``make phase`` on the RTL of
-commit ``b6dac8a`` (the RTL was last changed in ``d163287``), seed 1, and
+commit ``d59cb5b``, seed 1, and
 passed in 3.1 s of wall time. The log is ``build/checks/phase/phase.log``.
 
 What the testbench drives
