@@ -249,6 +249,87 @@ Second review
      - bench run ``resync``, compared with the model from the first valid
        sample; feeder unit bench
 
+Closure
+-------
+
+These rows were found after the first sign-off, from its reports and from
+tests added since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Synthesis infers no clock gate at the top, since every clear passes
+       the reset synchronizers' scan bypass and some enables are launched
+       on ``clk_fast`` for ``clk_half`` registers. 0 of 428 enabled bits
+       are gated, against 264 gates in each partition.
+     - moderate
+     - Seven ``fca_clock_gate`` instances with test enable ``scan_en``
+       clock the groups whose enable comes from their own clock, 289 of 428
+       bits. The frame assembler and reader keep their multiplexers, since
+       their flush term comes from the fast clock.
+     - ``make bench``, ``make equiv-top``, the scan shift check, the phase
+       test's scan section, sign-off ``slack`` (gate checks) and ``power``
+       (``runs/clock_gating_top.rst``)
+   * - C2
+     - Six partition mutants survive the top's bench, three of them on
+       forwarded configuration fields that the west partition samples only
+       at its access edge, and two on output resets.
+     - moderate
+     - A stand-alone partition bench compares every output pin with the
+       model in every quarter cycle, under traffic, forwarded accesses,
+       resyncs and resets.
+     - sign-off ``mutants`` of the partition, 29 of 30
+       (``runs/mutants_partition.rst``)
+   * - C3
+     - The frame sync may move 0.8 ns ahead of a partition's mean clock by
+       its budget. Hold repair put about 0.7 ns of delay on segments shared
+       with longer branches, which left the sync +0.060 ns of setup in one
+       fast period at the slow corner.
+     - serious
+     - The sync's hold delay goes at each register's data pin and the
+       cascade inputs are padded on their own branches. The sync's minimum
+       input delay is derived from the top's launch, -0.55 ns.
+     - partition sign-off ``slack``, flat timing through ``slot_sync`` at
+       both corners (``runs/route_partition_2.rst``)
+   * - C4
+     - A partition's abstract has no antenna values, so a long top wire into
+       a partition gate passes the router's check. Without the edge diodes
+       the stricter deck finds 46 gates over the limit, worst ratio 811.7.
+     - serious
+     - A diode beside each partition input and each top gate that a
+       partition drives, placed before global routing. A leftover supply
+       piece in the channel crossing was removed, which cleared the global
+       route overflow there.
+     - ``make antenna-strict`` on the merged top GDS, sign-off ``antenna``
+       and ``routing`` (``runs/route_top_4.rst``)
+   * - C5
+     - In shift, ``scan_mode`` passes both reset ports to every clear, so
+       the reset bound and its hold cut covered 4,661 clears with no
+       removal check, 9,514 excepted endpoints in all.
+     - moderate
+     - In func the bound ends at the synchronizers' own clear pins. In shift
+       the reset ports take the tester budget, so every clear keeps its
+       recovery and removal checks.
+     - sign-off ``exceptions`` and ``slack`` (190 excepted endpoints), flat
+       timing in both modes
+   * - C6
+     - The filter's access-order assertions fire in RTL shift, where the
+       new read gate passes every edge and the RTL has no chains. The
+       crossing bound from ``clk_half`` to ``clk_reg`` had no assertion on
+       the read data.
+     - minor
+     - The two assertions stand down under ``scan_en``. ``rdata_stable``
+       and the write bit in ``hold_stable`` cover the register crossing.
+     - the phase test's scan and register reset sections
+       (``runs/phase.rst``), ``make bench``
+
 Results
 -------
 
