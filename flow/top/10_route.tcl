@@ -37,7 +37,7 @@ fix_clock_cells $clock_cells
 # undo part of each repair, so repeat until setup holds a margin for detailed routing on them.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -13,7 +13,7 @@ open_side_rows
 buffer_ports
 buffer_every_port $port_buffer
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Buffer the ports whose nets the repair split
 buffer_every_port $port_buffer

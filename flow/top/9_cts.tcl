@@ -49,7 +49,7 @@ report_clock_slack 9_cts_tree
 report_clock_slack 9_cts_tree min
 
 # Repair limits, setup, then hold at both corners
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin

@@ -182,7 +182,20 @@ set eco_setup_target 0.05
 set eco_slew 0.15
 set eco_rounds 4
 
-# Data slew limit of the repairs
+# Slew limits of the repairs
 # A weak gate beside a state memory drove 105 fF across band F with a 1.38 ns edge and missed
-# setup by 0.116 ns at sign-off, under the library's 2.5 ns limit. Repairs keep edges to 0.6 ns.
-set data_max_transition 0.6
+# setup by 0.116 ns at sign-off, under the library's 2.5 ns limit, so data edges are held to
+# 0.6 ns. A state memory's data input then read 0.603 ns at sign-off against its own slow limit of
+# 0.595 ns, and its typical limit is 0.476 ns. The repairs keep 20% of every limit in hand, which
+# holds memory inputs to 0.476 ns at the slow corner, and the level's limit is 0.75 ns, which
+# leaves other data edges at 0.6 ns as before. A state memory's output then drove 92.7 fF at
+# sign-off against its 64 fF limit, so the repairs keep 20% of each load limit in hand as well.
+set data_max_transition 0.75
+set repair_slew_margin 20
+set repair_cap_margin 20
+
+# Memory input slew limit of the repairs
+# A state memory's data input read 0.603 ns at sign-off against its slow limit of 0.595 ns, and its
+# typical limit of 0.476 ns is the tighter one. Repairs keep memory inputs to 0.45 ns at the slow
+# corner.
+set memory_max_transition 0.45
