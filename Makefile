@@ -24,4 +24,4 @@ power-sources: $(BUILD)/top/12_eco.odb scripts/power_sources.py
 signoff: handoff power-sources
 	signoff run signoff/fca_partition.toml
 	signoff run signoff/fca_top.toml
-	$(MAKE) checks flat-timing clock-report handoff-report handoff-check handoff-table
+	$(MAKE) checks flat-timing clock-report handoff-report handoff-check handoff-table antenna-strict
