@@ -2,31 +2,31 @@ name,figure,value
 fca_partition,bench_cycles,31558
 fca_partition,bench_frame_latency_cycles,162
 fca_partition,bench_output_samples_per_cycle,1
-fca_partition,cell_area_um2,241977
+fca_partition,cell_area_um2,244256
 fca_partition,core_area_um2,1.13488e+06
 fca_partition,die_area_um2,1.15405e+06
 fca_partition,excepted_endpoints,0
 fca_partition,exceptions,2
-fca_partition,hold_slack_ns,0.095247
+fca_partition,hold_slack_ns,0.091281
 fca_partition,period_ns,29.628
-fca_partition,power_mw,5.71759
-fca_partition,setup_slack_ns,0.059801
+fca_partition,power_mw,5.74342
+fca_partition,setup_slack_ns,0.447105
 fca_partition,synth_cells,12792
 fca_partition,timed_endpoints,10066
-fca_partition,wire_length_um,870250
+fca_partition,wire_length_um,865736
 fca_top,bench_cycles,31558
 fca_top,bench_frame_latency_cycles,162
 fca_top,bench_output_samples_per_cycle,1
-fca_top,cell_area_um2,592304
+fca_top,cell_area_um2,579926
 fca_top,core_area_um2,9.94873e+06
 fca_top,die_area_um2,1.00056e+07
-fca_top,excepted_endpoints,9514
+fca_top,excepted_endpoints,190
 fca_top,exceptions,11
-fca_top,hold_slack_ns,0.065139
-fca_top,max_delays_ns,38.221
+fca_top,hold_slack_ns,0.075529
+fca_top,max_delays_ns,22.221
 fca_top,period_ns,7.407
-fca_top,power_mw,81.8949
-fca_top,setup_slack_ns,0.478373
-fca_top,synth_cells,27412
-fca_top,timed_endpoints,29310
-fca_top,wire_length_um,1.8072e+06
+fca_top,power_mw,80.1794
+fca_top,setup_slack_ns,0.227239
+fca_top,synth_cells,26676
+fca_top,timed_endpoints,29314
+fca_top,wire_length_um,1.80172e+06
