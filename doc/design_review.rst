@@ -334,14 +334,19 @@ Results
 -------
 
 Every covering test and run named above exists and passes on the design as
-committed. The bench runs pass in RTL and in sign-off's gate simulation of
-both levels from three random starts and from all ones. The phase test
-released ``rst_n`` at 128 offsets and resynced at 128 phases with the first
-quarter edge always five fast cycles after the sampled sync. The scan shift
-check passed all sixteen chains of the top and both of the partition. Flat
-timing, the clock report and the hand-off report met every limit at both
-corners (``runs/handoff.rst``), and sign-off's grid, drop, macro, DRC and
-LVS checks passed at both levels (``runs/signoff/``).
+committed. The release run (``runs/release.rst``), one ``make signoff`` from
+a clean checkout, gave SIGNOFF PASS at both levels. The bench runs pass in
+RTL and in sign-off's gate simulation of both levels from three random
+starts and from all ones, and the stand-alone partition bench passes in RTL.
+The phase test released ``rst_n`` at 128 offsets and at its minimum length,
+resynced at 128 phases, pulsed ``rst_reg_n`` alone 32 times and shifted
+scan patterns, with the first quarter edge always five fast cycles after
+the sampled sync. The scan shift check passed all sixteen chains of the top
+and both of the partition. Flat timing, the clock report and the hand-off
+report met every limit at both corners in func and shift
+(``runs/handoff.rst``), the strict antenna deck found no ratio over 200 on
+the merged top, and sign-off's grid, drop, macro, DRC and LVS checks passed
+at both levels (``runs/signoff/``).
 
 Two rows needed more than their planned fix once the design ran:
 

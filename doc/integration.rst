@@ -50,7 +50,7 @@ it at 3.0 ns at the top's sinks and 4.6 ns at the partition sinks, divider
 included. The figures below are the earliest and latest rising arrival at
 each corner, with the SDC's driving cell on the clock pin and 5% derates,
 measured by ``make handoff`` on the hand-off views of the layouts of commit
-``cb60d9a`` (``fca_top_insertion.csv``). Shift mode gives the same figures,
+``04442c3`` in the release run (``fca_top_insertion.csv``). Shift mode gives the same figures,
 because the bypassed gates stay in the clock path.
 
 .. list-table::
@@ -63,24 +63,24 @@ because the bypassed gates stay in the clock path.
      - Fast (ns)
    * - ``clk``
      - top (fast and half)
-     - 1.543 to 1.937
-     - 0.984 to 1.224
-     - 0.663 to 0.836
+     - 1.361 to 1.850
+     - 0.864 to 1.182
+     - 0.581 to 0.795
    * - ``clk``
      - partitions (quarter)
-     - 1.779 to 2.102
-     - 1.154 to 1.373
-     - 0.796 to 0.952
+     - 1.827 to 2.161
+     - 1.184 to 1.413
+     - 0.816 to 0.980
    * - ``clk_reg``
      - top
-     - 1.620 to 1.836
-     - 1.019 to 1.163
-     - 0.698 to 0.800
+     - 1.498 to 1.703
+     - 0.933 to 1.069
+     - 0.624 to 0.719
 
 Flat timing across the hierarchy (``make clock-report``, same layouts) puts
-the latest partition sink at 2.152 ns slow and 0.974 ns fast. In shift,
-where every sink of ``clk`` belongs to one clock, their skew is 0.414 ns
-slow and 0.222 ns fast, inside the specification's 0.8 ns. The top's Liberty views carry the insertion delay as a minimum and
+the latest partition sink at 2.212 ns slow and 1.002 ns fast. In shift,
+where every sink of ``clk`` belongs to one clock, their skew is 0.673 ns
+slow and 0.341 ns fast, inside the specification's 0.8 ns. The top's Liberty views carry the insertion delay as a minimum and
 maximum clock-tree path on ``clk`` and ``clk_reg`` at each corner. They are
 written without the driving cell. A view has one such path for each clock
 pin, so for ``clk`` it covers the top's and the partitions' sinks together,
@@ -191,14 +191,15 @@ high to shift and low to capture.
      - 90
 
 The lengths are those of the chain reports of the layouts of commit
-``cb60d9a`` (``7_scan_stitch.chains.rpt`` of each level). A load takes 745
+``04442c3`` (``7_scan_stitch.chains.rpt`` of each level). A load takes 745
 shift cycles, 29.8 us at 25 MHz.
 
 ``scan_mode`` drives the test enable of both divider gates, so every edge
 of ``clk`` reaches the half and quarter registers in shift and capture. The
 partitions' clock gates (``sg13g2_slgcp_1``) take ``scan_en`` as their test
-enable, so their branches are clocked while you shift. The top is getting
-explicit clock gates of the same kind, with the test enable on ``scan_en``.
+enable, so their branches are clocked while you shift. The top's seven
+register clock gates are of the same kind, with the test enable on
+``scan_en`` as well.
 ``scan_en`` and ``scan_mode`` switch only while the clocks are stopped
 between shift and capture, so the constraints hold them constant in each
 mode and do not time them.
@@ -213,9 +214,9 @@ them at those strap ends, as your grid meets them there.
 
 The specification allows 3% of static drop on each rail and splits it
 between the levels, 1.5% for each, because their drops add. Sign-off of the
-layouts of commit ``cb60d9a`` measured 0.0105% in the partition and 0.1925%
-(2.31 mV) at the top with the partitions in place. The block therefore uses
-0.20% of its 3%. The drop of your own grid up to the strap ends comes on
+layouts of commit ``04442c3`` measured 0.0104% in the partition and 0.167%
+(2.01 mV) at the top with the partitions in place. The block therefore uses
+0.18% of its 3%. The drop of your own grid up to the strap ends comes on
 top. If you hold the block to 3% in total, about 2.8% (34 mV at 1.2 V)
 remains for your grid with these layouts.
 
@@ -323,7 +324,8 @@ named after its level.
    named in ``build/handoff/COMMIT``. ``make handoff-table`` writes that
    commit and each file's digest into ``runs/handoff.rst``, section Hand-off
    views, which is the record of the final hand-off. The figures in this
-   chapter are of commit ``cb60d9a``.
+   chapter are of commit ``04442c3``, from the release run
+   (``runs/release.rst``).
 
 The handed-over SDC files are written with ``write_sdc`` after the level's
 own constraints have been read in their mode on the hand-off netlist and
@@ -370,9 +372,6 @@ clock-tree paths. Both must fail.
 Open items
 ----------
 
-* The top is getting explicit clock gates with their test enable on
-  ``scan_en``. They change the top's tree, so every figure in this chapter
-  will be measured again on the final layouts.
 * The SPEF files are the layout flow's single extraction. Sign-off extracts
   each corner again with its own rules, so its slacks differ a little from a
   session on the hand-off views.
@@ -383,7 +382,8 @@ Open items
   netlist and SPEF.
 * The partition's view gives its tied output ``cfg_fwd_addr[8]`` no arc. The
   top's SDC states the constant on ``u_partition0`` and ``u_partition2``.
-* The phase test does not pulse ``rst_reg_n`` or run in scan mode
+* The phase test runs on RTL only. It makes no register access during a
+  ``rst_reg_n`` pulse and drives no ``frame_sync`` or reset in scan mode
   (``runs/phase.rst``).
-* The stricter antenna deck was not run on the merged top GDS. Sign-off's
-  antenna and DRC checks pass.
+* The strict antenna deck sees antennas only inside the merged top GDS. Nets
+  that you route to the block's pins need their own antenna check.

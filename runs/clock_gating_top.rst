@@ -313,12 +313,13 @@ What was run
 ------------
 
 * ``make bench``: all 12 runs pass.
-* The feeder bench (``tests/feeder/feeder_bench.py --taps 4``) cannot
-  compile the new filter, because its source list names neither
+* The feeder bench (``tests/feeder/feeder_bench.py --taps 4``) could not
+  compile the new filter, because its source list named neither
   ``rtl/fca_clock_gate.sv`` nor the gate's cell model. Its stimulus was
   simulated with the two files added and the trace checked with ``--trace``:
   4,663 samples and 14 register reads without error. With
-  ``--break-model`` the same trace failed with 153 errors.
+  ``--break-model`` the same trace failed with 153 errors. The source list
+  now names both files, and the bench passes as committed.
 * ``make checks``: four-state reset check on RTL, synthesized and stitched
   netlists, scan shift through all 16 chains and the phase test pass.
 * ``signoff run signoff/fca_top.toml --only bench,gatesim,coverage,mutants``:
@@ -332,3 +333,14 @@ What was run
 Nothing was run at the partition level beyond its synthesis, and no full
 sign-off run was made. The ``record`` check compares power with
 ``runs/signoff.csv`` within 2%, which this change exceeds.
+
+Final layouts
+-------------
+
+The layouts of the release run (commit ``04442c3``, ``runs/release.rst``)
+were built with the repair margins that the first full sign-off of the
+gated top called for (commit ``9303753``). Their sign-off gives the top
+80.18 mW in the workload, against 81.89 mW before the gates, and the clock
+report gives ``clk_half`` at the top 1.539 to 1.838 ns with 0.299 ns of skew
+and ``clk_fast`` 1.705 to 1.850 ns with 0.145 ns at the slow corner, inside
+the caps and skew limits.

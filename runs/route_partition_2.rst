@@ -152,6 +152,15 @@ Every check passed in func and shift at both corners.
 The clock report was met at both corners, with quarter skew across the
 hierarchy of 0.170 ns at the slow corner and 0.080 ns at the fast one.
 
+The stop at global route did not recur once the top was built with its own
+clock gates and the repair margins of commit ``9303753``. On the final
+layouts of commit ``04442c3`` the same query (``report`` of the worst path
+through ``u_partition*/slot_sync`` in the flat session of
+``scripts/flat_timing.tcl``, func) gave +2.425 ns of setup at the slow
+corner and +0.577 ns of hold at the fast corner, both to partition 1's and
+partition 0's registers, and the partition's sign-off in the release run
+gave +0.524 ns through ``slot_sync`` (``runs/release.rst``).
+
 Not checked
 -----------
 

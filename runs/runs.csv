@@ -22,3 +22,5 @@ route_partition_2,fca_partition,e8a58cd,11_finish,0.000,0.000,0.000,0,0,609402,r
 route_top_4,fca_top,23bc693,10_route,0.000,0.000,0.000,0,0,,runs/route_top_4.rst
 route_top_4,fca_top,23bc693,12_eco,0.000,0.000,0.000,,0,5458457,runs/route_top_4.rst
 route_top_4,fca_top,23bc693,signoff_partial,+0.336,0.000,+0.058,0,0,5458457,runs/route_top_4.rst
+release_1_0,fca_partition,04442c3,signoff,+0.447,0.000,+0.091,0,0,609402,runs/release.rst
+release_1_0,fca_top,04442c3,signoff,+0.227,0.000,+0.076,1,0,5443864,runs/release.rst
