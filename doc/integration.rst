@@ -387,3 +387,6 @@ Open items
   (``runs/phase.rst``).
 * The strict antenna deck sees antennas only inside the merged top GDS. Nets
   that you route to the block's pins need their own antenna check.
+* The layouts carry filler cells but no metal or active fill, and the
+  block's sign-off did not check layer density. Fill the block with the
+  rest of the chip.
