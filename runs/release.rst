@@ -100,6 +100,16 @@ fast corners, the netlist, the SPEF, the SDC of func and of shift, and for
 the top ``fca_top_insertion.csv``. ``runs/handoff.rst`` lists each file with
 its digest.
 
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` ran afterwards on the same
+layouts, each with its own ``--out``, and gave SIGNOFF PASS on
+``fca_partition`` (30 checks) and ``fca_top`` (31 checks). At a release the
+partition's mutants count with the top's bench alone, 26 of 30, which meets
+the bar, and the kit's extra DRC rules are left out for designs of over
+10,000 cells; the ``make signoff`` runs above include them.
+
 Notes
 -----
 
