@@ -4,6 +4,16 @@
 
 BUILD ?= build
 
+# Branch filter taps of the top: 4 for release 1.0, the planned 6 for its derivative (make TAPS=6).
+# The derivative's top builds in folders of its own, named with VARIANT, beside the same partition.
+TAPS ?= 4
+VARIANT := $(if $(filter-out 4,$(TAPS)),-taps$(TAPS))
+
+# Each level's build folder; the top's follows the tap count
+DIR_partition := $(BUILD)/partition
+DIR_top := $(BUILD)/top$(VARIANT)
+TOP_DIR := $(DIR_top)
+
 -include tools/tools.mk
 -include mk/*.mk
 

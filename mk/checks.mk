@@ -1,6 +1,6 @@
 # Project checks beside sign-off
 
-CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks$(VARIANT)
 CHECK_SEED ?= 1
 CHECK_TIMEOUT ?= 900
 CHECK_RTL := $(wildcard rtl/*.sv)
@@ -32,9 +32,9 @@ endef
 
 # Four-state reset check
 XPROP_DIR := $(CHECKS_DIR)/xprop
-XPROP_ARGS = $(SIM_DEFINE)FUNCTIONAL $(SIM_TOP) xprop_tb $(SIM_SEED) $(CHECK_SEED) tests/xprop/xprop_tb.sv \
+XPROP_ARGS = $(SIM_DEFINE)FUNCTIONAL $(SIM_DEFINE)FCA_TAPS=$(TAPS) $(SIM_TOP) xprop_tb $(SIM_SEED) $(CHECK_SEED) tests/xprop/xprop_tb.sv \
   $(CELL_MODELS) $(MEMORY_MODELS)
-XPROP_SYNTH := $(BUILD)/synth/fca_top/synth.v $(BUILD)/synth/fca_partition/synth.v
+XPROP_SYNTH := $(BUILD)/synth/fca_top$(VARIANT)/synth.v $(BUILD)/synth/fca_partition/synth.v
 XPROP_STITCHED := $(CHECKS_DIR)/scan/fca_top.v $(CHECKS_DIR)/scan/fca_partition.v
 
 # XPROP_BREAK=1 runs a copy of the RTL whose in_ready register has lost its reset
@@ -69,7 +69,7 @@ xprop-stitched: $(XPROP_STITCHED) tests/xprop/xprop_tb.sv
 # Scan shift through every chain of the stitched netlists
 SCAN_DIR := $(CHECKS_DIR)/scan
 PARTITION_CHAINS := $(BUILD)/partition/reports/7_scan_stitch.chains.rpt
-TOP_CHAINS := $(BUILD)/top/reports/7_scan_stitch.chains.rpt
+TOP_CHAINS := $(TOP_DIR)/reports/7_scan_stitch.chains.rpt
 SCAN_ARGS = $(SIM_DEFINE)FUNCTIONAL $(SIM_GATES) $(SIM_TOP) scan_tb $(SIM_SEED) $(CHECK_SEED) tests/scan/scan_tb.sv \
   $(CELL_MODELS) $(MEMORY_MODELS) $(if $(SCAN_LENGTH_OFFSET),+length_offset=$(SCAN_LENGTH_OFFSET))
 
@@ -85,11 +85,11 @@ endef
 $(SCAN_DIR)/fca_partition.v: $(BUILD)/partition/7_scan_stitch.odb tests/scan/write_netlist.tcl
 	$(call write_netlist,$<,$@)
 
-$(SCAN_DIR)/fca_top.v: $(BUILD)/top/7_scan_stitch.odb tests/scan/write_netlist.tcl
+$(SCAN_DIR)/fca_top.v: $(TOP_DIR)/7_scan_stitch.odb tests/scan/write_netlist.tcl
 	$(call write_netlist,$<,$@)
 
 # Bad input of the top's scan check: the partition reset without its scan bypass
-$(SCAN_DIR)/fca_top_no_bypass.v: $(BUILD)/top/7_scan_stitch.odb tests/scan/write_netlist.tcl
+$(SCAN_DIR)/fca_top_no_bypass.v: $(TOP_DIR)/7_scan_stitch.odb tests/scan/write_netlist.tcl
 	$(call write_netlist,$<,$@,SCAN_BREAK_BYPASS=1)
 
 ifeq ($(SCAN_BREAK),bypass)
@@ -112,7 +112,7 @@ scan-top: $(SCAN_TOP_NETLIST) $(SCAN_DIR)/fca_partition.v tests/scan/scan_tb.sv
 # PHASE_SHIFT=1 and PHASE_BREAK=1, 2 or 3 run the bench against a bad reference, which must fail.
 phase: $(CHECK_RTL) tests/phase/phase_tb.sv
 	$(call run_bench,$(CHECKS_DIR)/phase/phase$(if $(PHASE_SHIFT),_shift)$(if $(PHASE_BREAK),_break$(PHASE_BREAK)).log,PHASE, \
-	  $(SIM_DEFINE)FUNCTIONAL $(if $(PHASE_SHIFT),$(SIM_DEFINE)PHASE_SHIFT=$(PHASE_SHIFT)) \
+	  $(SIM_DEFINE)FUNCTIONAL $(SIM_DEFINE)FCA_TAPS=$(TAPS) $(if $(PHASE_SHIFT),$(SIM_DEFINE)PHASE_SHIFT=$(PHASE_SHIFT)) \
 	  $(if $(PHASE_BREAK),$(SIM_DEFINE)PHASE_BREAK=$(PHASE_BREAK)) $(SIM_TOP) phase_tb $(SIM_SEED) $(CHECK_SEED) \
 	  tests/phase/phase_tb.sv $(CELL_MODELS) $(MEMORY_MODELS) $(CHECK_RTL))
 
@@ -121,7 +121,7 @@ phase: $(CHECK_RTL) tests/phase/phase_tb.sv
 # edge. This copy of the kit's deck counts a diode, a driver's too, only from the layer that joins it
 # to the gate. Ratios up to ANTENNA_LIMIT against the limit of 200 are accepted and listed.
 ANTENNA_DIR := $(CHECKS_DIR)/antenna
-ANTENNA_GDS ?= $(BUILD)/top/final.gds
+ANTENNA_GDS ?= $(TOP_DIR)/final.gds
 ANTENNA_NAME ?= top
 ANTENNA_LIMIT ?= 220
 ANTENNA_THREADS ?= 4
@@ -143,7 +143,7 @@ $(ANTENNA_REPORT): $(ANTENNA_GDS) $(ANTENNA_DIR)/strict.drc
 	  -rd threads=$(ANTENNA_THREADS) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
 
 # Name each marker's instance and net from the layout's DEF
-ANTENNA_DEF ?= $(BUILD)/top/final.def
+ANTENNA_DEF ?= $(TOP_DIR)/final.def
 
 antenna-strict: $(ANTENNA_REPORT) scripts/antenna_summary.py
 	@python3 scripts/antenna_summary.py $< --limit $(ANTENNA_LIMIT) --def $(ANTENNA_DEF) --lef $(TOP_GDS_LEFS) \

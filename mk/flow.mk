@@ -4,7 +4,7 @@ FLOW_COMMON := flow/common.tcl flow/scan.tcl
 OPENROAD ?= openroad
 
 NETLIST_partition ?= $(BUILD)/synth/fca_partition/synth.v
-NETLIST_top ?= $(BUILD)/synth/fca_top/synth.v
+NETLIST_top ?= $(BUILD)/synth/fca_top$(VARIANT)/synth.v
 SDC_partition ?= constraints/fca_partition.sdc
 SDC_top ?= constraints/fca_top.sdc
 PARTITION_LEF := $(BUILD)/partition/fca_partition.lef
@@ -16,39 +16,39 @@ EXTRA_top := $(PARTITION_LEF) $(PARTITION_VIEWS) $(wildcard flow/top/[a-z]*[a-z]
 FORCE:
 
 place-partition: $(BUILD)/partition/8_place.odb
-place-top: $(BUILD)/top/8_place.odb
+place-top: $(TOP_DIR)/8_place.odb
 
 # A stage runs again when the hash of its inputs changes: its script, the level's settings, the
 # common procedures, the previous stage's database (or the netlist) and the constraints.
 # $(1) level, $(2) stage, $(3) previous stage's database, $(4) the stage's product,
 # $(5) script if not flow/$(1)/$(2).tcl, $(6) environment of the run
 define flow_stage
-$(BUILD)/$(1)/$(2).inputs: FORCE $(if $(3),$(BUILD)/$(1)/$(3).odb,$$(NETLIST_$(1))) $$(SDC_$(1)) $$(EXTRA_$(1))
+$(DIR_$(1))/$(2).inputs: FORCE $(if $(3),$(DIR_$(1))/$(3).odb,$$(NETLIST_$(1))) $$(SDC_$(1)) $$(EXTRA_$(1))
 	@mkdir -p $$(@D)/logs
 	@{ echo "$(6)"; sha256sum $(or $(5),flow/$(1)/$(2).tcl) flow/$(1)/settings.tcl $(FLOW_COMMON) \
 	  $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(4): $(BUILD)/$(1)/$(2).inputs
+$(4): $(DIR_$(1))/$(2).inputs
 	@echo "flow: $(1) $(2)"
-	@FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$$(NETLIST_$(1)) FLOW_SDC=$$(SDC_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) $(6) \
-	  $$(PNR_RUN) $(or $(5),flow/$(1)/$(2).tcl) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; rm -f $$@; exit 1; }
-	@grep -h "^flow:" $(BUILD)/$(1)/logs/$(2).log || true
+	@FLOW_RESULTS=$(DIR_$(1)) FLOW_NETLIST=$$(NETLIST_$(1)) FLOW_SDC=$$(SDC_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) $(6) \
+	  $$(PNR_RUN) $(or $(5),flow/$(1)/$(2).tcl) > $(DIR_$(1))/logs/$(2).log 2>&1 \
+	  || { tail -20 $(DIR_$(1))/logs/$(2).log; rm -f $$@; exit 1; }
+	@grep -h "^flow:" $(DIR_$(1))/logs/$(2).log || true
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(4)
 endef
 
 define flow_level
-$(eval $(call flow_stage,$(1),1_floorplan,,$(BUILD)/$(1)/1_floorplan.odb))
-$(eval $(call flow_stage,$(1),2_macros,1_floorplan,$(BUILD)/$(1)/2_macros.odb))
-$(eval $(call flow_stage,$(1),3_pins,2_macros,$(BUILD)/$(1)/3_pins.odb))
-$(eval $(call flow_stage,$(1),4_pdn,3_pins,$(BUILD)/$(1)/4_pdn.odb))
-$(eval $(call flow_stage,$(1),5_scan_swap,4_pdn,$(BUILD)/$(1)/5_scan_swap.odb))
-$(eval $(call flow_stage,$(1),6_global_place,5_scan_swap,$(BUILD)/$(1)/6_global_place.odb))
-$(eval $(call flow_stage,$(1),7_scan_stitch,6_global_place,$(BUILD)/$(1)/7_scan_stitch.odb))
-$(eval $(call flow_stage,$(1),8_place,7_scan_stitch,$(BUILD)/$(1)/8_place.odb))
+$(eval $(call flow_stage,$(1),1_floorplan,,$(DIR_$(1))/1_floorplan.odb))
+$(eval $(call flow_stage,$(1),2_macros,1_floorplan,$(DIR_$(1))/2_macros.odb))
+$(eval $(call flow_stage,$(1),3_pins,2_macros,$(DIR_$(1))/3_pins.odb))
+$(eval $(call flow_stage,$(1),4_pdn,3_pins,$(DIR_$(1))/4_pdn.odb))
+$(eval $(call flow_stage,$(1),5_scan_swap,4_pdn,$(DIR_$(1))/5_scan_swap.odb))
+$(eval $(call flow_stage,$(1),6_global_place,5_scan_swap,$(DIR_$(1))/6_global_place.odb))
+$(eval $(call flow_stage,$(1),7_scan_stitch,6_global_place,$(DIR_$(1))/7_scan_stitch.odb))
+$(eval $(call flow_stage,$(1),8_place,7_scan_stitch,$(DIR_$(1))/8_place.odb))
 endef
 
 $(call flow_level,partition)
@@ -67,18 +67,18 @@ views-partition: $(PARTITION_LEF) $(PARTITION_VIEWS)
 gds-partition: $(BUILD)/partition/final.gds
 
 # Top back end: tree, routing, the final layout, its ECO and its timing a corner a session
-TOP_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/top/reports/13_views_$(corner).clock_slack.rpt)
-$(eval $(call flow_stage,top,9_cts,8_place,$(BUILD)/top/9_cts.odb))
-$(eval $(call flow_stage,top,10_route,9_cts,$(BUILD)/top/10_route.odb))
-$(eval $(call flow_stage,top,11_finish,10_route,$(BUILD)/top/11_finish.odb))
-$(eval $(call flow_stage,top,12_eco,11_finish,$(BUILD)/top/12_eco.odb))
+TOP_VIEWS := $(foreach corner,slow typ fast,$(TOP_DIR)/reports/13_views_$(corner).clock_slack.rpt)
+$(eval $(call flow_stage,top,9_cts,8_place,$(TOP_DIR)/9_cts.odb))
+$(eval $(call flow_stage,top,10_route,9_cts,$(TOP_DIR)/10_route.odb))
+$(eval $(call flow_stage,top,11_finish,10_route,$(TOP_DIR)/11_finish.odb))
+$(eval $(call flow_stage,top,12_eco,11_finish,$(TOP_DIR)/12_eco.odb))
 $(foreach corner,slow typ fast,$(eval $(call flow_stage,top,13_views_$(corner),12_eco,\
-  $(BUILD)/top/reports/13_views_$(corner).clock_slack.rpt,flow/top/13_views.tcl,FLOW_CORNER=$(corner))))
+  $(TOP_DIR)/reports/13_views_$(corner).clock_slack.rpt,flow/top/13_views.tcl,FLOW_CORNER=$(corner))))
 
 .PHONY: route-top views-top gds-top
-route-top: $(BUILD)/top/12_eco.odb
+route-top: $(TOP_DIR)/12_eco.odb
 views-top: $(TOP_VIEWS)
-gds-top: $(BUILD)/top/final.gds
+gds-top: $(TOP_DIR)/final.gds
 
 # Merge the kit's cell and SRAM layouts into the final DEF, read in place with the LEFs of the layout
 KLAYOUT ?= klayout
@@ -103,22 +103,22 @@ TOP_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 TOP_GDS_LEFS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
   $(abspath $(PARTITION_LEF))
-$(BUILD)/top/final.gds: $(BUILD)/top/12_eco.odb $(BUILD)/partition/final.gds flow/merge_gds.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/12_eco.odb $(BUILD)/partition/final.gds flow/merge_gds.py
 	@echo "flow: top GDS"
-	@$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/top/final.def -rd gds_file=$@ \
+	@$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(TOP_DIR)/final.def -rd gds_file=$@ \
 	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_layouts="$(TOP_GDS_CELLS)" \
-	  -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map > $(BUILD)/top/logs/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/top/logs/gds.log; rm -f $@; exit 1; }
-	@grep -h "^flow:" $(BUILD)/top/logs/gds.log
+	  -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map > $(TOP_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@grep -h "^flow:" $(TOP_DIR)/logs/gds.log
 
 # Pictures and floorplan checks of the placed levels
 define flow_views
-picture-$(1): $(BUILD)/$(1)/8_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_PARTITION_LEF=$(PARTITION_LEF) \
+picture-$(1): $(DIR_$(1))/8_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) FLOW_RESULTS=$(DIR_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
 
-check-floorplan-$(1): $(BUILD)/$(1)/8_place.odb
-	CHECK_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_SDC=$$(SDC_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) \
+check-floorplan-$(1): $(DIR_$(1))/8_place.odb
+	CHECK_LEVEL=$(1) FLOW_RESULTS=$(DIR_$(1)) FLOW_SDC=$$(SDC_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 endef
 
@@ -131,15 +131,15 @@ picture-partition-routed: $(BUILD)/partition/11_finish.odb
 	  PICTURE_DEF=$(BUILD)/partition/final.def PICTURE_IMAGE=doc/images/partition_routed.png \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
 
-picture-top-routed: $(BUILD)/top/12_eco.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=top FLOW_RESULTS=$(BUILD)/top PICTURE_WIRES=1 \
-	  FLOW_PARTITION_LEF=$(PARTITION_LEF) PICTURE_DEF=$(BUILD)/top/final.def PICTURE_IMAGE=doc/images/top_routed.png \
+picture-top-routed: $(TOP_DIR)/12_eco.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=top FLOW_RESULTS=$(TOP_DIR) PICTURE_WIRES=1 \
+	  FLOW_PARTITION_LEF=$(PARTITION_LEF) PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_IMAGE=doc/images/top$(VARIANT)_routed.png \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
 
 # Top hand-off views: a timing view a corner a session, and the abstract with the slow one
-TOP_HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/top/fca_top_$(corner).lib)
+TOP_HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(TOP_DIR)/fca_top_$(corner).lib)
 $(foreach corner,slow typ fast,$(eval $(call flow_stage,top,14_handoff_$(corner),12_eco,\
-  $(BUILD)/top/fca_top_$(corner).lib,flow/top/14_handoff.tcl,FLOW_CORNER=$(corner))))
+  $(TOP_DIR)/fca_top_$(corner).lib,flow/top/14_handoff.tcl,FLOW_CORNER=$(corner))))
 
 .PHONY: handoff-views-top
 handoff-views-top: $(TOP_HANDOFF_VIEWS)

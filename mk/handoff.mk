@@ -1,18 +1,18 @@
 # Hand-off views of both levels, their checks and the hand-off report
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff$(VARIANT)
 HANDOFF_LEVELS := fca_partition fca_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check$(VARIANT)
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 # A level's layout folder and the files that its flow leaves there
-layout_dir = $(BUILD)/$(patsubst fca_%,%,$(1))
+layout_dir = $(DIR_$(patsubst fca_%,%,$(1)))
 HANDOFF_SOURCES_fca_partition := $(BUILD)/partition/final.gds $(PARTITION_LEF) $(PARTITION_VIEWS)
-HANDOFF_SOURCES_fca_top := $(BUILD)/top/final.gds $(TOP_HANDOFF_VIEWS)
+HANDOFF_SOURCES_fca_top := $(TOP_DIR)/final.gds $(TOP_HANDOFF_VIEWS)
 HANDOFF_DATABASE_fca_partition := $(BUILD)/partition/11_finish.odb
-HANDOFF_DATABASE_fca_top := $(BUILD)/top/12_eco.odb
+HANDOFF_DATABASE_fca_top := $(TOP_DIR)/12_eco.odb
 
 # HANDOFF_AS_BUILT=1 takes the layouts as they stand and never starts their flow, so that the
 # views can be written beside a layout in progress
@@ -28,7 +28,7 @@ HANDOFF_FILES_fca_top := $(addprefix $(HANDOFF_DIR)/fca_top/fca_top, \
 .PHONY: handoff handoff-check handoff-table
 
 # The top's abstract is written in the session of its slow view
-$(BUILD)/top/fca_top.lef: $(BUILD)/top/fca_top_slow.lib
+$(TOP_DIR)/fca_top.lef: $(TOP_DIR)/fca_top_slow.lib
 	@test -s $@ || { echo "handoff: $@ was not written with $<"; exit 1; }
 
 # Copy a level's layout, abstract and timing views under the level's own name
@@ -122,6 +122,6 @@ handoff-check: scripts/handoff_check.py scripts/handoff_sdc_check.tcl $(if $(HAN
 # Hand-off timing report from the clock, path-group and insertion reports
 handoff-table: scripts/handoff_table.py
 	python3 scripts/handoff_table.py --layout-commit $(LAYOUT_COMMIT) --timing $(TIMING_DIR) \
-	  --groups $(TIMING_REPORTS)/handoff.csv --handoff $(HANDOFF_DIR) > runs/handoff.rst.new
-	@mv runs/handoff.rst.new runs/handoff.rst
-	@echo "handoff: wrote runs/handoff.rst"
+	  --groups $(TIMING_REPORTS)/handoff.csv --handoff $(HANDOFF_DIR) > runs/handoff$(VARIANT).rst.new
+	@mv runs/handoff$(VARIANT).rst.new runs/handoff$(VARIANT).rst
+	@echo "handoff: wrote runs/handoff$(VARIANT).rst"

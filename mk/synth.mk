@@ -1,7 +1,5 @@
 # Synthesis and equivalence
 
-TAPS ?= 4
-
 SYNTH_DIR ?= $(BUILD)/synth
 EQUIV_DIR ?= $(BUILD)/equiv
 
@@ -12,24 +10,25 @@ TOP_RTL ?= $(wildcard rtl/*.sv)
 
 synth-partition: $(SYNTH_DIR)/fca_partition/synth.v
 
-synth-top: $(SYNTH_DIR)/fca_top/synth.v
+synth-top: $(SYNTH_DIR)/fca_top$(VARIANT)/synth.v
 
 $(SYNTH_DIR)/fca_partition/synth.v: $(PARTITION_RTL) constraints/fca_partition.sdc tools/synth.tcl tools/prepare_scan.tcl
 	$(call synthesize,fca_partition,$(SYNTH_DIR)/fca_partition,$(PARTITION_RTL))
 
 # Rebuild the top when TAPS changes
-$(SYNTH_DIR)/fca_top/taps: FORCE
+$(SYNTH_DIR)/fca_top$(VARIANT)/taps: FORCE
 	@mkdir -p $(@D)
 	@echo $(TAPS) | cmp -s - $@ || echo $(TAPS) > $@
 
-$(SYNTH_DIR)/fca_top/synth.v: $(TOP_RTL) constraints/fca_top.sdc tools/synth.tcl tools/prepare_scan.tcl $(SYNTH_DIR)/fca_top/taps
-	$(call synthesize,fca_top,$(SYNTH_DIR)/fca_top,$(TOP_RTL))
+$(SYNTH_DIR)/fca_top$(VARIANT)/synth.v: $(TOP_RTL) constraints/fca_top.sdc tools/synth.tcl tools/prepare_scan.tcl \
+    $(SYNTH_DIR)/fca_top$(VARIANT)/taps
+	$(call synthesize,fca_top,$(SYNTH_DIR)/fca_top$(VARIANT),$(TOP_RTL))
 
 equiv-partition: $(SYNTH_DIR)/fca_partition/synth.v
 	$(call prove,fca_partition,$(SYNTH_DIR)/fca_partition,$(EQUIV_DIR)/fca_partition,$(PARTITION_RTL))
 
-equiv-top: $(SYNTH_DIR)/fca_top/synth.v
-	$(call prove,fca_top,$(SYNTH_DIR)/fca_top,$(EQUIV_DIR)/fca_top,$(TOP_RTL),--blackbox fca_partition -G TAPS=$(TAPS))
+equiv-top: $(SYNTH_DIR)/fca_top$(VARIANT)/synth.v
+	$(call prove,fca_top,$(SYNTH_DIR)/fca_top$(VARIANT),$(EQUIV_DIR)/fca_top$(VARIANT),$(TOP_RTL),--blackbox fca_partition -G TAPS=$(TAPS))
 
 # Prove the placed partition, scan chains and all, equal to its RTL
 PLACED_EQUIV_SOURCE := $(BUILD)/equiv_placed/source

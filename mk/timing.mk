@@ -1,15 +1,15 @@
 # Flat timing, clock insertion and skew, and the hand-off report
 
 STA ?= sta
-TIMING_DIR ?= $(BUILD)/timing
-TIMING_REPORTS ?= $(BUILD)/reports
+TIMING_DIR ?= $(BUILD)/timing$(VARIANT)
+TIMING_REPORTS ?= $(BUILD)/reports$(VARIANT)
 TIMING_CORNERS ?= slow fast
 TIMING_MODES ?= func shift
 TIMING_TIMEOUT ?= 1800
 TIMING_PARTITION_DB ?= $(BUILD)/partition/final.odb
 TIMING_PARTITION_SPEF ?= $(BUILD)/partition/final.spef
-TIMING_TOP_DB ?= $(BUILD)/top/final.odb
-TIMING_TOP_SPEF ?= $(BUILD)/top/final.spef
+TIMING_TOP_DB ?= $(TOP_DIR)/final.odb
+TIMING_TOP_SPEF ?= $(TOP_DIR)/final.spef
 
 # A top database from before its clock tree (stages 1 to 8) is timed with ideal top clocks
 TIMING_TOP_TREE ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_% 8_%,$(notdir $(TIMING_TOP_DB))),0,1)

@@ -1,7 +1,13 @@
 // Feeder-link channel aggregator
 
+// Branch filter taps of the build: 4 (release 1.0) or the planned 6, chosen by FCA_TAPS where a
+// tool reads the design without a parameter
+`ifndef FCA_TAPS
+`define FCA_TAPS 4
+`endif
+
 module fca_top #(
-  parameter int TAPS = 4
+  parameter int TAPS = `FCA_TAPS
 ) (
   input  logic        clk,
   input  logic        clk_reg,

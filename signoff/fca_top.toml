@@ -1,11 +1,18 @@
 # fca_top: frame assembly, IFFT, branch filter and halfband, with four fca_partition blocks
 include = ["signoff/fca_top.limits.toml", "signoff/fca_top_power.toml"]
-design = "designs/fca_top.json"
+name = "fca_top$variant"
+design = "designs/fca_top$variant.json"
+
+# Release 1.0 builds the branch filter at 4 taps. The derivative at the planned 6 taps runs with
+# -D variant=-taps6 under the name fca_top-taps6, from its own design file and build folders,
+# with the same limits, outline, pins, modes and constraints.
+[vars]
+variant = ""
 
 [files]
-synth = "build/synth/fca_top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "build/synth/fca_top$variant/synth.v"
+def = "build/top$variant/final.def"
+gds = "build/top$variant/final.gds"
 
 # Kit memories, inside the partitions too
 [[macro]]
