@@ -20,7 +20,7 @@ set before_slack [worst_slack -max]
 set mended [expr {$before_slack < $eco_setup_target}]
 if {$mended} {
   set before [placement_snapshot]
-  remove_fillers
+  remove_fill_cells $fill_cells
   global_route -start_incremental
   set changed [upsize_late_paths $eco_setup_target $eco_slew $eco_rounds]
   detailed_placement

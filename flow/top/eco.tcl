@@ -78,6 +78,19 @@ proc unroute_changed {before} {
   return [dict size $touched]
 }
 
+# Take out the fill cells alone. The kit's decap cells are spacers too, and the router's own
+# filler removal took all 755 of them out of the 6-tap top's first ECO.
+proc remove_fill_cells {masters} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "flow: $removed fill cells taken out"
+}
+
 proc placement_snapshot {} {
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
