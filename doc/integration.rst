@@ -8,7 +8,9 @@ the 25 MHz register clock, routes on Metal1 to TopMetal1 and takes its
 supplies on TopMetal2. This chapter tells you how to place and connect it,
 what it expects at its ports and which views you get. Port functions and the
 register map are in the interface chapter, clocks and resets in the clocking
-chapter.
+chapter. It covers release 1.0, whose branch filter has 4 taps, and the
+derivative top with 6 taps, which takes the same place in the chip (section
+The 6-tap top).
 
 Pins and edges
 --------------
@@ -268,7 +270,9 @@ Hand-off views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/fca_top`` and ``build/handoff/fca_partition``, and ``make
 handoff-check`` reads them as you would (section Checks below). Each file is
-named after its level.
+named after its level. With ``TAPS=6`` the same targets write and read the
+6-tap top's views in ``build/handoff-taps6`` and never write into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +331,11 @@ named after its level.
    chapter are of commit ``04442c3``, from the release run
    (``runs/release.rst``).
 
+The GDS files are written with zero time stamps in their library and cell
+headers, so a GDS merged again from the same DEF has the same digest as the
+one that ``make handoff-table`` recorded. You can therefore identify a GDS
+by its digest alone.
+
 The handed-over SDC files are written with ``write_sdc`` after the level's
 own constraints have been read in their mode on the hand-off netlist and
 parasitics, so they carry numbers where ``constraints/LEVEL.sdc`` computes
@@ -364,10 +373,102 @@ on any fault:
   partition's Liberty, the netlist and the SPEF), with every register
   clocked and the mode's clocks defined.
 
+For the 6-tap top (``make handoff-check TAPS=6``) the check first compares
+its LEF with release 1.0's, as the next section describes.
+
 ``make handoff-check HANDOFF_CHECK_BREAK=lef`` runs the same checks on a
 copy whose top LEF has ``clk`` moved to the west edge, and
 ``HANDOFF_CHECK_BREAK=lib`` on one whose fast Liberty has lost its maximum
-clock-tree paths. Both must fail.
+clock-tree paths. ``make handoff-check TAPS=6 HANDOFF_CHECK_BREAK=pin`` runs
+the comparison with release 1.0 on a copy of the 6-tap top's LEF whose
+``frame_sync`` has been moved 4.2 um along the east edge, which no other
+check can see. All three must fail.
+
+The 6-tap top
+-------------
+
+The derivative top has 6 taps in each branch of the polyphase filter, where
+release 1.0 has 4. It is built with ``make TAPS=6`` from the same RTL and
+scripts and holds the released partition, unchanged, in all four places. Its
+outline, its pins with their layers and rectangles, its supply pins, its
+modes and its constraints are those of release 1.0. You can therefore place
+either top in the same place of the chip floorplan, with the same wiring,
+port budgets and supply connection. Everything in this chapter holds for
+both tops, except what the table below lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0, 4 taps
+     - 6 taps
+   * - branch filter state memories (1P 64x64)
+     - 2
+     - 3
+   * - branch filter coefficient memories (1P 64x64)
+     - 1
+     - 2
+   * - SRAMs in the block, partitions included
+     - 16
+     - 18
+   * - COEF words that each branch uses
+     - 0 and 1. Words 2 and 3 read as zero and ignore writes
+     - 0 to 2. Word 3 is stored but not used
+   * - insertion delay of ``clk`` at the top's sinks, slow corner
+     - 1.361 to 1.850 ns
+     - (figures from the release 1.1 run)
+   * - insertion delay of ``clk`` at the partition sinks, slow corner
+     - 1.827 to 2.161 ns
+     - (figures from the release 1.1 run)
+   * - insertion delay of ``clk_reg``, slow corner
+     - 1.498 to 1.703 ns
+     - (figures from the release 1.1 run)
+   * - worst setup and hold slack of the top at sign-off
+     - +0.227 ns and +0.076 ns
+     - (figures from the release 1.1 run)
+   * - power in the workload, partitions included
+     - 80.18 mW
+     - (figures from the release 1.1 run)
+   * - static drop at the top
+     - 0.167%
+     - (figures from the release 1.1 run)
+   * - lengths of the top's scan chains (``scan_in[15:8]``)
+     - as in section Scan
+     - (figures from the release 1.1 run)
+   * - hand-off views and timing report
+     - ``build/handoff``, ``runs/handoff.rst``
+     - ``build/handoff-taps6``, ``runs/handoff-taps6.rst``
+
+The figures of release 1.0 are those of the release run (commit
+``04442c3``, ``runs/release.rst``) and of section Clock connection and
+insertion delay above. Before you use the 6-tap top's feeder output, write
+coefficient words 0 to 2 of every branch, 192 words in all. The filter has
+the same pipeline at every tap count, so the frame latency is the same. The
+feeder bench checks it at 4 to 8 taps (feeder chapter, section Latency).
+
+Both tops read ``constraints/fca_top.sdc``, and the port budgets of section
+Port budgets hold for both. The handed-over SDC files, however, carry mean
+clock arrivals and reference pins resolved on each top's own layout, so use
+the files of the top that you place. Use its own Liberty views, netlist,
+SPEF and GDS as well, and its own LEF for antenna checks, because the pins'
+antenna figures follow the routing inside the block.
+
+``make handoff-check TAPS=6`` shows that the two abstracts agree. Before its
+other checks it compares ``build/handoff-taps6/fca_top/fca_top.lef`` with
+release 1.0's ``build/handoff/fca_top/fca_top.lef`` and fails on any
+difference:
+
+* the release's LEF must have the digest that ``runs/handoff.rst`` lists,
+  so that the comparison is made against the released abstract,
+* the macro name and size must be equal,
+* every pin of either LEF must be in the other, supply pins included,
+* every pin must have the same direction and use, stand on the same edge
+  and have the same layers and rectangles, to the LEF's database unit of
+  1 nm.
+
+The pins' antenna figures and the obstructions are not compared. If the
+release's LEF is missing, make first writes it from release 1.0's layout,
+and it never rewrites one that is there.
 
 Open items
 ----------
@@ -390,3 +491,5 @@ Open items
 * The layouts carry filler cells but no metal or active fill, and the
   block's sign-off did not check layer density. Fill the block with the
   rest of the chip.
+* The 6-tap top's own figures in section The 6-tap top are left open until
+  its release run has measured them.

@@ -33,5 +33,9 @@ if empty:
     print(f"flow: {len(empty)} cells have no layout, such as {empty[0]}")
     sys.exit(1)
 
-layout.write(gds_file)
+# Write the GDS without time stamps, so that the same DEF always gives the same bytes and digest
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"flow: wrote {gds_file}")

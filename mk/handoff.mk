@@ -101,15 +101,33 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES_fca_partition) $(HANDOFF_FILES_fca_to
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
+# A derivative top must keep release 1.0's outline and pins, so its check first compares its
+# abstract with the release's. make writes the release's abstract from the release's own layout
+# only where it is missing, and never touches one that is there.
+HANDOFF_RELEASE_DIR ?= $(BUILD)/handoff
+HANDOFF_RELEASE_LEF := $(HANDOFF_RELEASE_DIR)/fca_top/fca_top.lef
+HANDOFF_RELEASE_RECORD := runs/handoff.rst
+
+ifneq ($(VARIANT),)
+$(HANDOFF_RELEASE_LEF):
+	@echo "handoff: no release abstract $@, writing it from the release's layout"
+	$(MAKE) --no-print-directory TAPS=4 HANDOFF_DIR=$(HANDOFF_RELEASE_DIR) $@
+endif
+
 # Check the views as chip integration reads them. HANDOFF_CHECK_BREAK=lef checks a copy of the
-# top's abstract with clk moved to the west edge, and must fail.
+# top's abstract with clk moved to the west edge, and HANDOFF_CHECK_BREAK=pin one with frame_sync
+# moved along its edge, which only the comparison with the release can see. Both must fail.
 HANDOFF_CHECK_BREAK ?=
 HANDOFF_CHECK_SOURCE = $(if $(HANDOFF_CHECK_BREAK),$(HANDOFF_CHECK_DIR)/break_$(HANDOFF_CHECK_BREAK),$(HANDOFF_DIR))
 HANDOFF_CHECK_LOGS = $(HANDOFF_CHECK_DIR)/sdc$(if $(HANDOFF_CHECK_BREAK),_break_$(HANDOFF_CHECK_BREAK))
-handoff-check: scripts/handoff_check.py scripts/handoff_sdc_check.tcl $(if $(HANDOFF_CHECK_BREAK),,handoff)
+HANDOFF_COMPARE := $(if $(or $(VARIANT),$(filter pin,$(HANDOFF_CHECK_BREAK))),1)
+handoff-check: scripts/handoff_check.py scripts/handoff_sdc_check.tcl $(if $(HANDOFF_CHECK_BREAK),,handoff) \
+    $(if $(VARIANT),$(HANDOFF_RELEASE_LEF))
 	@rm -rf $(HANDOFF_CHECK_LOGS) && mkdir -p $(HANDOFF_CHECK_LOGS)
 	@if [ -n "$(HANDOFF_CHECK_BREAK)" ]; then \
 	  python3 scripts/handoff_check.py --break $(HANDOFF_CHECK_BREAK) $(HANDOFF_DIR) $(HANDOFF_CHECK_SOURCE) || exit 1; fi
+	$(if $(HANDOFF_COMPARE),python3 scripts/handoff_check.py --release $(HANDOFF_RELEASE_LEF) \
+	  --record $(HANDOFF_RELEASE_RECORD) $(HANDOFF_CHECK_SOURCE))
 	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_CHECK_LOGS)/$${level}_$${mode}_$$corner.log; \
 	  views=none; [ $$level = fca_top ] && views=$(HANDOFF_CHECK_SOURCE)/fca_partition/fca_partition_%s.lib; \
@@ -121,7 +139,7 @@ handoff-check: scripts/handoff_check.py scripts/handoff_sdc_check.tcl $(if $(HAN
 
 # Hand-off timing report from the clock, path-group and insertion reports
 handoff-table: scripts/handoff_table.py
-	python3 scripts/handoff_table.py --layout-commit $(LAYOUT_COMMIT) --timing $(TIMING_DIR) \
+	python3 scripts/handoff_table.py --layout-commit $(LAYOUT_COMMIT) --timing $(TIMING_DIR) --taps $(TAPS) \
 	  --groups $(TIMING_REPORTS)/handoff.csv --handoff $(HANDOFF_DIR) > runs/handoff$(VARIANT).rst.new
 	@mv runs/handoff$(VARIANT).rst.new runs/handoff$(VARIANT).rst
 	@echo "handoff: wrote runs/handoff$(VARIANT).rst"

@@ -2,12 +2,14 @@
 """Hand-off view checks
 
 Usage: handoff_check.py [--timing DIR] [--sdc-logs DIR] HANDOFF_DIR
-       handoff_check.py --break lef|lib HANDOFF_DIR COPY_DIR
+       handoff_check.py --release RELEASE_LEF --record RELEASE_RST HANDOFF_DIR
+       handoff_check.py --break lef|lib|pin HANDOFF_DIR COPY_DIR
 """
 
 import argparse
 import csv
 import fnmatch
+import hashlib
 import os
 import re
 import shutil
@@ -58,6 +60,7 @@ def read_lef(path):
     for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         name, body = match.group(1), match.group(2)
         use = re.search(r"USE\s+(\w+)", body)
+        direction = re.search(r"DIRECTION\s+(\w+)", body)
         shapes = []
         layer = None
         for line in body.splitlines():
@@ -66,7 +69,8 @@ def read_lef(path):
                 layer = words[1]
             elif words[:1] == ["RECT"]:
                 shapes.append((layer, *map(float, words[1:5])))
-        pins[name] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+        pins[name] = {"use": use.group(1) if use else "SIGNAL", "direction": direction.group(1) if direction else None,
+                      "shapes": shapes}
     return macro.group(1) if macro else None, (float(size.group(1)), float(size.group(2))) if size else None, pins
 
 
@@ -171,6 +175,66 @@ def check_lef(folder, level, rules):
     check(not wrong, f"{level}: {len(signals) - len(wrong) - len(unknown)} of {len(signals)} signal pins on their edges"
           + (f", misplaced {wrong[:5]}" if wrong else ""))
     return signals
+
+
+def release_digest(record):
+    """Digest of the top's abstract as the release's hand-off table lists it."""
+    if not record or not os.path.exists(record):
+        return None
+    match = re.search(r"``fca_top/fca_top\.lef``\s*\n\s*- ([0-9a-f]{16})", open(record).read())
+    return match.group(1) if match else None
+
+
+def placed_shapes(pin):
+    return sorted((layer, *(round(value * 1000) for value in rect)) for layer, *rect in pin["shapes"])
+
+
+def shape_text(shapes):
+    return ", ".join(f"{layer} ({' '.join(f'{value / 1000:g}' for value in rect)})" for layer, *rect in shapes[:2]) \
+        + (f" and {len(shapes) - 2} more" if len(shapes) > 2 else "")
+
+
+def compare_release(folder, release_lef, record):
+    path = os.path.join(folder, "fca_top", "fca_top.lef")
+    print(f"handoff-check: {path} against release 1.0's {release_lef}")
+    if not check(os.path.exists(path) and os.path.exists(release_lef), "fca_top: both abstracts present"):
+        return
+
+    digest = hashlib.sha256(open(release_lef, "rb").read()).hexdigest()[:16]
+    listed = release_digest(record)
+    check(digest == listed, f"fca_top: release abstract {digest} is the one that {record} lists ({listed})")
+
+    macro, size, pins = read_lef(path)
+    release_macro, release_size, release_pins = read_lef(release_lef)
+    check(macro == release_macro == "fca_top", f"fca_top: macro {macro}, release {release_macro}")
+    if not check(size is not None and size == release_size, f"fca_top: size {size}, release {release_size}"):
+        return
+
+    missing = sorted(set(release_pins) - set(pins))
+    added = sorted(set(pins) - set(release_pins))
+    check(not missing, "fca_top: every pin of the release present" + (f", not {missing[:5]}" if missing else ""))
+    check(not added, "fca_top: no pin beyond the release's" + (f", added {added[:5]}" if added else ""))
+
+    kinds, sides, places = [], [], []
+    width, height = size
+    for name in sorted(set(pins) & set(release_pins)):
+        pin, release_pin = pins[name], release_pins[name]
+        if (pin["use"], pin["direction"]) != (release_pin["use"], release_pin["direction"]):
+            kinds.append(f"{name} {pin['direction']} {pin['use']}, release {release_pin['direction']} {release_pin['use']}")
+        edges = sorted(edges_of(pin["shapes"], width, height))
+        release_edges = sorted(edges_of(release_pin["shapes"], width, height))
+        if edges != release_edges:
+            sides.append(f"{name} on {edges or 'no edge'}, release {release_edges or 'no edge'}")
+        shapes, release_shapes = placed_shapes(pin), placed_shapes(release_pin)
+        if shapes != release_shapes:
+            places.append(f"{name} at {shape_text(shapes) or 'no shape'}, release {shape_text(release_shapes)}")
+    common = len(set(pins) & set(release_pins))
+    check(not kinds, f"fca_top: {common - len(kinds)} of {common} pins of the same direction and use"
+          + (f", differ {kinds[:5]}" if kinds else ""))
+    check(not sides, f"fca_top: {common - len(sides)} of {common} pins on the same edge"
+          + (f", moved {sides[:5]}" if sides else ""))
+    check(not places, f"fca_top: {common - len(places)} of {common} pins with the same layers and rectangles"
+          + (f", moved {places[:5]}" if places else ""))
 
 
 def check_gds(folder, level, size):
@@ -352,6 +416,20 @@ def make_broken_copy(kind, source, target):
         os.remove(path)
         open(path, "w").write(text[:block.start()] + moved + text[block.end():])
         print(f"handoff-check: bad input, clk of {path} moved to the west edge")
+    elif kind == "pin":
+        path = os.path.join(target, "fca_top", "fca_top.lef")
+        text = open(os.path.realpath(path)).read()
+        block = re.search(r"^\s*PIN frame_sync\s*$.*?^\s*END frame_sync\s*$", text, re.M | re.S)
+
+        # Move frame_sync ten Metal3 tracks north, along its east edge, so that only its place differs
+        def north(match):
+            x1, y1, x2, y2 = map(float, match.group(1, 2, 3, 4))
+            return f"RECT {x1:.3f} {y1 + 4.2:.3f} {x2:.3f} {y2 + 4.2:.3f}"
+
+        moved = re.sub(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", north, block.group(0))
+        os.remove(path)
+        open(path, "w").write(text[:block.start()] + moved + text[block.end():])
+        print(f"handoff-check: bad input, frame_sync of {path} moved 4.2 um along the east edge")
     elif kind == "lib":
         path = os.path.join(target, "fca_top", "fca_top_fast.lib")
         text = open(os.path.realpath(path)).read()
@@ -366,11 +444,21 @@ def main():
     parser = argparse.ArgumentParser(description="Hand-off view checks")
     parser.add_argument("--timing", help="flat clock reports (make clock-report)")
     parser.add_argument("--sdc-logs", help="logs of scripts/handoff_sdc_check.tcl")
-    parser.add_argument("--break", dest="broken", choices=("lef", "lib"))
+    parser.add_argument("--release", help="release 1.0's top abstract, to compare the folder's with")
+    parser.add_argument("--record", help="release 1.0's hand-off table, which lists its abstract's digest")
+    parser.add_argument("--break", dest="broken", choices=("lef", "lib", "pin"))
     parser.add_argument("folders", nargs="+")
     arguments = parser.parse_args()
     if arguments.broken:
         make_broken_copy(arguments.broken, *arguments.folders)
+        return
+    if arguments.release:
+        if not arguments.record:
+            parser.error("--release needs --record")
+        compare_release(arguments.folders[0], arguments.release, arguments.record)
+        if failures:
+            sys.exit(f"handoff-check: FAIL, {len(failures)} comparisons with release 1.0's abstract failed")
+        print("handoff-check: PASS, the top's abstract matches release 1.0's")
         return
     folder = arguments.folders[0]
     print(f"handoff-check: views in {folder}")
