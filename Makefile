@@ -26,12 +26,32 @@ help:
 # Every level from RTL to GDS and views
 all: gds-partition views-partition gds-top views-top handoff-views-top
 
-# Feed points of the top's grid for sign-off's drop analysis, from its final layout
-power-sources: $(BUILD)/top/12_eco.odb scripts/power_sources.py
-	python3 scripts/power_sources.py $(BUILD)/top/final.def > signoff/fca_top_power.toml
+# Feed points of the top's grid for sign-off's drop analysis, from its final layout. Both tops
+# share the grid, so the derivative's layout must give the same points as release 1.0's.
+POWER_SOURCES := $(TOP_DIR)/power_sources.toml
+$(POWER_SOURCES): $(TOP_DIR)/12_eco.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(TOP_DIR)/final.def > $@
 
-# Sign-off: every level rebuilt to GDS, the sign-off command on each, then the project's own checks
-signoff: handoff power-sources
+power-sources: $(POWER_SOURCES)
+ifeq ($(VARIANT),)
+	cp $< signoff/fca_top_power.toml
+else
+	@grep -v '^#' signoff/fca_top_power.toml > $<.released
+	@grep -v '^#' $< | cmp -s - $<.released \
+	  || { echo "power: the feed points of $(TOP_DIR)/final.def differ from signoff/fca_top_power.toml"; exit 1; }
+	@echo "power: $(TOP_DIR)/final.def gives the feed points of signoff/fca_top_power.toml"
+endif
+
+# Sign-off: the partition and both tops rebuilt to GDS and handed off, the sign-off command on
+# each configuration, then the project's own checks on both tops and the feeder bench at every
+# accepted tap count
+TOP_OWN_CHECKS := checks flat-timing clock-report handoff-report handoff-check handoff-table antenna-strict state-loop
+signoff:
+	$(MAKE) TAPS=4 handoff power-sources
+	$(MAKE) TAPS=6 handoff power-sources
 	signoff run signoff/fca_partition.toml
 	signoff run signoff/fca_top.toml
-	$(MAKE) checks flat-timing clock-report handoff-report handoff-check handoff-table antenna-strict
+	signoff run signoff/fca_top.toml -D variant=-taps6
+	$(MAKE) TAPS=4 $(TOP_OWN_CHECKS)
+	$(MAKE) TAPS=6 $(TOP_OWN_CHECKS)
+	$(MAKE) feeder-bench

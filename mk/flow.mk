@@ -114,7 +114,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/12_eco.odb $(BUILD)/partition/final.gds flow/me
 # Pictures and floorplan checks of the placed levels
 define flow_views
 picture-$(1): $(DIR_$(1))/8_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) FLOW_RESULTS=$(DIR_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) PICTURE_IMAGE=doc/images/$(notdir $(DIR_$(1)))_placed.png FLOW_RESULTS=$(DIR_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
 
 check-floorplan-$(1): $(DIR_$(1))/8_place.odb

@@ -93,3 +93,12 @@ handoff-report: $(TIMING_INPUTS) scripts/clock_report.tcl
 handoff-corners:
 	@rm -f $(TIMING_RUN_DIR)/handoff_*.csv
 	$(call timing_run,scripts/clock_report.tcl,handoff,func,CLOCK_REPORT=handoff)
+
+# Worst path of the filter state loop at a stage of the top's layout (8_place or final)
+STATE_LOOP_STAGE ?= final
+.PHONY: state-loop
+state-loop: scripts/state_loop.tcl $(TOP_DIR)/$(if $(filter final,$(STATE_LOOP_STAGE)),12_eco,$(STATE_LOOP_STAGE)).odb
+	@FLOW_RESULTS=$(TOP_DIR) STATE_LOOP_STAGE=$(STATE_LOOP_STAGE) FLOW_PARTITION_LEF=$(PARTITION_LEF) \
+	  $(PNR_RUN) scripts/state_loop.tcl > $(TOP_DIR)/logs/state_loop_$(STATE_LOOP_STAGE).log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/state_loop_$(STATE_LOOP_STAGE).log; exit 1; }
+	@grep -h '^state_loop:' $(TOP_DIR)/logs/state_loop_$(STATE_LOOP_STAGE).log
