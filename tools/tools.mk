@@ -38,6 +38,12 @@ SIM_DEFINE   = +define+
 SIM_GATES    = -nospecify
 SIM_BUILD    = $(SIM) verilate --binary --timing -j $(SIM_THREADS)
 
+# Program that a build leaves in its folder for top $(1)
+SIM_PROGRAM_OF = obj_dir/V$(1)
+
+# Feeder bench build, to which the script adds its top, parameters and sources
+SIM_FEEDER_BUILD = $(SIM_BUILD) --assert -Wno-fatal -Wno-lint -Wno-style
+
 # Equivalence check
 EQUIV         ?= eqcheck
 EQUIV_THREADS ?= 4
