@@ -561,22 +561,30 @@ PASS or FAIL. It checks the IFFT against ``numpy.fft.ifft``, the halfband
 against its targets and the generated coefficient file, the chain at every
 tap count against floating point, and the valid rules.
 
-``tests/feeder/feeder_bench.py --taps N`` builds a cycle-exact scenario,
-runs the datapath in the simulator and compares every output sample and
-register read with the model. The scenario programs all coefficients
-through the register port with strobes in consecutive half cycles, reads a
-word back in the half cycle after its write, sets ``coef_loaded``
-mid-frame, and covers an empty frame period, a frame with one invalid
+The feeder bench (``tests/feeder/feeder_bench.py`` with
+``tests/feeder/feeder_tb.sv``) builds a cycle-exact scenario, runs the
+datapath in the simulator and compares every output sample and register
+read with the model. ``make feeder-bench`` runs it at every accepted tap
+count, 4 to 8, or at those that ``FEEDER_TAPS`` lists (``make feeder-bench
+FEEDER_TAPS="4 6"``). Each tap count writes its log to
+``build/feeder/tapsN/bench.log`` and prints a PASS or FAIL line, and the
+target fails if any tap count fails. The simulator's build command comes
+from the tools' make include, so run the script through make.
+
+The scenario programs all coefficients through the register port with
+strobes in consecutive half cycles, reads a word back in the half cycle
+after its write, sets ``coef_loaded`` mid-frame, and covers an empty frame period, a frame with one invalid
 sample, full-scale frames, an in-phase sync, an out-of-phase sync
 mid-frame, a misaligned first sample and writes one half cycle before, in
 and one half cycle after the half cycle of the filter's read. It checks the
 186-cycle latency of every frame, ``out_valid`` outside the frames and zero
-data while invalid. The runs at 4 taps compared 4663 samples and those at
-5, 6, 7 and 8 taps 4407 samples each, all without error.
-``--break-model`` flips one frame's ``coef_loaded`` in the model, and
-``--latency-offset N`` expects every frame ``N`` fast cycles late, to show
-that the comparison fails. At 4 taps the flipped frame gave 153 mismatched
-samples and an offset of one cycle either way over 4,600.
+data while invalid. It also measures the throughput over the longest run of
+valid frames back to back, which must be one sample in every fast cycle over
+at least eight frames. ``FEEDER_BREAK=1`` (``--break-model``) flips one
+frame's ``coef_loaded`` in the model, and ``FEEDER_LATENCY_OFFSET=N``
+(``--latency-offset N``) expects every frame ``N`` fast cycles late, to show
+that the checks fail. The runs at every tap count and the failing ones are
+recorded in ``runs/feeder.rst``.
 
 The bench also writes its stimulus and a source list (``sources.f``) to
 its build folder. ``--trace FILE`` checks the trace of another simulator run

@@ -1,32 +1,39 @@
 # Top-level testbench
 
 BENCH_RUNS := workload channels overflow limits bins resync phase reset_fast reset_reg resets_both regs scan_mode
-BENCH_FOLDER := $(BUILD)/bench/top
+BENCH_FOLDER := $(BUILD)/bench/top$(VARIANT)
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS := $(addprefix $(SRAM_MODEL_DIR)/, \
   RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_1024x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 BENCH_SOURCES := tb/fca_tb.sv tb/fca_tb_divider.sv tb/fca_tb_monitor.sv tb/models/sg13g2_slgcp_1.v \
   $(sort $(wildcard rtl/*.sv)) $(BENCH_MODELS)
-BENCH_CASES := $(wildcard tests/cases/*.hex)
 
-# The simulator leaves the program in this folder under the top's name
-SIM_PROGRAM ?= obj_dir/Vfca_tb
+# Release 1.0's 4-tap cases sit in tests/cases, those of another tap count in tests/cases/tapsN
+BENCH_CASE_FOLDER := tests/cases$(if $(VARIANT),/taps$(TAPS))
+BENCH_CASES := $(wildcard $(BENCH_CASE_FOLDER)/*.hex)
+
+SIM_PROGRAM ?= $(call SIM_PROGRAM_OF,fca_tb)
 BENCH_PROGRAM := $(BENCH_FOLDER)/$(SIM_PROGRAM)
 
 .PHONY: bench bench-cases $(addprefix bench-,$(BENCH_RUNS))
 
 $(BENCH_PROGRAM): $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_FOLDER)
-	@echo "bench: building in $(BENCH_FOLDER), log build.log"
-	@cd $(BENCH_FOLDER) && $(SIM_BUILD) $(abspath $(BENCH_SOURCES)) > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	@echo "bench: building for $(TAPS) taps in $(BENCH_FOLDER), log build.log"
+	@cd $(BENCH_FOLDER) && $(SIM_BUILD) $(SIM_DEFINE)FCA_TAPS=$(TAPS) $(abspath $(BENCH_SOURCES)) > build.log 2>&1 \
+	  || { tail -20 build.log; exit 1; }
 
 # Runs start from the project's root, where the bench finds its cases. The scan run clocks clk at
 # the tester's 25 MHz.
+# BENCH_CASES_FROM=FOLDER/ reads the cases of another folder, so that TAPS=6 with tests/cases/
+# must fail on the tap count.
 BENCH_ARGS_scan_mode := +period_ns=40
+BENCH_CASES_FROM ?=
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_PROGRAM) $(BENCH_CASES)
 	@echo "bench: run $*, log $(BENCH_FOLDER)/$*.log"
-	@$(BENCH_PROGRAM) +test=$* $(BENCH_ARGS_$*) > $(BENCH_FOLDER)/$*.log 2>&1; status=$$?; \
+	@$(BENCH_PROGRAM) +test=$* $(BENCH_ARGS_$*) $(if $(BENCH_CASES_FROM),+cases=$(BENCH_CASES_FROM)) \
+	  > $(BENCH_FOLDER)/$*.log 2>&1; status=$$?; \
 	  grep -h -e '^FIGURE' -e '^ERROR' -e '^bins:' $(BENCH_FOLDER)/$*.log | head -20; \
 	  verdict=$$(grep '^BENCH ' $(BENCH_FOLDER)/$*.log | tail -1); \
 	  echo "bench: $* $$verdict"; \
@@ -37,11 +44,11 @@ bench: $(BENCH_PROGRAM) $(BENCH_CASES)
 	@failed=""; \
 	  for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory bench-$$run || failed="$$failed $$run"; done; \
 	  if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi; \
-	  echo "bench: all $(words $(BENCH_RUNS)) runs passed"
+	  echo "bench: all $(words $(BENCH_RUNS)) runs passed at $(TAPS) taps"
 
-# Write the cases again from the reference model
+# Write the cases of the tap count again from the reference model
 bench-cases:
-	python3 tests/cases/gen_cases.py --taps $(or $(TAPS),4)
+	python3 tests/cases/gen_cases.py --taps $(TAPS)
 
 # Stand-alone partition testbench against the reference model's cases
 
@@ -53,7 +60,7 @@ PART_BENCH_MODELS := $(addprefix $(SRAM_MODEL_DIR)/, \
 PART_BENCH_SOURCES := tb/fca_part_tb.sv rtl/fca_partition.sv $(sort $(wildcard rtl/fca_part_*.sv)) \
   rtl/fca_sram_1p64x64.sv rtl/fca_sram_2p1024x32.sv $(PART_BENCH_MODELS)
 PART_BENCH_CASES := $(wildcard tests/partition/cases/*.hex)
-PART_BENCH_PROGRAM := $(PART_BENCH_FOLDER)/obj_dir/Vfca_part_tb
+PART_BENCH_PROGRAM := $(PART_BENCH_FOLDER)/$(call SIM_PROGRAM_OF,fca_part_tb)
 
 .PHONY: bench-partition bench-partition-cases $(addprefix bench-partition-,$(PART_BENCH_RUNS))
 
@@ -96,3 +103,35 @@ bench-partition-xstate: $(PART_BENCH_SOURCES) $(PART_BENCH_CASES)
 	    test $$status -eq 0 -a "$$verdict" = "BENCH PASS" || failed="$$failed $$run"; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "bench: partition failed in four states:$$failed"; exit 1; fi
+
+# Feeder datapath bench against the feeder model, at every accepted tap count
+FEEDER_TAPS ?= 4 5 6 7 8
+FEEDER_FOLDER := $(BUILD)/feeder
+FEEDER_LOG = $(FEEDER_FOLDER)/taps$(1)/bench$(if $(FEEDER_BREAK),_break_model)$(if $(FEEDER_LATENCY_OFFSET),_offset).log
+
+# FEEDER_BREAK=1 flips one frame's coef_loaded in the model, and FEEDER_LATENCY_OFFSET=N expects
+# every frame N fast cycles late, so that every run must fail
+FEEDER_BREAK ?=
+FEEDER_LATENCY_OFFSET ?=
+FEEDER_OPTIONS = $(strip $(if $(FEEDER_BREAK),--break-model) \
+  $(if $(FEEDER_LATENCY_OFFSET),--latency-offset $(FEEDER_LATENCY_OFFSET)))
+
+.PHONY: feeder-bench $(addprefix feeder-bench-,4 5 6 7 8)
+
+$(addprefix feeder-bench-,4 5 6 7 8): feeder-bench-%: tests/feeder/feeder_bench.py tests/feeder/feeder_tb.sv
+	@mkdir -p $(FEEDER_FOLDER)/taps$*
+	@echo "feeder: $* taps$(if $(FEEDER_OPTIONS), with $(FEEDER_OPTIONS)), log $(call FEEDER_LOG,$*)"
+	@FEEDER_SIM_BUILD="$(SIM_FEEDER_BUILD)" FEEDER_SIM_PROGRAM="$(call SIM_PROGRAM_OF,feeder_tb)" \
+	  python3 tests/feeder/feeder_bench.py --taps $* --build $(FEEDER_FOLDER) $(FEEDER_OPTIONS) \
+	  > $(call FEEDER_LOG,$*) 2>&1; status=$$?; \
+	  grep -h '^bench: $* taps' $(call FEEDER_LOG,$*); grep -h -m 3 '^  ' $(call FEEDER_LOG,$*); \
+	  verdict=$$(tail -1 $(call FEEDER_LOG,$*)); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = PASS ]; then echo "feeder: $* taps PASS"; \
+	  else echo "feeder: $* taps FAIL"; exit 1; fi
+
+# Every tap count, also after one has failed
+feeder-bench:
+	@failed=""; \
+	  for taps in $(FEEDER_TAPS); do $(MAKE) --no-print-directory feeder-bench-$$taps || failed="$$failed $$taps"; done; \
+	  if [ -n "$$failed" ]; then echo "feeder: failed at taps$$failed"; exit 1; fi; \
+	  echo "feeder: passed at taps $(FEEDER_TAPS)"

@@ -7,6 +7,11 @@
 `define FUNCTIONAL
 `endif
 
+// Branch filter taps of the design, as the top takes them
+`ifndef FCA_TAPS
+`define FCA_TAPS 4
+`endif
+
 module fca_tb;
 
   // Ports
@@ -318,6 +323,19 @@ module fca_tb;
   logic [31:0] case_words [CASE_WORDS];
   string       case_name = "";
 
+  // Release 1.0's 4-tap cases sit in tests/cases, every other tap count's in a folder of its own.
+  // +cases=FOLDER/ reads another folder, which shows that a case of another tap count is refused.
+  localparam int TAPS = `FCA_TAPS;
+
+  function automatic string case_folder;
+    string folder;
+    if ($value$plusargs("cases=%s", folder))
+      return folder;
+    if (TAPS == 4)
+      return "tests/cases/";
+    return $sformatf("tests/cases/taps%0d/", TAPS);
+  endfunction
+
   function automatic int header(input int position);
     return int'(case_words[position]);
   endfunction
@@ -329,7 +347,7 @@ module fca_tb;
   task automatic load_case(input string name);
     string file;
     case_name = name;
-    file = {"tests/cases/", name, ".hex"};
+    file = {case_folder(), name, ".hex"};
     $display("bench: loading %s", file);
     for (int n = 0; n < CASE_WORDS; n++)
       case_words[n] = '0;
@@ -345,7 +363,11 @@ module fca_tb;
       u_monitor.set_block(n, table_word(H_BLOCKS, 5 * n), table_word(H_BLOCKS, 5 * n + 1),
                           table_word(H_BLOCKS, 5 * n + 2), table_word(H_BLOCKS, 5 * n + 3),
                           table_word(H_BLOCKS, 5 * n + 4));
-    u_monitor.load_samples({"tests/cases/", name, "_out.hex"}, header(H_SAMPLE_COUNT));
+    if (header(H_TAPS) != TAPS) begin
+      miss($sformatf("%s was written for %0d taps, the design has %0d", file, header(H_TAPS), TAPS));
+      finish_run();
+    end
+    u_monitor.load_samples({case_folder(), name, "_out.hex"}, header(H_SAMPLE_COUNT));
   endtask
 
   // Ingress: the case's rows, or the generated feed that the case names
@@ -762,7 +784,6 @@ module fca_tb;
   endtask
 
   task automatic test_regs;
-    logic [31:0] got;
     logic [31:0] pattern;
     logic upper_built;
 
@@ -822,10 +843,11 @@ module fca_tb;
     // Coefficient words, each a pattern of its own address; a 4-tap build has no words 2 and 3
     for (int word = 0; word < 256; word++)
       reg_write_word(12'h400 + 12'(word), coefficient_pattern(word));
-    reg_read_word(12'h402, got);
-    upper_built = got !== 32'h0;
-    if (!upper_built)
-      $display("bench: coefficient words 2 and 3 read zero, taken as a 4-tap build");
+    upper_built = TAPS > 4;
+    if (upper_built)
+      $display("bench: %0d taps, coefficient words 2 and 3 kept", TAPS);
+    else
+      $display("bench: %0d taps, coefficient words 2 and 3 read zero", TAPS);
     for (int word = 0; word < 256; word++) begin
       pattern = coefficient_pattern(word);
       if (!upper_built && word % 4 >= 2)

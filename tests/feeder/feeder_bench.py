@@ -8,6 +8,7 @@ usage: feeder_bench.py [--taps N] [--build DIR] [--seed S] [--break-model]
 
 import argparse
 import os
+import shlex
 import subprocess
 import sys
 
@@ -268,21 +269,31 @@ def write_inputs(build, words):
     return stimulus, sources
 
 
-def run_simulation(taps, build, words, stimulus, sources):
-    simulator = os.environ.get("FEEDER_SIMULATOR", "verilator")
-    command = [simulator, "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-DFUNCTIONAL", "--top-module", "feeder_tb",
-               f"-GTAPS={taps}", f"-GCYCLES={len(words)}",
-               f'-GSTIMULUS="{stimulus}"', f'-GTRACE="{os.path.join(build, "trace.txt")}"',
-               "--Mdir", os.path.join(build, "obj"), "-o", "feeder_tb", "-j", "4"] + sources
-    print(f"bench: compiling for {taps} taps", flush=True)
-    result = subprocess.run(command, capture_output=True, text=True)
+def simulator_command():
+    """Build command and program path of the simulator, which make takes from the tools' include."""
+    build_command = os.environ.get("FEEDER_SIM_BUILD", "")
+    program = os.environ.get("FEEDER_SIM_PROGRAM", "")
+    if not build_command or not program:
+        raise SystemExit("bench: FEEDER_SIM_BUILD and FEEDER_SIM_PROGRAM name no simulator; "
+                         "run the bench with make feeder-bench")
+    return shlex.split(build_command), program
+
+
+def run_simulation(taps, build, words, sources):
+    build_command, program = simulator_command()
+
+    # Build and run in the build folder, where the testbench finds stimulus.hex and writes trace.txt
+    command = build_command + ["-DFUNCTIONAL", "--top-module", "feeder_tb",
+                               f"-GTAPS={taps}", f"-GCYCLES={len(words)}"] + sources
+    print(f"bench: compiling for {taps} taps, log {os.path.join(build, 'compile.log')}", flush=True)
+    with open(os.path.join(build, "compile.log"), "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=build)
     if result.returncode != 0:
-        print(result.stdout[-3000:], result.stderr[-3000:])
+        with open(os.path.join(build, "compile.log")) as log:
+            print(log.read()[-3000:])
         raise SystemExit("bench: compile failed")
     print(f"bench: running {len(words)} cycles", flush=True)
-    result = subprocess.run([os.path.join(build, "obj", "feeder_tb")], capture_output=True,
-                            text=True, cwd=build)
+    result = subprocess.run([os.path.join(build, program)], capture_output=True, text=True, cwd=build)
     print(result.stdout.strip()[-2000:])
     if result.returncode != 0 or "Assertion failed" in result.stdout + result.stderr:
         print(result.stderr[-3000:])
@@ -360,6 +371,34 @@ def check(taps, slots, starts, register_log, trace, coefficients, break_model, l
             if register_errors < 5:
                 print(f"  coef_rdata at 0x{address:02x}: {rdata[k] if k is not None else None:08x} "
                       f"expected {expected:08x}")
+
+    # Throughput over the longest run of valid frames back to back, and the first frame's latency
+    best = (0, 0)
+    begin = None
+    for s, status in enumerate(result.status):
+        usable = status == fm.VALID and starts[s] + fm.LATENCY_FAST + fm.BLOCK <= last
+        if not usable:
+            begin = None
+        elif begin is None or starts[s] - starts[s - 1] != fm.BLOCK:
+            begin = s
+        if begin is not None and s + 1 - begin > best[1] - best[0]:
+            best = (begin, s + 1)
+    delay = fm.LATENCY_FAST + latency_offset
+    window = [index[c] for c in range(starts[best[0]] + delay, starts[max(best[0], best[1] - 1)] + delay + fm.BLOCK)
+              if c in index]
+    throughput = valid[window].sum() / max(1, len(window))
+    passed_on = [s for s, status in enumerate(result.status) if status != fm.INVALID]
+    latency = None
+    if valid.any() and passed_on:
+        latency = int(cycles[np.argmax(valid)]) - starts[passed_on[0]]
+    print(f"bench: {taps} taps: throughput {throughput:.4f} samples per fast cycle over "
+          f"{best[1] - best[0]} frames back to back ({len(window)} cycles); first sample {latency} fast cycles "
+          f"after its frame's first IFFT input")
+    if len(window) < 8 * fm.BLOCK or throughput != 1.0:
+        print(f"  throughput window of {len(window)} cycles at {throughput:.4f}, not 1 sample per cycle "
+              f"over 8 frames or more")
+        errors += 1
+
     print(f"bench: {taps} taps: slots valid {counts[fm.VALID]}, invalid {counts[fm.INVALID]}, "
           f"partial {counts[fm.PARTIAL]}; {compared} samples compared, {errors} errors; "
           f"{len(register_log)} register reads, {register_errors} errors")
@@ -386,7 +425,7 @@ def main():
         print(f"bench: checking {args.trace} for {len(words)} cycles", flush=True)
         path = args.trace
     else:
-        path = run_simulation(args.taps, build, words, stimulus, sources)
+        path = run_simulation(args.taps, build, words, sources)
     trace = read_trace(path, len(words))
     failures = check(args.taps, slots, starts, register_log, trace, coefficients, args.break_model,
                      args.latency_offset)
