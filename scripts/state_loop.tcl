@@ -28,7 +28,8 @@ if {[llength $write_pins] == 0 || [llength $read_macros] == 0} {
 
 set channel [open $output w]
 set loop [find_timing_paths -path_delay max -from $read_macros -to $write_pins -group_path_count 1 -endpoint_path_count 1]
-set fast [find_timing_paths -path_delay max -to [get_clocks clk_fast] -group_path_count 1 -endpoint_path_count 1]
+set fast [find_timing_paths -path_delay max -to [get_clocks clk_fast] -group_path_count 20 -endpoint_path_count 1 \
+  -sort_by_slack]
 if {[llength $loop] == 0 || [llength $fast] == 0} {
   error "state_loop: no path found"
 }
