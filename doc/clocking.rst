@@ -111,7 +111,7 @@ gate's check is timed within one clock like any data path.
      - ``clk_fast``
      - phase 0 (``!fast_count[0]``)
      - ``coefficient``
-     - 64
+     - 64 (96 at 6 taps)
    * - ``u_feeder.u_filter.u_coef.u_rdata_gate``
      - ``clk_half``
      - register read of a coefficient word
@@ -131,6 +131,12 @@ fast edge between two half edges changes the enable at the next half edge,
 so no half-clock register can carry it one half cycle ahead. Groups of
 fewer than four bits, such as the handshake flags, also keep their
 multiplexers.
+
+The 6-tap top has the same seven gates. They gate 321 of its 462 enabled
+bits, against 289 of 428 at 4 taps (``scripts/gated_bits.py`` on each
+netlist, ``runs/synthesis.rst``). The filter's ``written`` flags, one for
+each state slot, grow from three bits to five and keep their multiplexer, since
+both builds share the filter's RTL as release 1.0 signed it off.
 
 Frame sync
 ----------

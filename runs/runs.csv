@@ -24,3 +24,8 @@ route_top_4,fca_top,23bc693,12_eco,0.000,0.000,0.000,,0,5458457,runs/route_top_4
 route_top_4,fca_top,23bc693,signoff_partial,+0.336,0.000,+0.058,0,0,5458457,runs/route_top_4.rst
 release_1_0,fca_partition,04442c3,signoff,+0.447,0.000,+0.091,0,0,609402,runs/release.rst
 release_1_0,fca_top,04442c3,signoff,+0.227,0.000,+0.076,1,0,5443864,runs/release.rst
+synth_taps6,fca_top-taps6,37adca2,synthesis,-0.10,,,,,821762,runs/synthesis.rst
+layout_top_taps6,fca_top-taps6,4262add,8_place,-0.268,-0.268,,,,,runs/layout_top_taps6.rst
+layout_top_taps6,fca_top-taps6,4262add,10_route,+0.437,0.000,+0.103,3,0,,runs/layout_top_taps6.rst
+layout_top_taps6,fca_top-taps6,4262add,12_eco,+0.104,0.000,+0.079,3,0,,runs/layout_top_taps6.rst
+layout_top_taps6,fca_top-taps6,4262add,signoff_record,+0.236,0.000,+0.068,3,0,621889,runs/layout_top_taps6.rst

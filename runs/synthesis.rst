@@ -259,3 +259,89 @@ The top's gates were later instantiated in the RTL for the groups whose
 enables are launched on their own clock, which needs neither fix. The frame
 assembler and frame reader keep their multiplexers. The change and its runs
 are recorded in ``runs/clock_gating_top.rst``.
+
+Derivative at 6 taps
+--------------------
+
+The derivative top was synthesized at commit ``37adca2`` with
+``make synth-top TAPS=6`` (into ``build/synth/fca_top-taps6``) beside the
+release's 4-tap top, whose netlist came out byte for byte the same as
+release 1.0's. ``make equiv-top TAPS=6`` proved the netlist equal to the RTL
+at 6 taps (exit 0, 18 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Cells
+     - Buffers
+     - Logic cells
+     - Registers
+     - Clock gates
+     - Macros
+     - Cell area (um2)
+     - Area with macros (um2)
+   * - ``fca_top``, TAPS 4 (release 1.0)
+     - 26,692
+     - 642
+     - 26,032
+     - 4,636
+     - 9 (7 enable gates, 2 dividers)
+     - 4 and 4 partitions
+     - 438,890
+     - 686,624
+   * - ``fca_top``, TAPS 6
+     - 29,748
+     - 636
+     - 29,092
+     - 4,766
+     - 9 (7 enable gates, 2 dividers)
+     - 6 and 4 partitions
+     - 473,049
+     - 821,762
+
+The layout estimate is the same at both tap counts: 0.10 ns short on the
+port path from ``u_partition0/in_ready`` to ``in_ready[0]``, which the
+layout flow buffers. At 6 taps the filter holds three state memories (a
+192-bit state word for five slots of 32 bits) and two coefficient memories,
+so the top holds six SRAMs and the design 18.
+
+Gated bits at 6 taps
+~~~~~~~~~~~~~~~~~~~~
+
+``python3 scripts/gated_bits.py`` on each netlist counts the registers behind
+each enable gate and those that synthesis leaves with an enable
+(``$_DFFE``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Gated bits
+     - Enabled bits
+     - Kept multiplexers
+   * - TAPS 4
+     - 289
+     - 428
+     - 139
+   * - TAPS 6
+     - 321
+     - 462
+     - 141
+
+The same seven gates serve both builds. At 6 taps the coefficient capture
+gate holds 96 bits in place of 64. The two more kept multiplexers are the
+filter's ``written`` flags, one for each state slot, which grow from 3 to 5 bits.
+At 4 taps that group was left ungated as a group under four bits; at 6 taps
+it stays ungated, since both builds share the filter's RTL as release 1.0
+signed it off. It is listed as open in the README.
+
+Placed cells
+~~~~~~~~~~~~
+
+``python3 scripts/cell_census.py`` counts the placed cells of the final
+DEFs by kind (fill cells aside): the netlist's cells with the scan flops,
+the clock tree (the tree builder's buffers and the top's own trunk and delay
+cells), repair buffers (timing, slew, load, hold and port buffers), decap
+and antenna diodes. The figures are those of the release 1.1 run
+(``runs/release_1_1.rst``).

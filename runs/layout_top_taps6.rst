@@ -1,0 +1,150 @@
+First layout of the 6-tap top
+=============================
+
+The derivative top was laid out from its netlist (``make synth-top
+TAPS=6``, ``runs/synthesis.rst``) with the release's top flow unchanged:
+``make TAPS=6 route-top``, then ``gds-top``, ``views-top`` and
+``handoff-views-top``, into ``build/top-taps6``, beside the released
+partition and the 4-tap top. The run was repeated from an empty build
+folder at commit ``4262add`` with the default four threads
+(``make all`` and ``make TAPS=6 all handoff-views-top``, 5 minutes for the
+partition and both tops): the 6-tap final DEF came out byte for byte the
+same as the first run's at eight threads, and the 4-tap top's final DEF,
+netlist and SPEF the same as release 1.0's.
+
+Floorplan
+---------
+
+``2_macros`` finds the third state memory and the second coefficient
+memory by the same queries as the other top SRAMs: the lower coefficient
+memory faces band H from below, the third state memory faces band F from
+below, under the state memory that feeds its low slots, 100 um from its
+neighbours. The partitions, the channels and the column east of them are
+unchanged, and so are the pins (``make handoff-check TAPS=6`` compares the
+abstracts). ``make check-floorplan-top TAPS=6`` passes its 36 checks,
+among them the macro count (one frame buffer, two coefficient and three
+state memories) and the pin faces of all six. Picture:
+``doc/images/top-taps6_placed.png``.
+
+Stages
+------
+
+Worst slack at the slow corner (setup) and over both corners (hold), ns,
+from the stage reports in ``build/top-taps6/reports``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup ``clk_fast``
+     - Setup ``clk_half``
+     - Hold, worst
+     - Note
+   * - 8_place (ideal clocks)
+     - -0.268 at ``scan_out[5]``
+     - +0.229
+     - not timed
+     - port budgets against ideal clocks, as at 4 taps (-0.406)
+   * - 9_cts, after repair
+     - +0.153
+     - +0.289
+     - +0.101
+     -
+   * - 10_route, global routes
+     - -0.521 at the filter's ``out_sample``
+     - +0.435
+     - -0.014
+     - before the repair rounds
+   * - 10_route, round 1
+     - +0.437
+     - +0.446
+     - +0.103
+     - one round met both margins
+   * - 11_finish, extracted
+     - -0.027 at the halfband's ``partial_low[27]``
+     - +0.463
+     - +0.079
+     -
+   * - 12_eco, extracted
+     - +0.104
+     - +0.460
+     - +0.079
+     - four cells given a larger drive, 15 nets routed again
+
+Global routing lists five gcell edges at their adjusted capacity, three of
+them one track over (capacity 19, 6 and 9; usage 20, 7 and 10), along the
+south face of the upper state memories and at the frame assembler; none
+lies at the channel crossing. Detailed routing finished with 0 violations,
+at 10_route and again after the ECO, and ``check_antennas`` found none.
+
+The first ECO found a fault of the flow: it took every spacer cell out
+before its incremental route, and the kit's decap cells are spacers, so
+the layout lost its 755 decap cells. The ECO now takes out the fill cells
+alone (commit ``f1bdbb1``); the 4-tap top, whose ECO had nothing to mend,
+was not affected.
+
+Filter state loop
+-----------------
+
+``make TAPS=6 state-loop`` reports the worst path from the state memories'
+read data, through the tap shift and new-sample select, into their write
+data, beside the worst fast path of the top. The path leaves the memory
+5.5 ns after its clock at the slow corner. At placement its worst path runs
+from the second state memory down to the third, below band F; on the final
+layout, from the second memory back into itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, stage
+     - State loop slack (ns)
+     - Worst ``clk_fast`` slack (ns)
+   * - TAPS 6, 8_place
+     - +1.756
+     - -0.268 (``scan_out[5]``, ideal clocks)
+   * - TAPS 6, final
+     - +1.915
+     - +0.104 (halfband ``partial_low[27]``)
+   * - TAPS 4, 8_place
+     - +1.879
+     - -0.406 (``scan_out[1]``, ideal clocks)
+   * - TAPS 4, final
+     - +1.646
+     - +0.245 (filter ``operand[3][5]``)
+
+The loop is not the worst fast path of either build, so nothing was
+changed for it.
+
+Own checks on the first layout
+------------------------------
+
+On this layout, ``make TAPS=6 checks flat-timing clock-report
+handoff-report antenna-strict state-loop`` passed: the four-state reset
+check on RTL, synthesized and stitched netlists; scan shift through all 16
+chains (top chains of 587 to 729 flops); the phase test; flat timing in
+func and shift at both corners (34 and 18 checks); the clock report in both
+modes; every hand-off path group at both corners; and the strict antenna
+deck on the merged GDS, with no marker. Clock insertion at the slow corner
+in func: top sinks 1.848 to 2.079 ns, partition sinks 2.142 to 2.314 ns,
+largest skew in a domain 0.204 ns (``clk_half``); in shift, 0.466 ns across
+the hierarchy. Sign-off's figures are those of the release run
+(``runs/release_1_1.rst``).
+
+Sign-off on the first layout
+----------------------------
+
+``signoff run signoff/fca_top.toml -D variant=-taps6 --record``, on the
+layouts of the repeated run (commit ``4262add`` with the bench and cases of
+``41e54db``), after ``signoff run signoff/fca_partition.toml`` on the same
+partition:
+
+.. code-block:: text
+
+   SIGNOFF PASS fca_top-taps6: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: setup_slack_ns=0.2363 hold_slack_ns=0.067756 power_mw=91.187
+            cell_area_um2=6.2189e+05 die_area_um2=1.0006e+07 timed_endpoints=30514
+            excepted_endpoints=190 bench_output_samples_per_cycle=1
+            bench_frame_latency_cycles=162
+
+The run wrote the derivative's rows of ``runs/signoff.csv``, against which
+the record check of later runs compares.
