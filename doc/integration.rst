@@ -416,32 +416,32 @@ both tops, except what the table below lists.
      - 0 to 2. Word 3 is stored but not used
    * - insertion delay of ``clk`` at the top's sinks, slow corner
      - 1.361 to 1.850 ns
-     - (figures from the release 1.1 run)
+     - 1.635 to 2.079 ns
    * - insertion delay of ``clk`` at the partition sinks, slow corner
      - 1.827 to 2.161 ns
-     - (figures from the release 1.1 run)
+     - 1.924 to 2.263 ns
    * - insertion delay of ``clk_reg``, slow corner
      - 1.498 to 1.703 ns
-     - (figures from the release 1.1 run)
+     - 1.713 to 1.940 ns
    * - worst setup and hold slack of the top at sign-off
      - +0.227 ns and +0.076 ns
-     - (figures from the release 1.1 run)
+     - +0.236 ns and +0.068 ns
    * - power in the workload, partitions included
      - 80.18 mW
-     - (figures from the release 1.1 run)
+     - 91.19 mW
    * - static drop at the top
      - 0.167%
-     - (figures from the release 1.1 run)
+     - 0.190%
    * - lengths of the top's scan chains (``scan_in[15:8]``)
      - as in section Scan
-     - (figures from the release 1.1 run)
+     - 587, 587, 586, 729, 729, 729, 729 and 90 flops (4 taps: 544, 544, 544, 729, 729, 729, 727 and 90)
    * - hand-off views and timing report
      - ``build/handoff``, ``runs/handoff.rst``
      - ``build/handoff-taps6``, ``runs/handoff-taps6.rst``
 
-The figures of release 1.0 are those of the release run (commit
-``04442c3``, ``runs/release.rst``) and of section Clock connection and
-insertion delay above. Before you use the 6-tap top's feeder output, write
+The figures of both tops are those of the release 1.1 run
+(``runs/release_1_1.rst``), in which the 4-tap top gave the figures of
+release 1.0 (commit ``04442c3``, ``runs/release.rst``) again. Before you use the 6-tap top's feeder output, write
 coefficient words 0 to 2 of every branch, 192 words in all. The filter has
 the same pipeline at every tap count, so the frame latency is the same. The
 feeder bench checks it at 4 to 8 taps (feeder chapter, section Latency).

@@ -12,6 +12,10 @@ EXTRA_partition :=
 PARTITION_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/partition/fca_partition_$(corner).lib)
 EXTRA_top := $(PARTITION_LEF) $(PARTITION_VIEWS) $(wildcard flow/top/[a-z]*[a-z].tcl)
 
+# A derivative top keeps release 1.0's pins: its pin stage takes their places from the plan that
+# scripts/pin_plan.py wrote from release 1.0's layout
+FLOW_ENV_top := $(if $(VARIANT),FLOW_PIN_PLAN=flow/top/pin_plan.tcl)
+
 .PHONY: place-partition place-top picture-partition picture-top check-floorplan-partition check-floorplan-top FORCE
 FORCE:
 
@@ -25,13 +29,13 @@ place-top: $(TOP_DIR)/8_place.odb
 define flow_stage
 $(DIR_$(1))/$(2).inputs: FORCE $(if $(3),$(DIR_$(1))/$(3).odb,$$(NETLIST_$(1))) $$(SDC_$(1)) $$(EXTRA_$(1))
 	@mkdir -p $$(@D)/logs
-	@{ echo "$(6)"; sha256sum $(or $(5),flow/$(1)/$(2).tcl) flow/$(1)/settings.tcl $(FLOW_COMMON) \
+	@{ echo "$(strip $(6) $(FLOW_ENV_$(1)))"; sha256sum $(or $(5),flow/$(1)/$(2).tcl) flow/$(1)/settings.tcl $(FLOW_COMMON) \
 	  $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(4): $(DIR_$(1))/$(2).inputs
 	@echo "flow: $(1) $(2)"
-	@FLOW_RESULTS=$(DIR_$(1)) FLOW_NETLIST=$$(NETLIST_$(1)) FLOW_SDC=$$(SDC_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) $(6) \
+	@FLOW_RESULTS=$(DIR_$(1)) FLOW_NETLIST=$$(NETLIST_$(1)) FLOW_SDC=$$(SDC_$(1)) FLOW_PARTITION_LEF=$(PARTITION_LEF) $(6) $(FLOW_ENV_$(1)) \
 	  $$(PNR_RUN) $(or $(5),flow/$(1)/$(2).tcl) > $(DIR_$(1))/logs/$(2).log 2>&1 \
 	  || { tail -20 $(DIR_$(1))/logs/$(2).log; rm -f $$@; exit 1; }
 	@grep -h "^flow:" $(DIR_$(1))/logs/$(2).log || true

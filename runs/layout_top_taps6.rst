@@ -148,3 +148,31 @@ partition:
 
 The run wrote the derivative's rows of ``runs/signoff.csv``, against which
 the record check of later runs compares.
+
+Pins held to release 1.0's
+--------------------------
+
+The first ``make signoff`` of both tops (commit ``c31b0e3``) passed sign-off
+on all three configurations, but ``make handoff-check TAPS=6`` failed: only
+160 of the 273 pins of the 6-tap abstract had release 1.0's layers and
+rectangles. The ingress pins, which the flow fixes beside the partitions'
+own, matched; the east and south pins did not, because the pin placer sets
+them from the netlist's pull and the 6-tap netlist pulls otherwise
+(``clk`` 117.6 um lower on the east edge, ``clk_reg`` 44.2 um along the
+south edge, for example).
+
+The derivative now takes those pins from a pin plan,
+``flow/top/pin_plan.tcl``, which ``scripts/pin_plan.py`` wrote from release
+1.0's ``3_pins.def`` (147 pins placed by the pin placer there); the 4-tap top
+keeps the pin placer. After ``3_pins`` all 271 pins of the 6-tap DEF equal
+release 1.0's, and the abstract comparison passes (273 of 273 pins on the
+same edge with the same layers and rectangles).
+
+The layout from the new pins: global routing lists two gcell edges at their
+adjusted capacity, detailed routing ended with 0 violations, and the ECO
+made setup worse (-0.995 ns against -0.004 ns before it on the flow's
+extraction), so the final layout stays that of ``11_finish``, as the ECO
+stage provides. Sign-off's timing on it
+(``signoff run signoff/fca_top.toml -D variant=-taps6 --only
+slack,electrical``): setup +0.140 ns, hold +0.080 ns, electrical clean. The
+figures of the release run are in ``runs/release_1_1.rst``.

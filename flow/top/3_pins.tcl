@@ -104,6 +104,17 @@ set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$east_bot
 set south_left [expr {$edge_strip + 2 * [microns [[[ord::get_db] findMaster $partition_master] getWidth]] + $channel_x}]
 set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_left-[expr {$die_width - $edge_strip}]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $edge_strip
+# A derivative top takes release 1.0's places from the pin plan, the release the pin placer's
+if {$pin_plan ne ""} {
+  source $pin_plan
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      error "flow: pin [$bterm getName] is not in $pin_plan"
+    }
+  }
+  puts "flow: pins east and south from $pin_plan"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $edge_strip
+}
 
 save_design 3_pins

@@ -89,6 +89,7 @@ set pin_pitch 2.52
 set ingress_pins {in_valid in_ready in_sample in_channel in_phase}
 set east_pins {clk out_* frame_sync}
 set south_pins {clk_reg rst_n rst_reg_n reg_* scan_*}
+set pin_plan [flow_env FLOW_PIN_PLAN ""]
 
 # 4_pdn: Metal1 rails, TopMetal1 straps outside the partitions, TopMetal2 over the die
 set rail_width 0.44
