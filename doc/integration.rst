@@ -439,9 +439,12 @@ both tops, except what the table below lists.
      - ``build/handoff``, ``runs/handoff.rst``
      - ``build/handoff-taps6``, ``runs/handoff-taps6.rst``
 
-The figures of both tops are those of the release 1.1 run
-(``runs/release_1_1.rst``), in which the 4-tap top gave the figures of
-release 1.0 (commit ``04442c3``, ``runs/release.rst``) again. Before you use the 6-tap top's feeder output, write
+The figures of both tops are those of the ``make signoff`` run of commit
+``c31b0e3`` (``runs/release_1_1.rst``), in which the 4-tap top gave the
+figures of release 1.0 again. The 6-tap figures were measured before its
+pins were held to release 1.0's (commit ``11afcc2``) and have not been
+measured again on that layout, whose sign-off setup and hold are +0.140 ns
+and +0.080 ns. Before you use the 6-tap top's feeder output, write
 coefficient words 0 to 2 of every branch, 192 words in all. The filter has
 the same pipeline at every tap count, so the frame latency is the same. The
 feeder bench checks it at 4 to 8 taps (feeder chapter, section Latency).
