@@ -343,5 +343,74 @@ Placed cells
 DEFs by kind (fill cells aside): the netlist's cells with the scan flops,
 the clock tree (the tree builder's buffers and the top's own trunk and delay
 cells), repair buffers (timing, slew, load, hold and port buffers), decap
-and antenna diodes. The figures are those of the release 1.1 run
-(``runs/release_1_1.rst``).
+and antenna diodes, on the layouts of commit ``4262add`` (the 6-tap top's
+first layout, ``runs/layout_top_taps6.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist cells
+     - Clock tree
+     - Repair
+     - Decap
+     - Diodes
+     - Placed
+     - Registers
+     - Clock gates
+     - SRAMs
+   * - ``fca_partition``
+     - 12,613
+     - 941
+     - 3,182
+     - 757
+     - 13
+     - 17,506
+     - 1,489
+     - 264
+     - 3
+   * - ``fca_top``, 4 taps
+     - 25,778
+     - 1,289
+     - 7,002
+     - 789
+     - 598
+     - 35,456
+     - 4,636
+     - 9
+     - 4
+   * - ``fca_top``, 6 taps
+     - 28,977
+     - 987
+     - 7,675
+     - 755
+     - 595
+     - 38,989
+     - 4,766
+     - 9
+     - 6
+   * - design at 4 taps
+     - 76,230
+     - 5,053
+     - 19,730
+     - 3,817
+     - 650
+     - 105,480
+     - 10,592
+     - 1,065
+     - 16
+   * - design at 6 taps
+     - 79,429
+     - 4,751
+     - 20,403
+     - 3,783
+     - 647
+     - 109,013
+     - 10,722
+     - 1,065
+     - 18
+
+Netlist cells count the synthesized buffers and tie cells too; the logic
+cells of the synthesis tables leave them out (74,004 at 4 taps, 77,064 at
+6). The 6-tap top with release 1.0's pins (commit ``11afcc2``) was not
+counted again.
