@@ -14,11 +14,12 @@ TIMING_TOP_SPEF ?= $(TOP_DIR)/final.spef
 # A top database from before its clock tree (stages 1 to 8) is timed with ideal top clocks
 TIMING_TOP_TREE ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_% 8_%,$(notdir $(TIMING_TOP_DB))),0,1)
 
-# A level's final database and SPEF come from its 11_finish stage, which make brings up to date.
-# TIMING_AS_BUILT=1 times the databases as they stand instead, so that a run beside a layout in
-# progress never restarts its flow.
+# A level's final database and SPEF come from its last stage (the partition's 11_finish, a top's
+# 12_eco), which make brings up to date. TIMING_AS_BUILT=1 times the databases as they stand
+# instead, so that a run beside a layout in progress never restarts its flow.
 TIMING_AS_BUILT ?= 0
-TIMING_DATABASE = $(if $(filter 1,$(TIMING_AS_BUILT)),timing-as-built,$(patsubst %/final.odb,%/11_finish.odb,$(1)))
+TIMING_LAST_STAGE = $(if $(filter $(BUILD)/partition/%,$(1)),11_finish,12_eco)
+TIMING_DATABASE = $(if $(filter 1,$(TIMING_AS_BUILT)),timing-as-built,$(patsubst %/final.odb,%/$(TIMING_LAST_STAGE).odb,$(1)))
 
 # Bad-input runs (TIMING_BREAK_CLOCK=u_partition3, TIMING_BREAK_CELLS=4) keep their reports apart
 TIMING_BREAK_CELLS ?= 4

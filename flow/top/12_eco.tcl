@@ -23,7 +23,7 @@ if {$mended} {
   remove_fill_cells $fill_cells
   global_route -start_incremental
   set changed [upsize_late_paths $eco_setup_target $eco_slew $eco_rounds]
-  detailed_placement
+  place_changed_cells $changed
   puts "flow: [llength $changed] cells changed, [unroute_changed $before] nets routed again"
   global_route -end_incremental -congestion_report_file [report_file 12_eco congestion]
 
@@ -41,8 +41,7 @@ if {$mended} {
 save_design 12_eco
 write_verilog $results_dir/12_eco.v
 
-# Keep the ECO only if the extracted layout gained by it. Nets in the halfband that were routed
-# again have come out far longer than before, and setup worse than without the ECO.
+# Keep the ECO only if the extracted layout gained by it
 set spef $results_dir/12_eco.spef
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $spef

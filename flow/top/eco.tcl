@@ -91,6 +91,22 @@ proc remove_fill_cells {masters} {
   puts "flow: $removed fill cells taken out"
 }
 
+# Legalize with every other cell held, so that only the cells in the list move. Left free, the
+# legalizer moved 90 decap cells and the port buffers of the 6-tap top, some by 88 um.
+proc place_changed_cells {changed} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc placement_snapshot {} {
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
