@@ -171,8 +171,73 @@ same edge with the same layers and rectangles).
 The layout from the new pins: global routing lists two gcell edges at their
 adjusted capacity, detailed routing ended with 0 violations, and the ECO
 made setup worse (-0.995 ns against -0.004 ns before it on the flow's
-extraction), so the final layout stays that of ``11_finish``, as the ECO
+extraction), so the final layout stayed that of ``11_finish``, as the ECO
 stage provides. Sign-off's timing on it
 (``signoff run signoff/fca_top.toml -D variant=-taps6 --only
-slack,electrical``): setup +0.140 ns, hold +0.080 ns, electrical clean. The
-figures of the release run are in ``runs/release_1_1.rst``.
+slack,electrical``): setup +0.140 ns, hold +0.080 ns, electrical clean.
+
+ECO with the other cells held
+-----------------------------
+
+The clean ``make signoff`` of commit ``8e9e024`` (``runs/release_1_1.rst``)
+gave SIGNOFF PASS on that layout, but flat timing across the hierarchy,
+which times the flow's own extraction, missed setup at the slow corner in
+func:
+
+.. code-block:: text
+
+   timing: setup    clk_fast     clk_fast        -0.002  MISS u_feeder.u_halfband.pair[2][1]$_DFF_PP0_/Q -> u_feeder.u_halfband.partial_low[25]$_DFF_PP0_/D
+   timing: FAIL, 2 of 34 checks miss at the slow corner
+
+The path is the halfband's partial sum, 49 cells deep, with two nets of
+0.11 and 0.13 pF on a two-input NAND, which has no larger drive in the kit.
+Sign-off extracts it more lightly and read +0.140 ns as the top's worst.
+
+The ECO had found this path and given six of its cells a larger drive,
++0.016 ns on unchanged parasitics. It then legalized the whole top, and the
+legalizer moved 91 decap cells, two port buffers and three logic cells, one
+decap cell by 88 um, since it found no free place nearer (``DPL-9537``).
+After the 29 nets at the moved cells were routed again, setup read
+-0.995 ns at ``partial_low[26]``, and the stage discarded its result. Commit ``628908d`` holds every other cell
+(``LOCKED``) while the changed cells are legalized, and releases them after.
+Three cells then move, by at most 4 um, and 18 nets are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO before
+     - ECO with cells held
+   * - cells moved by legalization
+     - 96
+     - 3
+   * - nets routed again
+     - 29
+     - 18
+   * - flow's setup after the ECO, slow corner (ns)
+     - -0.995 (discarded, final = ``11_finish``, -0.004)
+     - +0.016 (kept)
+   * - flat setup, func, slow corner (ns)
+     - -0.002 at ``partial_low[25]``
+     - +0.018 at ``partial_low[25]``
+   * - detailed route violations
+     - 0
+     - 0
+
+With the held cells, ``make TAPS=6 flat-timing`` passed all 34 and 18
+checks at both corners, and ``checks``, ``clock-report``,
+``handoff-report``, ``handoff-check`` and ``state-loop`` passed on the
+working build. The state loop reads +1.534 ns, against +0.016 ns for the
+worst fast path. The 4-tap top's ECO has nothing to mend, and its final
+DEF, netlist and SPEF kept their digests. The margin of the halfband path
+on the flow's extraction is small. A full sign-off of this layout,
+``signoff run signoff/fca_top.toml -D variant=-taps6 --record``, passed and
+wrote the derivative's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fca_top-taps6: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: setup_slack_ns=0.13981 hold_slack_ns=0.079782 power_mw=91.866
+            cell_area_um2=6.2911e+05 wire_length_um=2.1141e+06
+
+The figures of the release run are in ``runs/release_1_1.rst``.

@@ -29,3 +29,10 @@ layout_top_taps6,fca_top-taps6,4262add,8_place,-0.268,-0.268,,,,,runs/layout_top
 layout_top_taps6,fca_top-taps6,4262add,10_route,+0.437,0.000,+0.103,3,0,,runs/layout_top_taps6.rst
 layout_top_taps6,fca_top-taps6,4262add,12_eco,+0.104,0.000,+0.079,3,0,,runs/layout_top_taps6.rst
 layout_top_taps6,fca_top-taps6,4262add,signoff_record,+0.236,0.000,+0.068,3,0,621889,runs/layout_top_taps6.rst
+release_1_1_try1,fca_top-taps6,c31b0e3,signoff,+0.236,0.000,+0.068,3,0,,runs/release_1_1.rst
+release_1_1_try2,fca_top-taps6,8e9e024,12_eco,-0.004,-0.004,+0.030,2,0,,runs/layout_top_taps6.rst
+release_1_1_try2,fca_top-taps6,8e9e024,signoff,+0.140,0.000,+0.080,2,0,629078,runs/release_1_1.rst
+release_1_1_try2,fca_top-taps6,8e9e024,flat_timing,-0.002,,+0.019,2,0,,runs/release_1_1.rst
+eco_taps6,fca_top-taps6,628908d,12_eco,+0.016,0.000,+0.030,2,0,,runs/layout_top_taps6.rst
+eco_taps6,fca_top-taps6,628908d,flat_timing,+0.018,0.000,+0.019,2,0,,runs/layout_top_taps6.rst
+eco_taps6,fca_top-taps6,628908d,signoff_record,+0.140,0.000,+0.080,2,0,629107,runs/layout_top_taps6.rst
