@@ -416,22 +416,22 @@ both tops, except what the table below lists.
      - 0 to 2. Word 3 is stored but not used
    * - insertion delay of ``clk`` at the top's sinks, slow corner
      - 1.361 to 1.850 ns
-     - 1.635 to 2.079 ns
+     - 1.559 to 2.037 ns
    * - insertion delay of ``clk`` at the partition sinks, slow corner
      - 1.827 to 2.161 ns
-     - 1.924 to 2.263 ns
+     - 1.811 to 2.136 ns
    * - insertion delay of ``clk_reg``, slow corner
      - 1.498 to 1.703 ns
-     - 1.713 to 1.940 ns
+     - 1.622 to 1.842 ns
    * - worst setup and hold slack of the top at sign-off
      - +0.227 ns and +0.076 ns
-     - +0.236 ns and +0.068 ns
+     - +0.140 ns and +0.080 ns
    * - power in the workload, partitions included
      - 80.18 mW
-     - 91.19 mW
+     - 91.87 mW
    * - static drop at the top
      - 0.167%
-     - 0.190%
+     - 0.201%
    * - lengths of the top's scan chains (``scan_in[15:8]``)
      - as in section Scan
      - 587, 587, 586, 729, 729, 729, 729 and 90 flops (4 taps: 544, 544, 544, 729, 729, 729, 727 and 90)
@@ -439,12 +439,9 @@ both tops, except what the table below lists.
      - ``build/handoff``, ``runs/handoff.rst``
      - ``build/handoff-taps6``, ``runs/handoff-taps6.rst``
 
-The figures of both tops are those of the ``make signoff`` run of commit
-``c31b0e3`` (``runs/release_1_1.rst``), in which the 4-tap top gave the
-figures of release 1.0 again. The 6-tap figures were measured before its
-pins were held to release 1.0's (commit ``11afcc2``) and have not been
-measured again on that layout, whose sign-off setup and hold are +0.140 ns
-and +0.080 ns. Before you use the 6-tap top's feeder output, write
+The figures of both tops are those of the release run, ``make signoff``
+of commit ``3d325de`` (``runs/release_1_1.rst``), in which the 4-tap top
+gave the figures of release 1.0 again. Before you use the 6-tap top's feeder output, write
 coefficient words 0 to 2 of every branch, 192 words in all. The filter has
 the same pipeline at every tap count, so the frame latency is the same. The
 feeder bench checks it at 4 to 8 taps (feeder chapter, section Latency).
@@ -494,5 +491,5 @@ Open items
 * The layouts carry filler cells but no metal or active fill, and the
   block's sign-off did not check layer density. Fill the block with the
   rest of the chip.
-* The 6-tap top's own figures in section The 6-tap top are left open until
-  its release run has measured them.
+* The 6-tap top's worst setup path, in the halfband, has 0.018 ns to spare
+  in the flat timing of the flow's extraction (+0.140 ns at sign-off).

@@ -36,3 +36,6 @@ release_1_1_try2,fca_top-taps6,8e9e024,flat_timing,-0.002,,+0.019,2,0,,runs/rele
 eco_taps6,fca_top-taps6,628908d,12_eco,+0.016,0.000,+0.030,2,0,,runs/layout_top_taps6.rst
 eco_taps6,fca_top-taps6,628908d,flat_timing,+0.018,0.000,+0.019,2,0,,runs/layout_top_taps6.rst
 eco_taps6,fca_top-taps6,628908d,signoff_record,+0.140,0.000,+0.080,2,0,629107,runs/layout_top_taps6.rst
+release_1_1,fca_partition,3d325de,signoff,+0.447,0.000,+0.091,0,0,609402,runs/release_1_1.rst
+release_1_1,fca_top,3d325de,signoff,+0.227,0.000,+0.076,1,0,5443864,runs/release_1_1.rst
+release_1_1,fca_top-taps6,3d325de,signoff,+0.140,0.000,+0.080,2,0,5594023,runs/release_1_1.rst

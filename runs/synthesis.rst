@@ -343,8 +343,9 @@ Placed cells
 DEFs by kind (fill cells aside): the netlist's cells with the scan flops,
 the clock tree (the tree builder's buffers and the top's own trunk and delay
 cells), repair buffers (timing, slew, load, hold and port buffers), decap
-and antenna diodes, on the layouts of commit ``4262add`` (the 6-tap top's
-first layout, ``runs/layout_top_taps6.rst``).
+and antenna diodes, on the layouts of the release run of commit
+``3d325de`` (``runs/release_1_1.rst``). The 4-tap top and the partition are
+release 1.0's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -380,12 +381,12 @@ first layout, ``runs/layout_top_taps6.rst``).
      - 9
      - 4
    * - ``fca_top``, 6 taps
-     - 28,977
-     - 987
-     - 7,675
-     - 755
-     - 595
-     - 38,989
+     - 28,875
+     - 866
+     - 8,411
+     - 773
+     - 594
+     - 39,519
      - 4,766
      - 9
      - 6
@@ -400,17 +401,17 @@ first layout, ``runs/layout_top_taps6.rst``).
      - 1,065
      - 16
    * - design at 6 taps
-     - 79,429
-     - 4,751
-     - 20,403
-     - 3,783
-     - 647
-     - 109,013
+     - 79,327
+     - 4,630
+     - 21,139
+     - 3,801
+     - 646
+     - 109,543
      - 10,722
      - 1,065
      - 18
 
 Netlist cells count the synthesized buffers and tie cells too; the logic
 cells of the synthesis tables leave them out (74,004 at 4 taps, 77,064 at
-6). The 6-tap top with release 1.0's pins (commit ``11afcc2``) was not
-counted again.
+6). The 6-tap top's first layout, with pins of its own (commit
+``4262add``), held 38,989 placed cells, 109,013 in the design.
