@@ -12,16 +12,26 @@ synth-partition: $(SYNTH_DIR)/fca_partition/synth.v
 
 synth-top: $(SYNTH_DIR)/fca_top$(VARIANT)/synth.v
 
-$(SYNTH_DIR)/fca_partition/synth.v: $(PARTITION_RTL) constraints/fca_partition.sdc tools/synth.tcl tools/prepare_scan.tcl
+# Synthesis runs again when the hash of its inputs changes, not their dates: $(call synth_inputs,PARAMETERS)
+define synth_inputs
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/fca_partition/synth.inputs: FORCE $(PARTITION_RTL) constraints/fca_partition.sdc tools/synth.tcl \
+    tools/prepare_scan.tcl tools/cell_summary.awk
+	$(call synth_inputs)
+
+$(SYNTH_DIR)/fca_partition/synth.v: $(SYNTH_DIR)/fca_partition/synth.inputs
 	$(call synthesize,fca_partition,$(SYNTH_DIR)/fca_partition,$(PARTITION_RTL))
 
-# Rebuild the top when TAPS changes
-$(SYNTH_DIR)/fca_top$(VARIANT)/taps: FORCE
-	@mkdir -p $(@D)
-	@echo $(TAPS) | cmp -s - $@ || echo $(TAPS) > $@
+# The top's hash holds its tap count
+$(SYNTH_DIR)/fca_top$(VARIANT)/synth.inputs: FORCE $(TOP_RTL) constraints/fca_top.sdc tools/synth.tcl \
+    tools/prepare_scan.tcl tools/cell_summary.awk
+	$(call synth_inputs,TAPS=$(TAPS))
 
-$(SYNTH_DIR)/fca_top$(VARIANT)/synth.v: $(TOP_RTL) constraints/fca_top.sdc tools/synth.tcl tools/prepare_scan.tcl \
-    $(SYNTH_DIR)/fca_top$(VARIANT)/taps
+$(SYNTH_DIR)/fca_top$(VARIANT)/synth.v: $(SYNTH_DIR)/fca_top$(VARIANT)/synth.inputs
 	$(call synthesize,fca_top,$(SYNTH_DIR)/fca_top$(VARIANT),$(TOP_RTL))
 
 equiv-partition: $(SYNTH_DIR)/fca_partition/synth.v
