@@ -42,16 +42,28 @@ else
 	@echo "power: $(TOP_DIR)/final.def gives the feed points of signoff/fca_top_power.toml"
 endif
 
-# Sign-off: the partition and both tops rebuilt to GDS and handed off, the sign-off command on
-# each configuration, then the project's own checks on both tops and the feeder bench at every
-# accepted tap count
+# Sign-off at the release bars: the partition and both tops rebuilt to GDS and handed off, the
+# sign-off command on the partition, then on each top beside that top's own checks, and the
+# feeder bench at every accepted tap count. The two tops are judged side by side, each in
+# folders of its own, and each one's output is printed when it ends.
+SIGNOFF_FLAGS ?= --release
 TOP_OWN_CHECKS := checks flat-timing clock-report handoff-report handoff-check handoff-table antenna-strict state-loop
+.PHONY: signoff-partition signoff-top-4 signoff-top-6
+
 signoff:
 	$(MAKE) TAPS=4 handoff power-sources
 	$(MAKE) TAPS=6 handoff power-sources
-	signoff run signoff/fca_partition.toml
-	signoff run signoff/fca_top.toml
-	signoff run signoff/fca_top.toml -D variant=-taps6
-	$(MAKE) TAPS=4 $(TOP_OWN_CHECKS)
-	$(MAKE) TAPS=6 $(TOP_OWN_CHECKS)
+	$(MAKE) signoff-partition
+	$(MAKE) -k -j2 --output-sync=recurse signoff-top-4 signoff-top-6
 	$(MAKE) feeder-bench
+
+signoff-partition:
+	signoff run signoff/fca_partition.toml $(SIGNOFF_FLAGS)
+
+signoff-top-4:
+	signoff run signoff/fca_top.toml $(SIGNOFF_FLAGS)
+	$(MAKE) TAPS=4 $(TOP_OWN_CHECKS)
+
+signoff-top-6:
+	signoff run signoff/fca_top.toml -D variant=-taps6 $(SIGNOFF_FLAGS)
+	$(MAKE) TAPS=6 $(TOP_OWN_CHECKS)
