@@ -28,54 +28,23 @@
     "sync": false
   },
   "bench": {
-    "top": "fca_tb",
+    "top": "fca_part_tb",
     "files": [
-      "rtl/fca_top.sv",
-      "rtl/fca_top_cfg_master.sv",
-      "rtl/fca_top_divider.sv",
-      "rtl/fca_top_feeder.sv",
-      "rtl/fca_top_filter.sv",
-      "rtl/fca_top_filter_coef.sv",
-      "rtl/fca_top_frame_assembler.sv",
-      "rtl/fca_top_frame_reader.sv",
-      "rtl/fca_top_halfband.sv",
-      "rtl/fca_top_halfband_coef.sv",
-      "rtl/fca_top_ifft.sv",
-      "rtl/fca_top_ifft_stage.sv",
-      "rtl/fca_top_output.sv",
-      "rtl/fca_top_reg_bridge.sv",
-      "rtl/fca_top_regs.sv",
-      "rtl/fca_top_reset_control.sv",
-      "rtl/fca_top_sync_control.sv",
-      "rtl/fca_top_twiddle.sv",
-      "rtl/fca_top_twiddle_rom.sv",
-      "rtl/fca_clock_gate.sv",
-      "rtl/fca_reset_sync.sv",
-      "rtl/fca_sync.sv",
-      "rtl/fca_sram_2p256x32.sv",
-      "rtl/fca_sram_1p64x64_mask.sv",
-      "tb/fca_tb_divider.sv",
-      "tb/fca_tb_monitor.sv",
-      "tb/fca_tb.sv"
+      "tb/fca_part_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/partition/cases"
     ],
-    "instance": "dut.u_partition1",
     "plusargs": [
-      "+test=workload +period_ns=7.407",
-      "+test=channels +period_ns=7.407",
-      "+test=overflow +period_ns=7.407",
-      "+test=limits +period_ns=7.407",
-      "+test=bins +period_ns=7.407",
-      "+test=resync +period_ns=7.407",
-      "+test=phase +period_ns=7.407",
-      "+test=reset_fast +period_ns=7.407",
-      "+test=reset_reg +period_ns=7.407",
-      "+test=resets_both +period_ns=7.407",
-      "+test=regs +period_ns=7.407",
-      "+test=scan_mode +period_ns=40"
+      "+test=traffic",
+      "+test=flags",
+      "+test=loop",
+      "+test=config",
+      "+test=fields",
+      "+test=resync",
+      "+test=reset",
+      "+test=integrator"
     ]
   },
   "spec": "doc/partition.rst",

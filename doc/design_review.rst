@@ -284,8 +284,9 @@ tests added since.
      - moderate
      - A stand-alone partition bench compares every output pin with the
        model in every quarter cycle, under traffic, forwarded accesses,
-       resyncs and resets.
-     - sign-off ``mutants`` of the partition, 29 of 30
+       resyncs and resets. It is the partition's sign-off bench.
+     - sign-off ``bench``, ``gatesim`` and ``mutants`` of the partition
+       (29 of 30 and 20 of 20) and ``make proof-mutants``
        (``runs/mutants_partition.rst``)
    * - C3
      - The frame sync may move 0.8 ns ahead of a partition's mean clock by

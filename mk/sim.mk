@@ -52,7 +52,7 @@ bench-cases:
 
 # Stand-alone partition testbench against the reference model's cases
 
-PART_BENCH_RUNS := traffic flags loop config fields resync reset
+PART_BENCH_RUNS := traffic flags loop config fields resync reset integrator
 PART_BENCH_FOLDER := $(BUILD)/bench/partition
 PART_BENCH_MODELS := $(addprefix $(SRAM_MODEL_DIR)/, \
   RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_1024x32_c2_bm_bist.v \

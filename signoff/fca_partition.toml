@@ -7,23 +7,12 @@ synth = "build/synth/fca_partition/synth.v"
 def = "build/partition/final.def"
 gds = "build/partition/final.gds"
 
-# The partition alone against its reference model, every output pin in every cycle
-[[extra_bench]]
-top = "fca_part_tb"
-files = ["tb/fca_part_tb.sv"]
-plusargs = ["+test=traffic", "+test=flags", "+test=loop", "+test=config", "+test=fields", "+test=resync",
-            "+test=reset"]
-
 # Kit memories
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-# The frame buffer, for the top's bench that tests this block
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # Modes, one file switched by SIGNOFF_MODE
 [[mode]]

@@ -3,7 +3,7 @@
 
 module fca_part_tb;
 
-  localparam int Depth     = 16384;
+  localparam int Depth     = 65536;
   localparam int MaxErrors = 10;
 
   localparam logic [3:0] Step  = 4'd0;
@@ -151,6 +151,7 @@ module fca_part_tb;
 
   task automatic finish_run();
     $display("compared %0d quarter cycles in %0d checks, %0d mismatches", cycle, checks, errors);
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

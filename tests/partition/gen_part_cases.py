@@ -263,6 +263,29 @@ class Case:
                 break
         self.counts["clears"] = self.counts.get("clears", 0) + found
 
+    def clear_after_event(self, channel, hits=2, attempts=20):
+        """Write 1 to a channel's underflow flag one edge after a visit sets it, then read STATUS back."""
+        model = self.model
+        addr = 0x10 | channel
+        found = 0
+        for _ in range(attempts):
+            self.run_until(lambda pins: self.requester.idle() and not (model.req_q or model.ack or model.fwd_req
+                                                                       or model.fwd_ack_q))
+            if not self.run_until(lambda pins: model.s3["valid"] and model.s3["channel"] == channel
+                                  and model.s3["under"], limit=80):
+                continue
+
+            # The visit commits at this edge and the clear's access starts at the next one
+            self.requester.current = (1, addr, 1 << 9)
+            self.requester.acked = False
+            self.requester.queue(0, addr, 0)
+            self.step()
+            found += 1
+            self.run_until(lambda pins: self.requester.idle(), limit=60)
+            if found >= hits:
+                break
+        self.counts["late_clears"] = self.counts.get("late_clears", 0) + found
+
     def start_channels(self, rates, frames=16):
         """Fill every channel past half full, then settle at the given rates."""
         self.traffic.rates = [2.4] * CHANNELS
@@ -344,6 +367,12 @@ def case_flags(seed):
         case.requester.queue(rng.randrange(2), 0x10 | channel, rng.choice([0x100, 0x200, 0x300, 0x0FF, 0xFFFFFFFF]))
     case.requester.gap = (1, 20)
     case.run(1000)
+
+    # Clear the underflow flag of a drained channel one edge after a visit sets it
+    case.requester.gap = (2, 12)
+    for channel in range(4, 8):
+        case.clear_after_event(channel)
+    case.run(100)
     return case
 
 
@@ -373,6 +402,33 @@ def case_loop(seed):
         else:
             case.requester.queue(0, 0x30 | rng.randrange(16), 0)
     case.run(2600)
+    return case
+
+
+def case_integrator(seed):
+    case = Case("integrator", seed)
+    rng = case.rng
+    case.reset(edges=5)
+    case.start_channels(nominal_rates(rng))
+
+    # Keep two channels full and two empty until their integrators reach both limits
+    rates = nominal_rates(rng)
+    rates[0:4] = [3.0, 3.0, 0.0, 0.0]
+    case.traffic.rates = rates
+    case.sync_every_frame = True
+    case.requester.gap = (200, 400)
+    for _ in range(100):
+        case.requester.queue(0, 0x30 | rng.randrange(4), 0)
+    case.run(32 * 1100)
+    assert case.model.integ[0] == 0x7FFF and case.model.integ[2] == -0x8000, case.model.integ[0:4]
+
+    # Read the held limits back
+    case.requester.pending = []
+    case.requester.gap = (2, 12)
+    for channel in range(4):
+        case.requester.queue(0, 0x30 | channel, 0)
+    case.run_until(lambda pins: case.requester.idle(), limit=400)
+    case.run(20)
     return case
 
 
@@ -425,6 +481,19 @@ def case_resync(seed):
             case.step(sync=1)
         case.requester.queue(*random_access(rng))
     case.run(100)
+
+    # After a reset, cut every frame at slot 3, so that channel 0 commits and starts while channel 1 is
+    # read and cancelled again and again, never written
+    case.reset(edges=3)
+    rates = nominal_rates(rng)
+    rates[0] = 28.0
+    case.traffic.rates = rates
+    for _ in range(40):
+        case.run_until(lambda pins: case.model.slot == 3, limit=40)
+        case.step(sync=1)
+    assert case.model.started[0] and case.model.written[0] and not case.model.written[1]
+    case.traffic.rates = nominal_rates(rng)
+    case.run(200)
     return case
 
 
@@ -462,7 +531,7 @@ def case_reset(seed):
 
 
 CASE_BUILDERS = dict(traffic=case_traffic, flags=case_flags, loop=case_loop, config=case_config,
-                     fields=case_fields, resync=case_resync, reset=case_reset)
+                     fields=case_fields, resync=case_resync, reset=case_reset, integrator=case_integrator)
 
 
 def main():
@@ -476,9 +545,9 @@ def main():
         case.write(name, args.out)
         replies = len(case.requester.replies)
         print("case %-8s %5d quarter cycles, %2d resets, %2d out-of-phase and %3d in-phase syncs, "
-              "%4d samples, %3d accesses, %2d flag clears as the flag is set, fill %s"
+              "%4d samples, %3d accesses, %2d flag clears as the flag is set, %d an edge later, fill %s"
               % (name, case.counts["steps"], case.counts["resets"], case.counts["resyncs"], case.counts["in_phase"],
-                 case.counts["accepted"], replies, case.counts.get("clears", 0),
+                 case.counts["accepted"], replies, case.counts.get("clears", 0), case.counts.get("late_clears", 0),
                  [case.model.fill[c] for c in range(CHANNELS)]))
 
 
