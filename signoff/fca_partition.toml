@@ -1,5 +1,5 @@
 # fca_partition: one hardened beam partition
-include = "signoff/fca_partition.limits.toml"
+include = ["signoff/fca_partition.limits.toml", "signoff/fca_partition.faults.toml"]
 design = "designs/fca_partition.json"
 
 [files]

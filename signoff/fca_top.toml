@@ -1,5 +1,5 @@
 # fca_top: frame assembly, IFFT, branch filter and halfband, with four fca_partition blocks
-include = ["signoff/fca_top.limits.toml", "signoff/fca_top_power.toml"]
+include = ["signoff/fca_top.limits.toml", "signoff/fca_top_power.toml", "signoff/fca_top.faults.toml"]
 name = "fca_top$variant"
 design = "designs/fca_top$variant.json"
 
