@@ -1,7 +1,5 @@
 name,figure,value
-fca_partition,bench_cycles,31558
-fca_partition,bench_frame_latency_cycles,162
-fca_partition,bench_output_samples_per_cycle,1
+fca_partition,bench_cycles,2514
 fca_partition,cell_area_um2,244256
 fca_partition,core_area_um2,1.13488e+06
 fca_partition,die_area_um2,1.15405e+06
@@ -9,7 +7,7 @@ fca_partition,excepted_endpoints,0
 fca_partition,exceptions,2
 fca_partition,hold_slack_ns,0.091281
 fca_partition,period_ns,29.628
-fca_partition,power_mw,5.74342
+fca_partition,power_mw,6.30495
 fca_partition,setup_slack_ns,0.447105
 fca_partition,synth_cells,12792
 fca_partition,timed_endpoints,10066
