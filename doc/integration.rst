@@ -53,7 +53,8 @@ included. The figures below are the earliest and latest rising arrival at
 each corner, with the SDC's driving cell on the clock pin and 5% derates,
 measured by ``make handoff`` on the hand-off views of the layouts of commit
 ``04442c3`` in the release run (``fca_top_insertion.csv``). Shift mode gives the same figures,
-because the bypassed gates stay in the clock path.
+because the bypassed gates stay in the clock path. Its rows are measured
+with the partition's shift views.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +83,8 @@ because the bypassed gates stay in the clock path.
 Flat timing across the hierarchy (``make clock-report``, same layouts) puts
 the latest partition sink at 2.212 ns slow and 1.002 ns fast. In shift,
 where every sink of ``clk`` belongs to one clock, their skew is 0.673 ns
-slow and 0.341 ns fast, inside the specification's 0.8 ns. The top's Liberty views carry the insertion delay as a minimum and
+slow and 0.341 ns fast, inside the specification's 0.8 ns. The top's
+Liberty views of both modes carry the insertion delay as a minimum and
 maximum clock-tree path on ``clk`` and ``clk_reg`` at each corner. They are
 written without the driving cell. A view has one such path for each clock
 pin, so for ``clk`` it covers the top's and the partitions' sinks together,
@@ -294,10 +296,17 @@ named after its level. With ``TAPS=6`` the same targets write and read the
        partition
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model with the clock-tree paths of each clock pin
-     - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C (SRAMs at
-       -55 C)
+     - func at slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C
+       (SRAMs at -55 C)
      - stages ``14_handoff_CORNER`` of the top and ``13_views_CORNER`` of the
        partition, one corner a session
+   * - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_typ.lib``,
+       ``LEVEL_shift_fast.lib``
+     - timing model of the shift mode, with the scan ports' arcs and the
+       clock-tree paths through the bypassed divider gates
+     - shift at the same three corners
+     - stages ``15_shift_views_CORNER`` of the top and
+       ``14_shift_views_CORNER`` of the partition, one corner a session
    * - ``LEVEL.v``
      - netlist of the final layout. The top's instantiates
        ``fca_partition`` four times
@@ -346,6 +355,86 @@ virtual ``clk_fast`` a source latency for each corner. Set the Tcl variable
 ``sdc_corner`` to ``typ`` or ``fast`` before you read it at those corners;
 without it the file takes the slow corner.
 
+Timing views by mode
+--------------------
+
+Load the views of the mode that you time, together with that mode's SDC if
+you time the block from its netlist. Every view is written one corner a
+session from ``constraints/LEVEL.sdc`` without its driving cell, so that
+the arcs hold only the block's own delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Top view
+     - Partition view, where you link the top's netlist
+     - Constraints
+   * - func
+     - ``fca_top_CORNER.lib``
+     - ``fca_partition_CORNER.lib``
+     - ``fca_top_func.sdc``, ``fca_partition_func.sdc``
+   * - shift
+     - ``fca_top_shift_CORNER.lib``
+     - ``fca_partition_shift_CORNER.lib``
+     - ``fca_top_shift.sdc``, ``fca_partition_shift.sdc``
+
+The func views are written from the constraints as the layout flow reads
+them: functional clocks, ``scan_mode`` held low and ``scan_en`` left free.
+They therefore also give the scan ports arcs against the functional clocks,
+which do no harm while you hold ``scan_en`` low. The shift views are written
+with ``scan_mode`` and ``scan_en`` held high and both clocks at 25 MHz. In
+them ``scan_in[14:0]`` and ``scan_out[14:0]`` are timed against ``clk`` and
+``scan_in[15]`` and ``scan_out[15]`` against ``clk_reg``, and the clock-tree
+path of ``clk`` runs through the bypassed divider gates to every sink. The
+top's shift views are written with the partition's shift views in its four
+places. Do not mix the modes, because a partition view of one mode under a
+top of the other gives the partitions the wrong arcs at their clock and
+scan pins.
+
+In shift the top's port budgets count from the register nearest the mean
+arrival of ``clk_fast``. ``fca_top_shift.sdc`` names a register of the top,
+because the partitions are timing models on the hand-off files, while flat
+timing also counts the partitions' registers, which are clocked later. A
+path from or to a top port therefore reads better on the views than in flat
+timing, by 0.13 to 0.14 ns at the fast corner for the 4-tap top (hold of
+``out_valid``, setup from ``in_sample[0]``) and by 0.03 ns for the 6-tap
+top. A path between the top's registers reads up to 0.01 ns better on the
+views where one of its nets also drives a partition input, because the view
+lumps that input into one pin capacitance. Paths inside a partition read
+the same. The hand-off timing report (section Shift timing on the hand-off
+views) gives these figures for each top, from the layouts of commit
+``f140425``.
+
+A Liberty view keeps an exception only where it is given with ``-from``
+alone. Those given with ``-to`` in ``constraints/fca_top.sdc`` are left out,
+so the top's views can be tighter than the block. The partition's
+constraints have no such exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception in ``constraints/fca_top.sdc``
+     - Modes
+     - Effect on the views
+   * - ``set_max_delay 7.407 -from`` the reset ports ``-to`` the reset
+       synchronizers' clears
+     - func
+     - None at the ports. The func views are written with the flow's
+       bound from the reset ports to every register, which is wider.
+   * - ``set_false_path -hold -from`` the reset ports ``-to`` the reset
+       synchronizers' clears
+     - func, shift
+     - The shift views give ``rst_n`` and ``rst_reg_n`` hold arcs that
+       include the synchronizers' own clears, which the block does not
+       check. Hold both resets high while you shift, and these arcs then
+       never switch.
+   * - ``set_max_delay 14.814`` and ``set_false_path -hold`` between
+       ``clk_reg`` and ``clk_half``, both directions
+     - func
+     - None. These paths start and end on registers inside the block, and
+       a view holds only the paths from and to its ports.
+
 Checks
 ------
 
@@ -359,19 +448,31 @@ on any fault:
 * every signal pin of each LEF stands on its edge (the top's from the
   interface chapter, the partition's from the plan), and the supply pins
   stand on TopMetal2 at the top and TopMetal1 in the partition,
-* the netlist's ports, the LEF's pins and each corner's Liberty pins agree,
-  each Liberty is of its corner's voltage and temperature, and each clock
-  pin has a minimum and a maximum clock-tree path that fall from slow to
-  typical to fast,
+* the netlist's ports, the LEF's pins and the Liberty pins of each mode and
+  corner agree, each Liberty is of its corner's voltage and temperature,
+  and each clock pin has a minimum and a maximum clock-tree path that fall
+  from slow to typical to fast in each mode,
+* every scan input of each shift view has a setup and a hold arc to the
+  clock of its chain, and every scan output a clock-to-output arc from it,
 * every clock pin's insertion delay is in ``fca_top_insertion.csv`` for
   each corner and mode, within the specification's caps, within 0.25 ns of
-  the Liberty's clock-tree path and within 0.15 ns of flat timing at the
-  slow and fast corners,
+  the clock-tree path of the Liberty of that mode and within 0.15 ns of flat
+  timing at the slow and fast corners, and the partition sinks' rows are
+  taken from the partition's view of the same mode,
 * each SDC says that it is generated, reads no other file or environment
   variable, and reads without a warning in a fresh session at each corner
   that holds only the kit's libraries and the hand-off views (the
-  partition's Liberty, the netlist and the SPEF), with every register
-  clocked and the mode's clocks defined.
+  partition's Liberty of the same mode, the netlist and the SPEF), with
+  every register clocked and the mode's clocks defined. The same session
+  reads the level's own Liberty of that mode and corner, which must also
+  read without a warning, and the session must end with exit status 0,
+* the top timed in shift on its hand-off files with the partition's shift
+  views, and the partition timed alone in shift, are met at the slow and
+  fast corners, and their worse setup and hold slack is at most 0.05 ns
+  better than flat timing in shift finds. Flat timing's worst setup and
+  hold paths are also timed on the views and reported. The hand-off timing
+  report lists these figures with their worst paths and explains the
+  difference.
 
 For the 6-tap top (``make handoff-check TAPS=6``) the check first compares
 its LEF with release 1.0's, as the next section describes.
@@ -379,10 +480,15 @@ its LEF with release 1.0's, as the next section describes.
 ``make handoff-check HANDOFF_CHECK_BREAK=lef`` runs the same checks on a
 copy whose top LEF has ``clk`` moved to the west edge, and
 ``HANDOFF_CHECK_BREAK=lib`` on one whose fast Liberty has lost its maximum
-clock-tree paths. ``make handoff-check TAPS=6 HANDOFF_CHECK_BREAK=pin`` runs
-the comparison with release 1.0 on a copy of the 6-tap top's LEF whose
+clock-tree paths. ``HANDOFF_CHECK_BREAK=scan`` takes the setup arc of
+``scan_in[1]`` out of the partition's slow shift view,
+``HANDOFF_CHECK_BREAK=derate`` takes the 5% derates out of both shift SDC
+files, so that the views read shift slack better than flat timing does, and
+``HANDOFF_CHECK_BREAK=read`` puts a line that no reader can parse into the
+top's fast shift view. ``make handoff-check TAPS=6 HANDOFF_CHECK_BREAK=pin``
+runs the comparison with release 1.0 on a copy of the 6-tap top's LEF whose
 ``frame_sync`` has been moved 4.2 um along the east edge, which no other
-check can see. All three must fail.
+check can see. Every one of them must fail.
 
 The 6-tap top
 -------------
@@ -477,10 +583,11 @@ Open items
   each corner again with its own rules, so its slacks differ a little from a
   session on the hand-off views.
 * The Liberty views leave out path exceptions that are given with
-  ``-through`` or ``-to``, so a model can be tighter than the block. They
-  are written with the functional clocks and ``scan_en`` left free, so no
-  view of the shift mode is handed over. Time shift with the shift SDC on the
-  netlist and SPEF.
+  ``-through`` or ``-to`` (section Timing views by mode), so a model can be
+  tighter than the block.
+* In shift a path from or to a top port reads up to 0.14 ns better on the
+  views than in flat timing, because ``fca_top_shift.sdc`` counts the port
+  budgets from a register of the top alone (section Timing views by mode).
 * The partition's view gives its tied output ``cfg_fwd_addr[8]`` no arc. The
   top's SDC states the constant on ``u_partition0`` and ``u_partition2``.
 * The phase test runs on RTL only. It makes no register access during a

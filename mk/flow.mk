@@ -65,9 +65,15 @@ $(eval $(call flow_stage,partition,12_abstract,11_finish,$(PARTITION_LEF)))
 $(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,13_views_$(corner),11_finish,\
   $(BUILD)/partition/fca_partition_$(corner).lib,flow/partition/13_views.tcl,FLOW_CORNER=$(corner))))
 
+# Shift views of the partition, which only the hand-off and the top's shift views read. They stay
+# out of EXTRA_top, so that writing them never starts the top's layout again.
+PARTITION_SHIFT_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/partition/fca_partition_shift_$(corner).lib)
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,14_shift_views_$(corner),11_finish,\
+  $(BUILD)/partition/fca_partition_shift_$(corner).lib,flow/partition/14_shift_views.tcl,FLOW_CORNER=$(corner))))
+
 .PHONY: route-partition views-partition gds-partition
 route-partition: $(BUILD)/partition/11_finish.odb
-views-partition: $(PARTITION_LEF) $(PARTITION_VIEWS)
+views-partition: $(PARTITION_LEF) $(PARTITION_VIEWS) $(PARTITION_SHIFT_VIEWS)
 gds-partition: $(BUILD)/partition/final.gds
 
 # Top back end: tree, routing, the final layout, its ECO and its timing a corner a session
@@ -145,5 +151,11 @@ TOP_HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(TOP_DIR)/fca_top_$(corner)
 $(foreach corner,slow typ fast,$(eval $(call flow_stage,top,14_handoff_$(corner),12_eco,\
   $(TOP_DIR)/fca_top_$(corner).lib,flow/top/14_handoff.tcl,FLOW_CORNER=$(corner))))
 
+# Top views in shift, linked with the partition's shift views
+TOP_SHIFT_VIEWS := $(foreach corner,slow typ fast,$(TOP_DIR)/fca_top_shift_$(corner).lib)
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,top,15_shift_views_$(corner),12_eco,\
+  $(TOP_DIR)/fca_top_shift_$(corner).lib,flow/top/15_shift_views.tcl,FLOW_CORNER=$(corner))))
+$(foreach corner,slow typ fast,$(eval $(TOP_DIR)/15_shift_views_$(corner).inputs: $(PARTITION_SHIFT_VIEWS)))
+
 .PHONY: handoff-views-top
-handoff-views-top: $(TOP_HANDOFF_VIEWS)
+handoff-views-top: $(TOP_HANDOFF_VIEWS) $(TOP_SHIFT_VIEWS)

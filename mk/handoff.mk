@@ -9,8 +9,8 @@ LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 # A level's layout folder and the files that its flow leaves there
 layout_dir = $(DIR_$(patsubst fca_%,%,$(1)))
-HANDOFF_SOURCES_fca_partition := $(BUILD)/partition/final.gds $(PARTITION_LEF) $(PARTITION_VIEWS)
-HANDOFF_SOURCES_fca_top := $(TOP_DIR)/final.gds $(TOP_HANDOFF_VIEWS)
+HANDOFF_SOURCES_fca_partition := $(BUILD)/partition/final.gds $(PARTITION_LEF) $(PARTITION_VIEWS) $(PARTITION_SHIFT_VIEWS)
+HANDOFF_SOURCES_fca_top := $(TOP_DIR)/final.gds $(TOP_HANDOFF_VIEWS) $(TOP_SHIFT_VIEWS)
 HANDOFF_DATABASE_fca_partition := $(BUILD)/partition/11_finish.odb
 HANDOFF_DATABASE_fca_top := $(TOP_DIR)/12_eco.odb
 
@@ -19,10 +19,15 @@ HANDOFF_DATABASE_fca_top := $(TOP_DIR)/12_eco.odb
 HANDOFF_AS_BUILT ?= 0
 handoff_needs = $(if $(filter 1,$(HANDOFF_AS_BUILT)),FORCE,$(1))
 
+# A mode's timing views: the functional ones keep release 1.0's names
+HANDOFF_VIEW_PREFIX_func :=
+HANDOFF_VIEW_PREFIX_shift := shift_
+handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(HANDOFF_VIEW_PREFIX_$(mode))$(corner).lib))
+
 HANDOFF_FILES_fca_partition := $(addprefix $(HANDOFF_DIR)/fca_partition/fca_partition, \
-  .gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  .gds .lef $(handoff_views) .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_FILES_fca_top := $(addprefix $(HANDOFF_DIR)/fca_top/fca_top, \
-  .gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+  .gds .lef $(handoff_views) .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
   _insertion.csv)
 
 .PHONY: handoff handoff-check handoff-table
@@ -60,16 +65,17 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 
 # Write each mode's constraints with the mode, mean arrivals and reference pins resolved. The
-# top's are resolved against the partition's hand-off views.
-HANDOFF_BLOCK_VIEWS_fca_partition := none
-HANDOFF_BLOCK_VIEWS_fca_top := $(HANDOFF_DIR)/fca_partition/fca_partition_%s.lib
-HANDOFF_SDC_NEEDS_fca_top := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fca_partition/fca_partition_$(corner).lib)
+# top's are resolved against the partition's hand-off views of the same mode.
+handoff_block_views = $(if $(filter fca_top,$(1)),$(2)/fca_partition/fca_partition_$(HANDOFF_VIEW_PREFIX_$(3))%s.lib,none)
+handoff_block_files = $(if $(filter fca_top,$(1)),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fca_partition/fca_partition_$(HANDOFF_VIEW_PREFIX_$(2))$(corner).lib))
 define handoff_sdc
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).sdc \
-    scripts/handoff_sdc.tcl $(HANDOFF_SDC_NEEDS_$(1))
+    scripts/handoff_sdc.tcl $(call handoff_block_files,$(1),$(2))
 	@echo "handoff: $(1) constraints in $(2), log $$(@:.sdc=.log)"
 	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_BLOCK_VIEWS=$(HANDOFF_BLOCK_VIEWS_$(1)) HANDOFF_OUTPUT=$$@ \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_BLOCK_VIEWS=$(call handoff_block_views,$(1),$(HANDOFF_DIR),$(2)) \
+	  HANDOFF_OUTPUT=$$@ \
 	  $$(STA) -no_splash -exit scripts/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
 	  || { tail -20 $$(@:.sdc=.log); rm -f $$@; exit 1; }
 	@grep -h "^handoff:" $$(@:.sdc=.log)
@@ -116,7 +122,10 @@ endif
 
 # Check the views as chip integration reads them. HANDOFF_CHECK_BREAK=lef checks a copy of the
 # top's abstract with clk moved to the west edge, and HANDOFF_CHECK_BREAK=pin one with frame_sync
-# moved along its edge, which only the comparison with the release can see. Both must fail.
+# moved along its edge, which only the comparison with the release can see. HANDOFF_CHECK_BREAK=lib
+# drops the fast top view's clock-tree paths, scan a scan arc of a partition shift view, derate the
+# derates of both shift SDC files and read puts a line that no reader parses into a top shift view.
+# Every one must fail.
 HANDOFF_CHECK_BREAK ?=
 HANDOFF_CHECK_SOURCE = $(if $(HANDOFF_CHECK_BREAK),$(HANDOFF_CHECK_DIR)/break_$(HANDOFF_CHECK_BREAK),$(HANDOFF_DIR))
 HANDOFF_CHECK_LOGS = $(HANDOFF_CHECK_DIR)/sdc$(if $(HANDOFF_CHECK_BREAK),_break_$(HANDOFF_CHECK_BREAK))
@@ -130,16 +139,22 @@ handoff-check: scripts/handoff_check.py scripts/handoff_sdc_check.tcl $(if $(HAN
 	  --record $(HANDOFF_RELEASE_RECORD) $(HANDOFF_CHECK_SOURCE))
 	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_CHECK_LOGS)/$${level}_$${mode}_$$corner.log; \
-	  views=none; [ $$level = fca_top ] && views=$(HANDOFF_CHECK_SOURCE)/fca_partition/fca_partition_%s.lib; \
-	  echo "handoff: reading $${level}_$$mode.sdc at the $$corner corner, log $$log"; \
+	  prefix=; [ $$mode = shift ] && prefix=shift_; \
+	  views=none; [ $$level = fca_top ] && views=$(HANDOFF_CHECK_SOURCE)/fca_partition/fca_partition_$$prefix%s.lib; \
+	  flat=none; [ $$mode = shift ] && [ $$corner != typ ] && flat=$(TIMING_DIR)/flat_shift_$$corner.rpt; \
+	  echo "handoff: reading $${level}_$$mode.sdc and $${level}_$$prefix$$corner.lib at the $$corner corner, log $$log"; \
 	  HANDOFF_LEVEL=$$level HANDOFF_DIR=$(HANDOFF_CHECK_SOURCE)/$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	    HANDOFF_BLOCK_VIEWS=$$views $(STA) -no_splash -exit scripts/handoff_sdc_check.tcl > $$log 2>&1; \
+	    HANDOFF_BLOCK_VIEWS=$$views HANDOFF_OWN_VIEW=$(HANDOFF_CHECK_SOURCE)/$$level/$${level}_$$prefix$$corner.lib \
+	    HANDOFF_FLAT_REPORT=$$flat \
+	    $(STA) -no_splash -exit scripts/handoff_sdc_check.tcl > $$log 2>&1; \
+	  echo "handoff: exit $$?" >> $$log; \
 	done; done; done
 	python3 scripts/handoff_check.py --timing $(TIMING_DIR) --sdc-logs $(HANDOFF_CHECK_LOGS) $(HANDOFF_CHECK_SOURCE)
 
 # Hand-off timing report from the clock, path-group and insertion reports
 handoff-table: scripts/handoff_table.py
 	python3 scripts/handoff_table.py --layout-commit $(LAYOUT_COMMIT) --timing $(TIMING_DIR) --taps $(TAPS) \
-	  --groups $(TIMING_REPORTS)/handoff.csv --handoff $(HANDOFF_DIR) > runs/handoff$(VARIANT).rst.new
+	  --groups $(TIMING_REPORTS)/handoff.csv --handoff $(HANDOFF_DIR) --shift-timing $(HANDOFF_CHECK_DIR)/sdc/shift_timing.csv \
+	  > runs/handoff$(VARIANT).rst.new
 	@mv runs/handoff$(VARIANT).rst.new runs/handoff$(VARIANT).rst
 	@echo "handoff: wrote runs/handoff$(VARIANT).rst"

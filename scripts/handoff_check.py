@@ -3,7 +3,7 @@
 
 Usage: handoff_check.py [--timing DIR] [--sdc-logs DIR] HANDOFF_DIR
        handoff_check.py --release RELEASE_LEF --record RELEASE_RST HANDOFF_DIR
-       handoff_check.py --break lef|lib|pin HANDOFF_DIR COPY_DIR
+       handoff_check.py --break lef|lib|pin|scan|derate|read HANDOFF_DIR COPY_DIR
 """
 
 import argparse
@@ -19,6 +19,7 @@ LEVELS = ("fca_partition", "fca_top")
 MODES = ("func", "shift")
 CORNERS = ("slow", "typ", "fast")
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+VIEW_PREFIX = {"func": "", "shift": "shift_"}
 TOP_CLOCKS = {"func": ["clk_fast", "clk_half", "clk_quarter", "clk_reg"], "shift": ["clk_fast", "clk_reg"]}
 PARTITION_CLOCKS = {"func": ["clk_fast", "clk_quarter"], "shift": ["clk_quarter"]}
 CAPS = {"top": 3.0, "partition": 4.6}
@@ -35,6 +36,9 @@ PARTITION_EDGES = [
 # driving cell, and the partition's view gives one clock-tree path for its whole tree.
 LIBERTY_TOLERANCE = 0.25
 FLAT_TOLERANCE = 0.15
+
+# The views may read a shift slack at most this much better than flat timing does
+SHIFT_OPTIMISM = 0.05
 
 failures = []
 
@@ -264,6 +268,36 @@ def check_gds(folder, level, size):
         check(copies == 4, f"{level}: GDS places {copies} copies of fca_partition")
 
 
+def scan_clock(level, pin):
+    """Clock pin of a scan port: the top's last chain runs on the register clock."""
+    return "clk_reg" if level == "fca_top" and pin.endswith("[15]") else "clk"
+
+
+def arcs(body):
+    """Timing types of a pin's timing groups, with their related pins."""
+    found = set()
+    for group in re.split(r"\btiming\s*\(\s*\)\s*\{", body)[1:]:
+        kind = re.search(r"timing_type\s*:\s*(\w+)", group)
+        related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
+        found.add((kind.group(1) if kind else "combinational", related.group(1) if related else None))
+    return found
+
+
+def check_scan_arcs(level, label, pins):
+    """Every scan input must have setup and hold to its chain's clock, every scan output an edge from it."""
+    scan_in = sorted(pin for pin in pins if base_name(pin) == "scan_in")
+    scan_out = sorted(pin for pin in pins if base_name(pin) == "scan_out")
+    missing = []
+    for pin in scan_in:
+        clock = scan_clock(level, pin)
+        missing += [f"{pin} {kind}" for kind in ("setup_rising", "hold_rising") if (kind, clock) not in arcs(pins[pin])]
+    for pin in scan_out:
+        if ("rising_edge", scan_clock(level, pin)) not in arcs(pins[pin]):
+            missing.append(f"{pin} rising_edge")
+    check(scan_in and scan_out and not missing, f"{level}: {label} Liberty gives all {len(scan_in)} scan inputs "
+          f"setup and hold and all {len(scan_out)} scan outputs a clock edge" + (f", missing {missing[:5]}" if missing else ""))
+
+
 def check_views(folder, level, lef_pins):
     ports = netlist_ports(os.path.join(folder, level, f"{level}.v"), level)
     check(ports is not None, f"{level}: netlist defines module {level}")
@@ -272,35 +306,46 @@ def check_views(folder, level, lef_pins):
         check(ports == scalar_lef, f"{level}: netlist ports and LEF pins agree ({len(ports)} ports)"
               + (f", differ in {sorted(ports ^ scalar_lef)[:5]}" if ports != scalar_lef else ""))
     top_paths = {}
+    for mode in MODES:
+        top_paths.update(check_mode_views(folder, level, mode, scalar_lef))
+    return top_paths
+
+
+def check_mode_views(folder, level, mode, scalar_lef):
+    top_paths = {}
     for corner in CORNERS:
-        path = os.path.join(folder, level, f"{level}_{corner}.lib")
+        library = f"{level}_{VIEW_PREFIX[mode]}{corner}"
+        label = corner if mode == "func" else f"{mode} {corner}"
+        path = os.path.join(folder, level, f"{library}.lib")
         text, pins, buses = liberty_pins(path)
         name = re.search(r"library\s*\(\s*(\S+?)\s*\)", text)
-        check(name and name.group(1) == f"{level}_{corner}", f"{level}: {corner} Liberty is library "
+        check(name and name.group(1) == library, f"{level}: {label} Liberty is library "
               f"{name.group(1) if name else None}")
         voltage = re.search(r"nom_voltage\s*:\s*([-\d.]+)", text)
         temperature = re.search(r"nom_temperature\s*:\s*([-\d.]+)", text)
         expected = CORNER_CONDITIONS[corner]
         check(voltage and temperature and abs(float(voltage.group(1)) - expected[0]) < 1e-3
               and abs(float(temperature.group(1)) - expected[1]) < 1e-3,
-              f"{level}: {corner} Liberty at {voltage.group(1) if voltage else '?'} V, "
+              f"{level}: {label} Liberty at {voltage.group(1) if voltage else '?'} V, "
               f"{temperature.group(1) if temperature else '?'} C")
         names = {base_name(pin) for pin in pins} | set(buses)
-        check(names >= scalar_lef, f"{level}: {corner} Liberty has every LEF pin"
+        check(names >= scalar_lef, f"{level}: {label} Liberty has every LEF pin"
               + (f", not {sorted(scalar_lef - names)[:5]}" if not names >= scalar_lef else ""))
         clocks = sorted(pin for pin, body in pins.items() if re.search(r"\bclock\s*:\s*true", body))
         for clock in clocks:
             low = clock_tree_path(pins[clock], "min")
             high = clock_tree_path(pins[clock], "max")
             check(low is not None and high is not None and 0 < low <= high,
-                  f"{level}: {corner} Liberty gives {clock} a clock-tree path of {low} to {high} ns")
-            top_paths[(clock, corner)] = high
+                  f"{level}: {label} Liberty gives {clock} a clock-tree path of {low} to {high} ns")
+            top_paths[(clock, corner, mode)] = high
         if level == "fca_top":
-            check(clocks == ["clk", "clk_reg"], f"{level}: {corner} Liberty clock pins {clocks}")
+            check(clocks == ["clk", "clk_reg"], f"{level}: {label} Liberty clock pins {clocks}")
+        if mode == "shift":
+            check_scan_arcs(level, label, pins)
     for clock in {key[0] for key in top_paths}:
-        values = [top_paths.get((clock, corner)) for corner in CORNERS]
+        values = [top_paths.get((clock, corner, mode)) for corner in CORNERS]
         check(None not in values and values[0] > values[1] > values[2],
-              f"{level}: {clock} clock-tree path falls from slow to typ to fast ({values})")
+              f"{level}: {clock} clock-tree path in {mode} falls from slow to typ to fast ({values})")
     return top_paths
 
 
@@ -319,20 +364,25 @@ def check_insertion(folder, liberty_paths, timing_dir):
                     continue
                 latest = max(float(row["latest_ns"]) for row in row_list)
                 earliest = min(float(row["earliest_ns"]) for row in row_list)
+                if sinks == "partition":
+                    view = f"fca_partition_{VIEW_PREFIX[mode]}{corner}.lib"
+                    bases = sorted({row["basis"] for row in row_list})
+                    check(all(basis.endswith(" " + view) for basis in bases),
+                          f"insertion: {port} to partition sinks in {mode} at {corner} taken from {view} ({bases[0]})")
                 check(0 < earliest <= latest <= CAPS[sinks],
                       f"insertion: {port} to {sinks} sinks in {mode} at {corner}, {earliest:.3f} to {latest:.3f} ns "
                       f"within the {CAPS[sinks]} ns cap")
 
     # Compare the top's view with what its own netlist gives at the same corner
-    for (clock, corner), liberty_high in sorted(liberty_paths.items()):
+    for (clock, corner, mode), liberty_high in sorted(liberty_paths.items()):
         if liberty_high is None:
             continue
         measured = [float(row["latest_ns"]) for row in rows
-                    if row["corner"] == corner and row["mode"] == "func" and row["port"] == clock]
-        if not check(measured, f"insertion: {clock} measured at {corner} for the Liberty comparison"):
+                    if row["corner"] == corner and row["mode"] == mode and row["port"] == clock]
+        if not check(measured, f"insertion: {clock} measured in {mode} at {corner} for the Liberty comparison"):
             continue
         check(abs(liberty_high - max(measured)) <= LIBERTY_TOLERANCE,
-              f"insertion: {clock} Liberty clock-tree path {liberty_high:.3f} ns at {corner} against "
+              f"insertion: {clock} Liberty clock-tree path in {mode} {liberty_high:.3f} ns at {corner} against "
               f"{max(measured):.3f} ns on the netlist, within {LIBERTY_TOLERANCE} ns")
 
     # Compare with flat timing across the hierarchy
@@ -374,14 +424,27 @@ def check_sdc(folder, log_dir):
                 continue
             expected = (TOP_CLOCKS if level == "fca_top" else PARTITION_CLOCKS)[mode]
             for corner in CORNERS:
+                view = f"{level}_{VIEW_PREFIX[mode]}{corner}.lib"
                 log = os.path.join(log_dir, f"{level}_{mode}_{corner}.log")
                 lines = open(log).read().splitlines() if os.path.exists(log) else []
-                marks = [i for i, line in enumerate(lines) if line.startswith("handoff: read")]
-                if not check(len(marks) == 2 and any(line == "handoff: done" for line in lines),
-                             f"{level}_{mode}.sdc read to the end at {corner}"):
+                if not check(any(line == "handoff: done" for line in lines) and "handoff: exit 0" in lines,
+                             f"{level}_{mode}.sdc and {view} read to the end at {corner}, exit 0"):
                     continue
-                messages = [line for line in lines[marks[0]:marks[1]] if re.match(r"(?i)\s*(warning|error)", line)]
-                check(not messages, f"{level}_{mode}.sdc reads without warnings at {corner}"
+
+                # Judge every message between each opening and closing mark
+                windows = []
+                for start, line in enumerate(lines):
+                    if line.startswith("handoff: reading "):
+                        closing = "handoff: read " + line[len("handoff: reading "):].split(" at the ")[0]
+                        end = next((i for i in range(start + 1, len(lines)) if lines[i].startswith(closing)), None)
+                        windows.append((line, start, end))
+                check(len(windows) == 2 and all(end is not None for _, _, end in windows)
+                      and any(line.startswith("handoff: reading view ") and line.endswith("/" + view)
+                              for line, _, _ in windows),
+                      f"{level}_{mode} session at {corner} opens and closes the reads of {view} and the SDC")
+                messages = [line for _, start, end in windows for line in lines[start:end or len(lines)]
+                            if re.match(r"(?i)\s*(warning|error)", line)]
+                check(not messages, f"{level}_{mode}.sdc and {view} read without warnings at {corner}"
                       + (f", {len(messages)} such as {messages[0]}" if messages else ""))
                 start = lines.index("handoff: check_setup")
                 findings = [line for line in lines[start + 1:] if not line.startswith("handoff:") and line.strip()]
@@ -392,6 +455,84 @@ def check_sdc(folder, log_dir):
                 slack = next((line for line in lines if line.startswith("handoff: worst setup")), "")
                 if slack:
                     print(f"handoff-check: note  {level}_{mode} at {corner}: {slack[9:]}")
+
+
+def worst_slacks(lines):
+    """Worst setup and hold with their paths from a session's 'handoff: worst CHECK SLACK START -> END' lines."""
+    found = {}
+    for line in lines:
+        match = re.match(r"handoff: worst (setup|hold) ([-\d.]+) (\S+) -> (\S+)$", line)
+        if match:
+            found[match.group(1)] = (float(match.group(2)), f"{match.group(3)} -> {match.group(4)}")
+    return found
+
+
+def flat_path_slacks(lines):
+    """Slack of each part of flat timing's worst paths, from 'handoff: at flat path CHECK SLACK START -> END' lines."""
+    found = {}
+    for line in lines:
+        match = re.match(r"handoff: at flat path (setup|hold) ([-\d.]+) (\S+) -> (\S+)$", line)
+        if match:
+            found.setdefault(match.group(1), []).append((float(match.group(2)), f"{match.group(3)} -> {match.group(4)}"))
+    return found
+
+
+def flat_slacks(report):
+    """Worst setup and hold over every clock pair from a flat timing report."""
+    found = {}
+    for line in open(report).read().splitlines()[2:]:
+        words = line.split()
+        if len(words) >= 8 and words[1:3] == ["every", "every"] and words[0] in ("setup", "hold"):
+            found[words[0]] = (float(words[3]), " ".join(words[5:]))
+    return found
+
+
+def compare_shift(log_dir, timing_dir):
+    """Time the top in shift from the partition's shift views, and compare with flat timing in shift."""
+    rows = []
+    for corner in ("slow", "fast"):
+        sessions, parts = {}, {}
+        for level in LEVELS:
+            log = os.path.join(log_dir, f"{level}_shift_{corner}.log")
+            lines = open(log).read().splitlines() if os.path.exists(log) else []
+            sessions[level] = worst_slacks(lines)
+            for kind, found in flat_path_slacks(lines).items():
+                parts.setdefault(kind, []).extend((slack, f"{level}: {path}") for slack, path in found)
+        report = os.path.join(timing_dir, f"flat_shift_{corner}.rpt")
+        if not check(os.path.exists(report), f"flat timing report {report} present (make flat-timing)"):
+            continue
+        flat = flat_slacks(report)
+        for kind in ("setup", "hold"):
+            top, partition = sessions["fca_top"].get(kind), sessions["fca_partition"].get(kind)
+            if not check(top and partition and kind in flat, f"shift: {kind} at {corner} from the views, the "
+                         "partition alone and flat timing"):
+                continue
+            hierarchy = min(top[0], partition[0])
+            difference = hierarchy - flat[kind][0]
+            check(hierarchy >= 0.0, f"shift: {kind} at {corner} met on the views, {hierarchy:.3f} ns")
+            check(difference <= SHIFT_OPTIMISM, f"shift: {kind} at {corner}, views {hierarchy:.3f} ns against flat "
+                  f"{flat[kind][0]:.3f} ns, difference {difference:+.3f} ns, at most {SHIFT_OPTIMISM} ns optimistic")
+
+            # The same path on the views: the worse of its parts at the top and in the partition
+            if not check(parts.get(kind), f"shift: flat timing's worst {kind} path at {corner} timed on the views"):
+                continue
+            same = min(parts[kind])
+            print(f"handoff-check: note  shift {kind} at {corner}, flat's worst path on the views {same[0]:.3f} ns "
+                  f"({same[1]}), flat {flat[kind][0]:.3f} ns, difference {same[0] - flat[kind][0]:+.3f} ns")
+            rows.append({"corner": corner, "check": kind, "top_ns": f"{top[0]:.3f}", "top_path": top[1],
+                         "partition_ns": f"{partition[0]:.3f}", "partition_path": partition[1],
+                         "views_ns": f"{hierarchy:.3f}", "flat_ns": f"{flat[kind][0]:.3f}", "flat_path": flat[kind][1],
+                         "difference_ns": f"{difference:+.3f}", "same_path_ns": f"{same[0]:.3f}",
+                         "same_path": same[1], "same_difference_ns": f"{same[0] - flat[kind][0]:+.3f}"})
+    path = os.path.join(log_dir, "shift_timing.csv")
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=["corner", "check", "top_ns", "top_path", "partition_ns",
+                                                    "partition_path", "views_ns", "flat_ns", "flat_path",
+                                                    "difference_ns", "same_path_ns", "same_path",
+                                                    "same_difference_ns"])
+        writer.writeheader()
+        writer.writerows(rows)
+    print(f"handoff-check: shift timing against flat timing in {path}")
 
 
 def make_broken_copy(kind, source, target):
@@ -430,6 +571,32 @@ def make_broken_copy(kind, source, target):
         os.remove(path)
         open(path, "w").write(text[:block.start()] + moved + text[block.end():])
         print(f"handoff-check: bad input, frame_sync of {path} moved 4.2 um along the east edge")
+    elif kind == "scan":
+        path = os.path.join(target, "fca_partition", "fca_partition_shift_slow.lib")
+        text = open(os.path.realpath(path)).read()
+        pin = re.search(r'^\s*pin\("scan_in\[1\]"\)\s*\{', text, re.M)
+        setup = re.compile(r"\btiming\s*\(\s*\)\s*\{[^{}]*timing_type\s*:\s*setup_rising\s*;").search(text, pin.end())
+        depth, index = 1, setup.end()
+        while depth:
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        os.remove(path)
+        open(path, "w").write(text[:setup.start()] + text[index:])
+        print(f"handoff-check: bad input, {path} without the setup arc of scan_in[1]")
+    elif kind == "derate":
+        for level in LEVELS:
+            path = os.path.join(target, level, f"{level}_shift.sdc")
+            lines = open(os.path.realpath(path)).read().splitlines(keepends=True)
+            os.remove(path)
+            open(path, "w").write("".join(line for line in lines if not line.startswith("set_timing_derate")))
+            print(f"handoff-check: bad input, {path} without its derates")
+    elif kind == "read":
+        path = os.path.join(target, "fca_top", "fca_top_shift_fast.lib")
+        text = open(os.path.realpath(path)).read()
+        cell = text.index("cell (")
+        os.remove(path)
+        open(path, "w").write(text[:cell] + "  this line is no Liberty ;\n" + text[cell:])
+        print(f"handoff-check: bad input, {path} with a line that no reader can parse")
     elif kind == "lib":
         path = os.path.join(target, "fca_top", "fca_top_fast.lib")
         text = open(os.path.realpath(path)).read()
@@ -446,7 +613,7 @@ def main():
     parser.add_argument("--sdc-logs", help="logs of scripts/handoff_sdc_check.tcl")
     parser.add_argument("--release", help="release 1.0's top abstract, to compare the folder's with")
     parser.add_argument("--record", help="release 1.0's hand-off table, which lists its abstract's digest")
-    parser.add_argument("--break", dest="broken", choices=("lef", "lib", "pin"))
+    parser.add_argument("--break", dest="broken", choices=("lef", "lib", "pin", "scan", "derate", "read"))
     parser.add_argument("folders", nargs="+")
     arguments = parser.parse_args()
     if arguments.broken:
@@ -464,7 +631,8 @@ def main():
     print(f"handoff-check: views in {folder}")
 
     for level in LEVELS:
-        for suffix in [".gds", ".lef", ".v", ".spef"] + [f"_{c}.lib" for c in CORNERS] + [f"_{m}.sdc" for m in MODES]:
+        views = [f"_{VIEW_PREFIX[m]}{c}.lib" for m in MODES for c in CORNERS]
+        for suffix in [".gds", ".lef", ".v", ".spef"] + views + [f"_{m}.sdc" for m in MODES]:
             path = os.path.join(folder, level, level + suffix)
             check(os.path.exists(path) and os.path.getsize(path) > 0, f"{level}: {level}{suffix} present")
     if failures:
@@ -480,6 +648,8 @@ def main():
     check_views(folder, "fca_partition", partition_pins)
     check_insertion(folder, liberty_paths, arguments.timing)
     check_sdc(folder, arguments.sdc_logs)
+    if arguments.sdc_logs and arguments.timing:
+        compare_shift(arguments.sdc_logs, arguments.timing)
 
     if failures:
         print(f"handoff-check: FAIL, {len(failures)} checks failed")

@@ -16,8 +16,8 @@ set sdc_corner [setting HANDOFF_CORNER]
 set output [setting HANDOFF_OUTPUT]
 puts "handoff: insertion delay in $mode at the $sdc_corner corner"
 
-# Read the kit's cells and memories, the partition's view of the corner and the top's netlist,
-# parasitics and constraints
+# Read the kit's cells and memories, the partition's view of the mode and corner and the top's
+# netlist, parasitics and constraints
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $sdc_corner]
 set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $sdc_corner]
@@ -25,7 +25,8 @@ read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach memory {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $kit_dir/sg13g2_sram/lib/${memory}_$memory_corner.lib
 }
-read_liberty $folder/fca_partition/fca_partition_$sdc_corner.lib
+set partition_view $folder/fca_partition/fca_partition_[dict get {func {} shift shift_} $mode]$sdc_corner.lib
+read_liberty $partition_view
 read_verilog $folder/fca_top/fca_top.v
 link_design fca_top
 read_spef $folder/fca_top/fca_top.spef
@@ -64,7 +65,6 @@ proc interpolate {table slew} {
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-set partition_view $folder/fca_partition/fca_partition_$sdc_corner.lib
 set internal_min [clock_tree_path $partition_view min]
 set internal_max [clock_tree_path $partition_view max]
 if {$internal_min eq "" || $internal_max eq ""} {
@@ -116,7 +116,7 @@ set file [open $output w]
 foreach key [lsort [dict keys $found]] {
   lassign $key port clock level
   lassign [dict get $found $key] count low high
-  set basis [expr {$level eq "partition" ? "partition clock pin and the view's clock-tree path" : "clock pins"}]
+  set basis [expr {$level eq "partition" ? "partition clock pin and the clock-tree path of [file tail $partition_view]" : "clock pins"}]
   set row [list $sdc_corner $mode $port $clock $level $count [format %.3f $low] [format %.3f $high] $basis]
   puts $file [join $row ,]
   puts "handoff: $port $clock $level sinks $count, [format %.3f $low] to [format %.3f $high] ns"

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write the hand-off timing report from the clock, path-group and insertion reports.
 
-Usage: handoff_table.py --layout-commit COMMIT --timing DIR --groups HANDOFF.csv --handoff DIR [--taps N] > runs/handoff.rst
+Usage: handoff_table.py --layout-commit COMMIT --timing DIR --groups HANDOFF.csv --handoff DIR
+                        --shift-timing SHIFT_TIMING.csv [--taps N] > runs/handoff.rst
 """
 
 import argparse
@@ -55,6 +56,7 @@ def main():
     parser.add_argument("--timing", required=True)
     parser.add_argument("--groups", required=True)
     parser.add_argument("--handoff", required=True)
+    parser.add_argument("--shift-timing", required=True)
     parser.add_argument("--taps", type=int, default=4)
     arguments = parser.parse_args()
     commit = arguments.layout_commit
@@ -133,6 +135,90 @@ def main():
             slack_rows.append([corner, check, slack, state, f"``{endpoint}``"])
     lines += table(["Corner", "Check", "Worst slack in shift (ns)", "State", "Endpoint"], slack_rows)
 
+    # Shift timing on the hand-off views against flat timing
+    if not os.path.exists(arguments.shift_timing):
+        sys.exit(f"handoff_table: no {arguments.shift_timing} (make handoff-check{make_variables})")
+    with open(arguments.shift_timing) as handle:
+        shift_rows = list(csv.DictReader(handle))
+    if len(shift_rows) != 4:
+        sys.exit(f"handoff_table: {arguments.shift_timing} has {len(shift_rows)} rows, not setup and hold at two corners")
+    lines += section("Shift timing on the hand-off views")
+    lines += [
+        f"``make handoff-check{make_variables}`` times the top in shift on its hand-off netlist, SPEF and "
+        "``fca_top_shift.sdc``, with the partition's shift view of the corner in all four places, and "
+        "times the partition alone on its own hand-off files and ``fca_partition_shift.sdc``. The worse "
+        "of the two is the slack on the views. Flat timing reads the partition's netlist in all four "
+        "places instead (``make flat-timing``). The difference is the slack on the views less the flat "
+        "slack, so a positive difference means that the views are optimistic. The check fails where the "
+        "views' worst slack is more than 0.05 ns better than flat timing's.",
+        "",
+    ]
+    rows = [[row["corner"], row["check"], row["top_ns"], row["partition_ns"], row["views_ns"], row["flat_ns"],
+             row["difference_ns"]] for row in shift_rows]
+    lines += table(["Corner", "Check", "Top on the views (ns)", "Partition alone (ns)", "Views (ns)", "Flat (ns)",
+                    "Difference (ns)"], rows)
+    lines += [""]
+    rows = [[row["corner"], row["check"], f"``{row['top_path']}``", f"``{row['partition_path']}``",
+             f"``{row['flat_path']}``"] for row in shift_rows]
+    lines += table(["Corner", "Check", "Worst path, top on the views", "Worst path, partition alone",
+                    "Worst path, flat"], rows)
+    lines += [
+        "",
+        "The same check also times flat timing's worst path on the views. A path that crosses a partition's "
+        "edge is timed at the top up to that partition's pins and in the partition alone from its ports, "
+        "and the worse part is given. This figure is reported, not judged.",
+        "",
+    ]
+    rows = [[row["corner"], row["check"], f"``{row['flat_path']}``", row["flat_ns"], row["same_path_ns"],
+             row["same_difference_ns"], f"``{row['same_path']}``"] for row in shift_rows]
+    lines += table(["Corner", "Check", "Flat timing's worst path", "Flat (ns)", "On the views (ns)",
+                    "Difference (ns)", "Worse part on the views"], rows)
+
+    # Name the causes from the figures
+    def ends(row):
+        start, end = row["flat_path"].split(" -> ")
+        return start, end
+
+    def at_port(row):
+        return any("/" not in name for name in ends(row))
+
+    def between_top_registers(row):
+        return all("/" in name and not name.startswith("u_partition") for name in ends(row))
+
+    def figures(rows):
+        return " ".join(f"At the {row['corner']} corner flat timing's worst {row['check']} path, "
+                        f"``{row['flat_path']}``, reads {row['same_path_ns']} ns on the views against "
+                        f"{row['flat_ns']} ns flat." for row in rows)
+
+    setup_pessimism = [row for row in shift_rows if row["check"] == "setup" and float(row["difference_ns"]) < 0]
+    port_rows = [row for row in shift_rows if at_port(row) and float(row["same_difference_ns"]) > 0]
+    load_rows = [row for row in shift_rows if between_top_registers(row) and float(row["same_difference_ns"]) > 0]
+    lines += [
+        "",
+        "Setup on the views is set by the partition alone, whose shift constraints give every partition "
+        "port the tester's budget of 16.0 ns. In the top the same ports are driven and captured by "
+        "registers of the same clock, so flat timing finds more slack on them and its worst setup path lies "
+        "elsewhere. The views are therefore pessimistic in worst setup"
+        + (f", by {-max(float(row['difference_ns']) for row in setup_pessimism):.3f} ns or more here."
+           if setup_pessimism else ", although not on these layouts."),
+        "",
+        "A path from or to a top port reads better on the views than in flat timing. The top's shift "
+        "constraints count each port's budget from the register nearest the mean arrival of ``clk_fast``. "
+        "On the hand-off files that mean covers the top's registers only, because the partitions are "
+        "timing models there, while flat timing also counts the partitions' registers, which are "
+        "clocked later through the bypassed quarter gate and their own trees. Flat timing's reference "
+        "register is therefore later, which moves the hold requirement of an output port and the launch "
+        "of an input port later by the same amount." + (" " + figures(port_rows) if port_rows else ""),
+        "",
+        "A path between the top's registers can read a little better on the views where one of its nets "
+        "also drives a partition input, such as the configuration bus. The view gives that input one pin "
+        "capacitance at the partition's edge, while flat timing reads the partition's own wire behind its "
+        "resistance, so on the views the top's driver sees more load and the net switches later and more "
+        "slowly." + (" " + figures(load_rows) if load_rows else ""),
+        "Paths inside a partition read the same in both, because the partition alone is timed on its own "
+        "netlist and SPEF.",
+    ]
+
     # Insertion delay from the hand-off views
     insertion_path = os.path.join(arguments.handoff, "fca_top", "fca_top_insertion.csv")
     lines += section("Insertion delay from the hand-off views")
@@ -140,8 +226,8 @@ def main():
         "The hand-off folder holds ``fca_top_insertion.csv``, written by "
         "``scripts/handoff_insertion.tcl`` in ``make handoff``. It gives the earliest and latest "
         "rising arrival at each clock pin's sinks, measured on the hand-off views alone: the top's "
-        "netlist, parasitics and handed SDC, with the partition's Liberty view, whose clock-tree path "
-        "is added at each partition clock pin. The top's Liberty gives each clock pin one clock-tree "
+        "netlist, parasitics and handed SDC of each mode, with the partition's Liberty view of the same "
+        "mode, whose clock-tree path is added at each partition clock pin. The top's Liberty gives each clock pin one clock-tree "
         "path, which can't separate the top's sinks on ``clk`` from the partition sinks, so both "
         "are listed here.",
         "",
