@@ -38,6 +38,15 @@ SIM_DEFINE   = +define+
 SIM_GATES    = -nospecify
 SIM_BUILD    = $(SIM) verilate --binary --timing -j $(SIM_THREADS)
 
+# Netlist runs with delays: $(call SIM_SDF,FIELD,SCOPE,FILE) annotates SCOPE with the min, typ or
+# max FIELD of an SDF file. The memories' functional models are timed at their pins.
+SIM_SDF = -sdf $(1):$(2)=$(3)
+SIM_SDF_OPTIONS = -sdf_port_wires +neg_tchk \
+  -sdf_macro RM_IHPSG13_1P_64x64_c2_bm_bist,RM_IHPSG13_2P_1024x32_c2_bm_bist,RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# A timing-check violation sets X through the cell's notifier and is listed in report $(1)
+SIM_TIMING_CHECKS = -tchk_xgen -tchk_report $(1)
+
 # Program that a build leaves in its folder for top $(1)
 SIM_PROGRAM_OF = obj_dir/V$(1)
 
