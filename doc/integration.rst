@@ -590,9 +590,11 @@ Open items
   budgets from a register of the top alone (section Timing views by mode).
 * The partition's view gives its tied output ``cfg_fwd_addr[8]`` no arc. The
   top's SDC states the constant on ``u_partition0`` and ``u_partition2``.
-* The phase test runs on RTL only. It makes no register access during a
-  ``rst_reg_n`` pulse and drives no ``frame_sync`` or reset in scan mode
-  (``runs/phase.rst``).
+* The phase test runs on the routed netlists of both tops with the delays
+  of the slow and fast corners. It counts apart the timing-check
+  violations in the first two fast periods after a reset asserts, and the
+  synchronizer stages that sample an asynchronous input run without timing
+  checks (``runs/phase.rst``).
 * The strict antenna deck sees antennas only inside the merged top GDS. Nets
   that you route to the block's pins need their own antenna check.
 * The layouts carry filler cells but no metal or active fill, and the

@@ -7,7 +7,7 @@ CHECK_RTL := $(wildcard rtl/*.sv)
 
 .PHONY: checks xprop xprop-synth xprop-stitched scan-partition scan-top phase
 
-checks: xprop xprop-synth scan-partition scan-top phase xprop-stitched
+checks: xprop xprop-synth scan-partition scan-top phase phase-gates xprop-stitched
 
 # Kit cell and memory models, read in place
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -115,6 +115,98 @@ phase: $(CHECK_RTL) tests/phase/phase_tb.sv
 	  $(SIM_DEFINE)FUNCTIONAL $(SIM_DEFINE)FCA_TAPS=$(TAPS) $(if $(PHASE_SHIFT),$(SIM_DEFINE)PHASE_SHIFT=$(PHASE_SHIFT)) \
 	  $(if $(PHASE_BREAK),$(SIM_DEFINE)PHASE_BREAK=$(PHASE_BREAK)) $(SIM_TOP) phase_tb $(SIM_SEED) $(CHECK_SEED) \
 	  tests/phase/phase_tb.sv $(CELL_MODELS) $(MEMORY_MODELS) $(CHECK_RTL))
+
+# Phase test on the routed netlists, with the delays of each corner from the final extraction.
+# The top's SDF annotates the top and the partition's SDF each of the four partitions. Timing
+# checks set X on a violation, and a violation after the first reset fails the run unless it falls
+# in a reset's assertion window.
+PHASE_HANDOFF_DIR ?= $(BUILD)/handoff$(VARIANT)
+PHASE_CORNERS ?= slow fast
+PHASE_SDF_DIR := $(CHECKS_DIR)/sdf
+PHASE_SDF_FIELD_slow := max
+PHASE_SDF_FIELD_fast := min
+PHASE_PARTITIONS := u_partition0 u_partition1 u_partition2 u_partition3
+PHASE_TOP_NETLIST := $(PHASE_HANDOFF_DIR)/fca_top/fca_top.v
+
+# Synchronizer stages that sample an asynchronous input keep no timing checks
+PHASE_ASYNC_STAGES := u_reset_control.u_*_sync.stage* u_reg_bridge.u_*_sync.stage1*
+
+# Bench times for the netlist, in ns after a port edge. Divided edges are counted 3.9 ns after the
+# fast edge, past the insertion delay of the probed sinks at the slow corner and before the next
+# edge reaches them at the fast one. frame_sync changes 4 ns after the edge, inside its input
+# delay window. A reset asserted less than 5 ns before an edge may miss that edge, and one asserted
+# less than two fast periods earlier may not yet have cleared in_ready at the port. Both scan
+# sessions shift at the tester's 25 MHz, the rate that the shift mode is timed for.
+PHASE_INPUT_DELAY ?= 4.0
+PHASE_GATE_TIMES = PHASE_SAMPLE=3.9 PHASE_INPUT_DELAY=$(PHASE_INPUT_DELAY) PHASE_SETTLE=5.0 PHASE_ASSERT_MARGIN=5.0 \
+  PHASE_OUTPUT_SETTLE=14.814 PHASE_SCAN_HALF=20.0
+
+# Faults of the netlist run, each of which must fail it. PHASE_BREAK=sync drives frame_sync 0.8 ns
+# after the fast edge, so that it reaches its capture register inside the setup window at the slow
+# corner. PHASE_BREAK=quarter runs a copy of the top's netlist whose quarter enable register loads
+# at count 3 instead of 2, so that every quarter edge comes one fast cycle late.
+ifeq ($(PHASE_BREAK),sync)
+PHASE_INPUT_DELAY := 0.8
+PHASE_BENCH_BREAK :=
+else ifeq ($(PHASE_BREAK),quarter)
+PHASE_TOP_NETLIST := $(CHECKS_DIR)/phase/fca_top_late_quarter.v
+PHASE_BENCH_BREAK :=
+else
+PHASE_BENCH_BREAK := $(PHASE_BREAK)
+endif
+PHASE_NETLISTS := $(PHASE_TOP_NETLIST) $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition.v
+
+# Move the quarter enable's decode to count 3
+$(CHECKS_DIR)/phase/fca_top_late_quarter.v: $(PHASE_HANDOFF_DIR)/fca_top/fca_top.v
+	@mkdir -p $(@D)
+	@sed -e '/u_divider\.quarter_enable\$$_DFF_PP0_ /,/;/ s/\.D([^)]*)/.D(late_quarter_load)/' \
+	  -e '/^endmodule/i\ wire late_quarter_load;\n sg13g2_and2_1 late_quarter_decode (.A(\\u_divider.fast_count[0] ),\n    .B(\\u_divider.fast_count[1] ),\n    .X(late_quarter_load));' \
+	  $< > $@
+	@grep -q '\.D(late_quarter_load)' $@ || { echo "checks: no quarter enable register found in $<"; rm $@; exit 1; }
+	@echo "checks: $@ loads the quarter enable at count 3"
+
+# A register cleared by a reset that asserts near a clock edge can change its fanout inside a
+# neighbour's setup window before that neighbour's own reset arrives. Violations up to two fast
+# periods after an assertion of rst_n or rst_reg_n are counted apart, and the bench's checks after
+# the reset show that no X they set survived it.
+PHASE_ASSERTION_WINDOW ?= 14.814
+
+$(PHASE_SDF_DIR)/fca_partition_%.sdf: $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition.v \
+    $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition.spef scripts/write_sdf.tcl
+	@mkdir -p $(@D)
+	@echo "checks: SDF of fca_partition at the $* corner, log $(@:.sdf=.log)"
+	@SDF_LEVEL=fca_partition SDF_HANDOFF_DIR=$(PHASE_HANDOFF_DIR) SDF_CORNER=$* SDF_OUTPUT=$@ \
+	  $(STA) -no_splash -exit scripts/write_sdf.tcl > $(@:.sdf=.log) 2>&1 || { tail -20 $(@:.sdf=.log); rm -f $@; exit 1; }
+
+$(PHASE_SDF_DIR)/fca_top_%.sdf: $(PHASE_HANDOFF_DIR)/fca_top/fca_top.v $(PHASE_HANDOFF_DIR)/fca_top/fca_top.spef \
+    $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition_%.lib scripts/write_sdf.tcl
+	@mkdir -p $(@D)
+	@echo "checks: SDF of fca_top at the $* corner, log $(@:.sdf=.log)"
+	@SDF_LEVEL=fca_top SDF_HANDOFF_DIR=$(PHASE_HANDOFF_DIR) SDF_CORNER=$* SDF_OUTPUT=$@ \
+	  SDF_BLOCK_VIEWS=$(PHASE_HANDOFF_DIR)/fca_partition/fca_partition_%s.lib SDF_DROP_CELLTYPES=fca_partition \
+	  SDF_ASYNC_INSTANCES="$(PHASE_ASYNC_STAGES)" \
+	  $(STA) -no_splash -exit scripts/write_sdf.tcl > $(@:.sdf=.log) 2>&1 || { tail -20 $(@:.sdf=.log); rm -f $@; exit 1; }
+	@grep -h '^sdf: dropped' $(@:.sdf=.log)
+
+.PHONY: phase-gates
+.PRECIOUS: $(PHASE_SDF_DIR)/fca_top_%.sdf $(PHASE_SDF_DIR)/fca_partition_%.sdf
+phase-gates: $(addprefix phase-gates-,$(PHASE_CORNERS))
+
+# PHASE_BREAK against the netlist runs the same bad references as the RTL run
+PHASE_GATE_LOG = $(CHECKS_DIR)/phase/gates_$(1)$(if $(PHASE_BREAK),_break$(PHASE_BREAK)).log
+phase-gates-%: $(PHASE_SDF_DIR)/fca_top_%.sdf $(PHASE_SDF_DIR)/fca_partition_%.sdf $(PHASE_NETLISTS) tests/phase/phase_tb.sv \
+    tools/sim_timing_summary.py
+	@if [ -z "$(call SIM_SDF,max,scope,file)" ] || [ -z "$(SIM_TIMING_CHECKS)" ]; then echo "checks: tools/tools.mk defines no SIM_SDF or SIM_TIMING_CHECKS"; exit 1; fi
+	$(call run_bench,$(call PHASE_GATE_LOG,$*),PHASE, \
+	  $(SIM_DEFINE)FUNCTIONAL $(SIM_DEFINE)PHASE_GATES $(addprefix $(SIM_DEFINE),$(PHASE_GATE_TIMES)) \
+	  $(if $(PHASE_BENCH_BREAK),$(SIM_DEFINE)PHASE_BREAK=$(PHASE_BENCH_BREAK)) $(SIM_TOP) phase_tb $(SIM_SEED) $(CHECK_SEED) \
+	  $(call SIM_SDF,$(PHASE_SDF_FIELD_$*),phase_tb.dut,$(PHASE_SDF_DIR)/fca_top_$*.sdf) \
+	  $(foreach partition,$(PHASE_PARTITIONS),$(call SIM_SDF,$(PHASE_SDF_FIELD_$*),phase_tb.dut.$(partition),$(PHASE_SDF_DIR)/fca_partition_$*.sdf)) \
+	  $(SIM_SDF_OPTIONS) $(call SIM_TIMING_CHECKS,$(call PHASE_GATE_LOG,$*).violations) \
+	  tests/phase/phase_tb.sv $(CELL_MODELS) $(MEMORY_MODELS) $(PHASE_NETLISTS))
+	@python3 tools/sim_timing_summary.py --scopes 5 --assertion 'phase test: rst(?:_reg)?_n asserted at' \
+	  --window $(PHASE_ASSERTION_WINDOW) $(call PHASE_GATE_LOG,$*) $(call PHASE_GATE_LOG,$*).violations \
+	  > $(basename $(call PHASE_GATE_LOG,$*)).timing; status=$$?; cat $(basename $(call PHASE_GATE_LOG,$*)).timing; exit $$status
 
 # Strict antenna deck on the merged top layout
 # The partition's abstract has no antenna values, so the router's own check misses nets across its
