@@ -45,7 +45,8 @@ endif
 # Sign-off at the release bars: the partition and both tops rebuilt to GDS and handed off, the
 # sign-off command on the partition, then on each top beside that top's own checks, and the
 # feeder bench at every accepted tap count. The two tops are judged side by side, each in
-# folders of its own, and each one's output is printed when it ends.
+# folders of its own, and each one's output is printed when it ends. Every step runs whatever
+# an earlier one found, so that one run lists every miss.
 SIGNOFF_FLAGS ?= --release
 TOP_OWN_CHECKS := checks flat-timing clock-report handoff-report handoff-check handoff-table antenna-strict state-loop
 .PHONY: signoff-partition signoff-top-4 signoff-top-6
@@ -53,17 +54,18 @@ TOP_OWN_CHECKS := checks flat-timing clock-report handoff-report handoff-check h
 signoff:
 	$(MAKE) TAPS=4 handoff power-sources
 	$(MAKE) TAPS=6 handoff power-sources
-	$(MAKE) signoff-partition
-	$(MAKE) -k -j2 --output-sync=recurse signoff-top-4 signoff-top-6
-	$(MAKE) feeder-bench
+	@status=0; $(MAKE) signoff-partition || status=1; \
+	  $(MAKE) -k -j2 --output-sync=recurse signoff-top-4 signoff-top-6 || status=1; \
+	  $(MAKE) feeder-bench || status=1; exit $$status
 
 signoff-partition:
 	signoff run signoff/fca_partition.toml $(SIGNOFF_FLAGS)
 
+# A top's own checks run whatever the sign-off command finds, and either one fails the target
 signoff-top-4:
-	signoff run signoff/fca_top.toml $(SIGNOFF_FLAGS)
-	$(MAKE) TAPS=4 $(TOP_OWN_CHECKS)
+	@status=0; signoff run signoff/fca_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) TAPS=4 $(TOP_OWN_CHECKS) || status=1; exit $$status
 
 signoff-top-6:
-	signoff run signoff/fca_top.toml -D variant=-taps6 $(SIGNOFF_FLAGS)
-	$(MAKE) TAPS=6 $(TOP_OWN_CHECKS)
+	@status=0; signoff run signoff/fca_top.toml -D variant=-taps6 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) TAPS=6 $(TOP_OWN_CHECKS) || status=1; exit $$status

@@ -15,8 +15,8 @@ synth-top: $(SYNTH_DIR)/fca_top$(VARIANT)/synth.v
 # Synthesis runs again when the hash of its inputs changes, not their dates: $(call synth_inputs,PARAMETERS)
 define synth_inputs
 	@mkdir -p $(@D)
-	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 $(SYNTH_DIR)/fca_partition/synth.inputs: FORCE $(PARTITION_RTL) constraints/fca_partition.sdc tools/synth.tcl \
