@@ -315,7 +315,7 @@ named after its level. With ``TAPS=6`` the same targets write and read the
    * - ``LEVEL.spef``
      - parasitics of the final layout, as the layout flow extracted them
      - one extraction
-     - stage ``12_eco`` of the top, ``11_finish`` of the partition
+     - stage ``12_hold`` of the top, ``11_finish`` of the partition
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of one mode, with mean arrivals and reference pins
        resolved. Each file reads on its own
@@ -344,6 +344,65 @@ The GDS files are written with zero time stamps in their library and cell
 headers, so a GDS merged again from the same DEF has the same digest as the
 one that ``make handoff-table`` recorded. You can therefore identify a GDS
 by its digest alone.
+
+Parasitics
+~~~~~~~~~~
+
+Each level's SPEF is the router's own extraction of the final layout, at
+nominal capacitance (``*C_UNIT 1 PF``), and one file serves every corner.
+The top's layout flow and flat timing read it with its capacitance scaled
+by 1.12 at the slow corner and by 0.84 at the fast corner
+(``flow/top/parasitics.tcl``). Do the same when you time the top from this
+file, for example by changing its ``*C_UNIT`` line to ``1.12 PF`` or
+``0.84 PF`` in a copy.
+
+Sign-off extracts the layout again with OpenRCX and the same rules file,
+and scales its capacitance by 1.12 at the slow corner and by 0.88 at the
+fast corner. Its per-net capacitance is about 3% below the router's. With
+the scaling above, the file therefore reads a little heavier than sign-off
+at the slow corner and a little lighter at the fast one, so that both setup
+and hold come out slightly worse than at sign-off. The rare path that
+reads better does so by 0.02 ns at most. ``make
+extraction-compare COMPARE_RUN=FOLDER`` compares the two extractions on the
+twenty worst paths, in one timing session with the same netlist and
+Liberty (``COMPARE_DELAY=min`` for hold). The table gives the result on the
+layouts of ``runs/taps6_margin.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4-tap top
+     - 6-tap top
+   * - sign-off's capacitance over the scaled SPEF's, slow corner, median
+       (range) of the nets above 5 fF on the 20 worst setup paths
+     - 0.982 (0.895 to 1.004)
+     - 0.975 (0.897 to 1.011)
+   * - setup slack on sign-off's parasitics less that on the scaled SPEF,
+       slow corner, median (range), ns
+     - +0.006 (0.000 to +0.104)
+     - +0.115 (-0.006 to +0.122)
+   * - the same on the unscaled SPEF, ns
+     - -0.013 (-0.040 to -0.004)
+     - -0.093 (-0.096 to -0.013)
+   * - hold slack on sign-off's parasitics less that on the scaled SPEF,
+       fast corner, median (range) of the top's own paths among the 20
+       worst, ns
+     - +0.020 (+0.003 to +0.038), 20 paths
+     - +0.016 (-0.019 to +0.038), 4 paths
+
+Read unscaled, the file is light at the slow corner, and a path can read
+up to 0.09 ns better than on sign-off's parasitics. The file's resistance is
+about half of sign-off's, and taking it from the technology LEF instead
+changed the slack of these paths by 8 ps at most. The partition's SPEF and
+its timing views are still the partition flow's, from its unscaled
+extraction.
+
+Sign-off times the cells with an older release of the kit's Liberty (0.1.3,
+in the flow scripts' platform) than the layout flow and flat timing, which
+read the kit's own (0.1.4). On the halfband path of the 6-tap top that
+alone is worth 0.28 ns in sign-off's favour, so flat timing reads the top's
+worst setup paths below sign-off even on sign-off's parasitics.
 
 The handed-over SDC files are written with ``write_sdc`` after the level's
 own constraints have been read in their mode on the hand-off netlist and
@@ -579,9 +638,10 @@ and it never rewrites one that is there.
 Open items
 ----------
 
-* The SPEF files are the layout flow's single extraction. Sign-off extracts
-  each corner again with its own rules, so its slacks differ a little from a
-  session on the hand-off views.
+* The SPEF files are the layout flow's single extraction at nominal
+  capacitance, and you must scale their capacitance by corner as section
+  Parasitics gives. Sign-off extracts each corner again, so its slacks
+  differ a little from a session on the hand-off views.
 * The Liberty views leave out path exceptions that are given with
   ``-through`` or ``-to`` (section Timing views by mode), so a model can be
   tighter than the block.
@@ -600,5 +660,3 @@ Open items
 * The layouts carry filler cells but no metal or active fill, and the
   block's sign-off did not check layer density. Fill the block with the
   rest of the chip.
-* The 6-tap top's worst setup path, in the halfband, has 0.018 ns to spare
-  in the flat timing of the flow's extraction (+0.140 ns at sign-off).

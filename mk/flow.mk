@@ -30,8 +30,8 @@ define flow_stage
 $(DIR_$(1))/$(2).inputs: FORCE $(if $(3),$(DIR_$(1))/$(3).odb,$$(NETLIST_$(1))) $$(SDC_$(1)) $$(EXTRA_$(1))
 	@mkdir -p $$(@D)/logs
 	@{ echo "$(strip $(6) $(FLOW_ENV_$(1)))"; sha256sum $(or $(5),flow/$(1)/$(2).tcl) flow/$(1)/settings.tcl $(FLOW_COMMON) \
-	  $$(filter-out FORCE,$$^); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	  $$(filter-out FORCE,$$^); } > $$@.new.$$$$$$$$; \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 
 $(4): $(DIR_$(1))/$(2).inputs
 	@echo "flow: $(1) $(2)"
@@ -76,17 +76,19 @@ route-partition: $(BUILD)/partition/11_finish.odb
 views-partition: $(PARTITION_LEF) $(PARTITION_VIEWS) $(PARTITION_SHIFT_VIEWS)
 gds-partition: $(BUILD)/partition/final.gds
 
-# Top back end: tree, routing, the final layout, its ECO and its timing a corner a session
+# Top back end: tree, routing, the final layout, its setup and hold ECOs and its timing a corner a
+# session
 TOP_VIEWS := $(foreach corner,slow typ fast,$(TOP_DIR)/reports/13_views_$(corner).clock_slack.rpt)
 $(eval $(call flow_stage,top,9_cts,8_place,$(TOP_DIR)/9_cts.odb))
 $(eval $(call flow_stage,top,10_route,9_cts,$(TOP_DIR)/10_route.odb))
 $(eval $(call flow_stage,top,11_finish,10_route,$(TOP_DIR)/11_finish.odb))
 $(eval $(call flow_stage,top,12_eco,11_finish,$(TOP_DIR)/12_eco.odb))
-$(foreach corner,slow typ fast,$(eval $(call flow_stage,top,13_views_$(corner),12_eco,\
+$(eval $(call flow_stage,top,12_hold,12_eco,$(TOP_DIR)/12_hold.odb))
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,top,13_views_$(corner),12_hold,\
   $(TOP_DIR)/reports/13_views_$(corner).clock_slack.rpt,flow/top/13_views.tcl,FLOW_CORNER=$(corner))))
 
 .PHONY: route-top views-top gds-top
-route-top: $(TOP_DIR)/12_eco.odb
+route-top: $(TOP_DIR)/12_hold.odb
 views-top: $(TOP_VIEWS)
 gds-top: $(TOP_DIR)/final.gds
 
@@ -113,7 +115,7 @@ TOP_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 TOP_GDS_LEFS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
   $(abspath $(PARTITION_LEF))
-$(TOP_DIR)/final.gds: $(TOP_DIR)/12_eco.odb $(BUILD)/partition/final.gds flow/merge_gds.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/12_hold.odb $(BUILD)/partition/final.gds flow/merge_gds.py
 	@echo "flow: top GDS"
 	@$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(TOP_DIR)/final.def -rd gds_file=$@ \
 	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_layouts="$(TOP_GDS_CELLS)" \
@@ -141,19 +143,19 @@ picture-partition-routed: $(BUILD)/partition/11_finish.odb
 	  PICTURE_DEF=$(BUILD)/partition/final.def PICTURE_IMAGE=doc/images/partition_routed.png \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
 
-picture-top-routed: $(TOP_DIR)/12_eco.odb
+picture-top-routed: $(TOP_DIR)/12_hold.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=top FLOW_RESULTS=$(TOP_DIR) PICTURE_WIRES=1 \
 	  FLOW_PARTITION_LEF=$(PARTITION_LEF) PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_IMAGE=doc/images/top$(VARIANT)_routed.png \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl
 
 # Top hand-off views: a timing view a corner a session, and the abstract with the slow one
 TOP_HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(TOP_DIR)/fca_top_$(corner).lib)
-$(foreach corner,slow typ fast,$(eval $(call flow_stage,top,14_handoff_$(corner),12_eco,\
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,top,14_handoff_$(corner),12_hold,\
   $(TOP_DIR)/fca_top_$(corner).lib,flow/top/14_handoff.tcl,FLOW_CORNER=$(corner))))
 
 # Top views in shift, linked with the partition's shift views
 TOP_SHIFT_VIEWS := $(foreach corner,slow typ fast,$(TOP_DIR)/fca_top_shift_$(corner).lib)
-$(foreach corner,slow typ fast,$(eval $(call flow_stage,top,15_shift_views_$(corner),12_eco,\
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,top,15_shift_views_$(corner),12_hold,\
   $(TOP_DIR)/fca_top_shift_$(corner).lib,flow/top/15_shift_views.tcl,FLOW_CORNER=$(corner))))
 $(foreach corner,slow typ fast,$(eval $(TOP_DIR)/15_shift_views_$(corner).inputs: $(PARTITION_SHIFT_VIEWS)))
 

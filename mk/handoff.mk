@@ -12,7 +12,7 @@ layout_dir = $(DIR_$(patsubst fca_%,%,$(1)))
 HANDOFF_SOURCES_fca_partition := $(BUILD)/partition/final.gds $(PARTITION_LEF) $(PARTITION_VIEWS) $(PARTITION_SHIFT_VIEWS)
 HANDOFF_SOURCES_fca_top := $(TOP_DIR)/final.gds $(TOP_HANDOFF_VIEWS) $(TOP_SHIFT_VIEWS)
 HANDOFF_DATABASE_fca_partition := $(BUILD)/partition/11_finish.odb
-HANDOFF_DATABASE_fca_top := $(TOP_DIR)/12_eco.odb
+HANDOFF_DATABASE_fca_top := $(TOP_DIR)/12_hold.odb
 
 # HANDOFF_AS_BUILT=1 takes the layouts as they stand and never starts their flow, so that the
 # views can be written beside a layout in progress

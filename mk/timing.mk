@@ -15,10 +15,10 @@ TIMING_TOP_SPEF ?= $(TOP_DIR)/final.spef
 TIMING_TOP_TREE ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_% 8_%,$(notdir $(TIMING_TOP_DB))),0,1)
 
 # A level's final database and SPEF come from its last stage (the partition's 11_finish, a top's
-# 12_eco), which make brings up to date. TIMING_AS_BUILT=1 times the databases as they stand
+# 12_hold), which make brings up to date. TIMING_AS_BUILT=1 times the databases as they stand
 # instead, so that a run beside a layout in progress never restarts its flow.
 TIMING_AS_BUILT ?= 0
-TIMING_LAST_STAGE = $(if $(filter $(BUILD)/partition/%,$(1)),11_finish,12_eco)
+TIMING_LAST_STAGE = $(if $(filter $(BUILD)/partition/%,$(1)),11_finish,12_hold)
 TIMING_DATABASE = $(if $(filter 1,$(TIMING_AS_BUILT)),timing-as-built,$(patsubst %/final.odb,%/$(TIMING_LAST_STAGE).odb,$(1)))
 
 # Bad-input runs (TIMING_BREAK_CLOCK=u_partition3, TIMING_BREAK_CELLS=4) keep their reports apart
@@ -27,7 +27,7 @@ TIMING_RUN_DIR = $(TIMING_DIR)$(if $(TIMING_BREAK_CLOCK),/break_$(TIMING_BREAK_C
 
 TIMING_PARTITION_NETLIST = $(TIMING_DIR)/fca_partition_$(basename $(notdir $(TIMING_PARTITION_DB))).v
 TIMING_TOP_NETLIST = $(TIMING_DIR)/fca_top_$(basename $(notdir $(TIMING_TOP_DB))).v
-TIMING_INPUTS = $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) constraints/fca_top.sdc scripts/flat_timing.tcl
+TIMING_INPUTS = $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) constraints/fca_top.sdc scripts/flat_timing.tcl flow/top/parasitics.tcl
 TIMING_ENV = TIMING_DIR=$(TIMING_RUN_DIR) TIMING_TOP_TREE=$(TIMING_TOP_TREE) \
   TIMING_PARTITION_NETLIST=$(TIMING_PARTITION_NETLIST) TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) \
   TIMING_PARTITION_SPEF=$(TIMING_PARTITION_SPEF) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) \
@@ -95,10 +95,19 @@ handoff-corners:
 	@rm -f $(TIMING_RUN_DIR)/handoff_*.csv
 	$(call timing_run,scripts/clock_report.tcl,handoff,func,CLOCK_REPORT=handoff)
 
+# The flow's extraction against sign-off's on the worst setup paths, with the parasitics of a
+# sign-off run: make extraction-compare COMPARE_RUN=FOLDER (COMPARE_DELAY=min for hold)
+COMPARE_RUN ?= $(BUILD)/signoff/fca_top$(VARIANT)
+COMPARE_PATHS ?= 20
+COMPARE_DELAY ?= max
+.PHONY: extraction-compare
+extraction-compare: $(TIMING_INPUTS) scripts/extraction_compare.tcl
+	$(call timing_run,scripts/extraction_compare.tcl,extraction,func,COMPARE_RUN=$(COMPARE_RUN) COMPARE_PATHS=$(COMPARE_PATHS) COMPARE_DELAY=$(COMPARE_DELAY))
+
 # Worst path of the filter state loop at a stage of the top's layout (8_place or final)
 STATE_LOOP_STAGE ?= final
 .PHONY: state-loop
-state-loop: scripts/state_loop.tcl $(TOP_DIR)/$(if $(filter final,$(STATE_LOOP_STAGE)),12_eco,$(STATE_LOOP_STAGE)).odb
+state-loop: scripts/state_loop.tcl $(TOP_DIR)/$(if $(filter final,$(STATE_LOOP_STAGE)),12_hold,$(STATE_LOOP_STAGE)).odb
 	@FLOW_RESULTS=$(TOP_DIR) STATE_LOOP_STAGE=$(STATE_LOOP_STAGE) FLOW_PARTITION_LEF=$(PARTITION_LEF) \
 	  $(PNR_RUN) scripts/state_loop.tcl > $(TOP_DIR)/logs/state_loop_$(STATE_LOOP_STAGE).log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/state_loop_$(STATE_LOOP_STAGE).log; exit 1; }

@@ -56,12 +56,15 @@ if {[llength $partitions] != 4} {
 puts "timing: linked fca_top with [llength [get_cells -hierarchical *]] instances, partitions $partitions"
 
 # Annotate each copy with the partition's extracted parasitics
+# Scale the capacitance for the corner, as the layout flow's timing does
+source flow/top/parasitics.tcl
 set partition_spef [setting TIMING_PARTITION_SPEF]
+set partition_scaled [scaled_spef $partition_spef $corner $output_dir]
 foreach partition $partitions {
-  read_spef -path $partition $partition_spef
+  read_spef -path $partition $partition_scaled
 }
 if {$top_spef ne ""} {
-  read_spef $top_spef
+  read_spef [scaled_spef $top_spef $corner $output_dir]
   puts "timing: parasitics from $partition_spef in each partition, $top_spef at the top"
 } else {
   puts "timing: parasitics from $partition_spef in each partition, none at the top"

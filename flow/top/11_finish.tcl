@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/settings.tcl
+source flow/top/parasitics.tcl
 set timing_corners {slow fast}
 set clock_tree_built 1
 load_design 10_route
@@ -27,7 +28,7 @@ set spef $results_dir/11_finish.spef
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $spef
 file copy -force $spef $results_dir/final.spef
-read_spef $spef
+read_corner_spef $spef $timing_corners
 read_constraints
 report_stage 11_finish
 report_clock_tree 11_finish

@@ -4,12 +4,13 @@ source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/eco.tcl
 source flow/top/settings.tcl
+source flow/top/parasitics.tcl
 set timing_corners {slow fast}
 set clock_tree_built 1
 load_design 11_finish
 
 # Time the extracted layout
-read_spef $results_dir/11_finish.spef
+read_corner_spef $results_dir/11_finish.spef $timing_corners
 read_constraints
 report_clock_slack 12_eco_before
 report_clock_slack 12_eco_before min
@@ -45,7 +46,7 @@ write_verilog $results_dir/12_eco.v
 set spef $results_dir/12_eco.spef
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $spef
-read_spef $spef
+read_corner_spef $spef $timing_corners
 read_constraints
 # A worse ECO leaves the final layout that of 11_finish, whose slack the timing stages and sign-off
 # then judge.

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/settings.tcl
+source flow/top/parasitics.tcl
 
 # Time one corner a session, as sign-off does, each with the partition's view of that corner
 set corner [flow_env FLOW_CORNER slow]
@@ -11,7 +12,7 @@ set clock_tree_built 1
 load_design final
 
 # Time the extracted layout
-read_spef $results_dir/final.spef
+read_corner_spef $results_dir/final.spef $timing_corners
 read_constraints
 set stage 13_views_$corner
 report_clock_slack $stage

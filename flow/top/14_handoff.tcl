@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/settings.tcl
+source flow/top/parasitics.tcl
 
 # Write one corner a session, from constraints without the ports' driving cell
 set corner [flow_env FLOW_CORNER slow]
@@ -10,7 +11,7 @@ set timing_corners [list $corner]
 set ::env(TIMING_VIEWS) 1
 set clock_tree_built 1
 load_design final
-read_spef $results_dir/final.spef
+read_corner_spef $results_dir/final.spef $timing_corners
 read_constraints
 
 # Write the timing view of this corner

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/settings.tcl
+source flow/top/parasitics.tcl
 
 # Link the partitions' shift views in place of their functional ones
 dict for {view_corner files} $liberty_by_corner {
@@ -17,7 +18,7 @@ set ::env(SIGNOFF_MODE) shift
 set ::env(TIMING_VIEWS) 1
 set clock_tree_built 1
 load_design final
-read_spef $results_dir/final.spef
+read_corner_spef $results_dir/final.spef $timing_corners
 read_constraints
 report_clock_slack 15_shift_views_$corner
 report_clock_slack 15_shift_views_$corner min
