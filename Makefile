@@ -29,7 +29,7 @@ all: gds-partition views-partition gds-top views-top handoff-views-top
 # Feed points of the top's grid for sign-off's drop analysis, from its final layout. Both tops
 # share the grid, so the derivative's layout must give the same points as release 1.0's.
 POWER_SOURCES := $(TOP_DIR)/power_sources.toml
-$(POWER_SOURCES): $(TOP_DIR)/12_eco.odb scripts/power_sources.py
+$(POWER_SOURCES): $(TOP_DIR)/12_hold.odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(TOP_DIR)/final.def > $@
 
 power-sources: $(POWER_SOURCES)
