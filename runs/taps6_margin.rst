@@ -238,25 +238,47 @@ Hold at the fast corner
 
 The 4-tap layout above left flat timing 0.012 ns short of hold at the fast
 corner, from ``u_reg_bridge.access_wdata[3]`` (``clk_half``) into the
-coefficient memory's ``A_DIN[35]`` (``clk_fast``). Every repair before it
-runs in a session of both corners, where a divided clock takes the slow
-corner's latency up to its divider at the fast corner too, so the half
-clock's launch read late and the path looked safe. ``12_eco`` showed the
-miss on the extracted layout (-0.012 ns at ``clk_fast``) but repairs setup
+coefficient memory's ``A_DIN[35]`` (``clk_fast``). The last hold repair
+runs on the global routes, where this path had +0.114 ns or more, and the
+detailed routes and their extraction took that away. ``12_eco`` showed the
+miss on the extracted layout (-0.012 ns at ``clk_fast``) but mends setup
 alone.
 
-A new stage, ``flow/top/12_hold.tcl``, loads the final layout with the fast
-corner alone, times it on the flow's scaled extraction and, where any path
-holds less than 0.03 ns (``eco_hold_target``), pads it with the repair,
-legalizes only the new and resized cells, routes again the nets at those
-cells and fills again. It keeps the result only if the extracted hold
-gained. On the 4-tap top it added or resized 168 cells and routed 269 nets
-again, with no detailed-route violation, and the fast corner's worst hold
-went from -0.012 to +0.078 ns in the stage (``clk_fast`` +0.099 ns). The
-6-tap top held +0.039 ns and was left as it was. Flat timing of the 4-tap
-top then read +0.453 ns of setup at the slow corner and +0.069 ns of hold
-at the fast corner in func (``make flat-timing``), the hold on a path
-inside a partition.
+A new stage, ``flow/top/12_hold.tcl``, starts from the layout that
+``12_eco`` kept, times it at both corners on the flow's scaled extraction
+and puts a delay cell (``sg13g2_dlygate4sd1_1``) before each endpoint pin
+that holds less than 0.03 ns (``eco_hold_target``), beside the pin. It
+legalizes only the new cells, routes again the nets at them, fills again
+and keeps the result only if the extracted hold gained and setup is still
+met. Two other forms were tried on the 4-tap top and dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold ECO
+     - cells added or resized
+     - flow setup after, ns
+     - sign-off after
+   * - repair in a session of the fast corner alone
+     - 168 (106 without ``sg13g2_buf_1``)
+     - not timed at slow
+     - setup +0.087 ns, five coefficient-memory data pins over their
+       0.595 ns slew limit (0.682 ns)
+   * - repair with both corners loaded
+     - 196
+     - +0.188 (was +0.445)
+     - not run
+   * - a delay cell before each pin short of 0.03 ns
+     - 3
+     - +0.445, unchanged
+     - setup +0.507 ns, hold +0.071 ns, electrical clean
+
+The repair pads many paths near the target and resizes along them, and in
+a session without the slow corner it cannot see what that costs there. The
+three delay cells went before ``A_DIN[35]``, ``A_DIN[18]`` and ``A_DIN[3]``
+of the coefficient memory (-0.012, +0.013 and +0.020 ns before), and the
+fast corner's worst hold in the stage became +0.032 ns. The 6-tap top's
+worst hold in the stage was above the target, so it was left as it was.
 
 What failed or was not checked
 ------------------------------
@@ -266,12 +288,9 @@ What failed or was not checked
   memory's ``A_DIN[35]`` (clock ``clk_half`` to ``clk_fast``). Sign-off
   reads +0.064 ns on the same path, and flat timing on sign-off's parasitics
   +0.021 ns. With the fast scale at 0.88 the path reads -0.000 ns, and
-  unscaled +0.036 ns. The repair on the global routes left every hold of
-  ``clk_fast`` at +0.114 ns or more there. A trial that repaired hold to
-  0.15 ns on the global routes gave -0.017 ns on this path, in func and in
-  shift, so the gap lies between the global routes' session of two corners
-  and the extracted fast corner, not in the margin. The hold ECO
-  above mends it.
+  unscaled +0.036 ns. A trial that repaired hold to 0.15 ns on the global
+  routes gave -0.017 ns on this path, so more margin there does not help.
+  The hold ECO above mends it on the extracted layout.
 * Sign-off's hold at 4 taps fell from +0.076 to +0.064 ns, on that path.
 * The partition's flow still times and writes its views on its unscaled
   extraction, and ``scripts/handoff_sdc.tcl``, ``handoff_insertion.tcl``,

@@ -49,8 +49,12 @@ write_spef $spef
 read_corner_spef $spef $timing_corners
 read_constraints
 # A worse ECO leaves the final layout that of 11_finish, whose slack the timing stages and sign-off
-# then judge.
-if {$mended && [worst_slack -max] < $before_slack} {
+# then judge. 12_eco.final names the layout kept, from which 12_hold starts.
+set kept [expr {!($mended && [worst_slack -max] < $before_slack)}]
+set marker [open $results_dir/12_eco.final w]
+puts $marker [expr {$kept ? "12_eco" : "11_finish"}]
+close $marker
+if {!$kept} {
   puts [format "flow: WARNING setup %.3f ns after the ECO, %.3f before it; the final layout stays that of 11_finish" \
     [worst_slack -max] $before_slack]
 } else {

@@ -1,4 +1,4 @@
-# Top hold ECO at the fast corner
+# Top hold ECO on the extracted layout
 
 source flow/common.tcl
 source flow/top/clock.tcl
@@ -6,14 +6,18 @@ source flow/top/eco.tcl
 source flow/top/settings.tcl
 source flow/top/parasitics.tcl
 
-# Time the fast corner alone. With both corners loaded, a divided clock takes the slow corner's
-# latency up to its divider at the fast one too, which hid a hold miss from the half clock into a
-# coefficient memory from every earlier repair.
-set timing_corners {fast}
+# Time both corners, so that the pads keep within the slow corner's setup and slew. A session of the
+# fast corner alone mended hold there but took the 4-tap top's setup from +0.507 to +0.087 ns at
+# sign-off and left five SRAM data pins over their slew limit.
+set timing_corners {slow fast}
 set clock_tree_built 1
-load_design final
-read_corner_spef $results_dir/final.spef $timing_corners
+set marker [open $results_dir/12_eco.final r]
+set source [string trim [read $marker]]
+close $marker
+load_design $source
+read_corner_spef $results_dir/$source.spef $timing_corners
 read_constraints
+report_clock_slack 12_hold_before
 report_clock_slack 12_hold_before min
 
 # Pad the paths short of the target, and route again the nets at every new or moved cell
@@ -23,7 +27,19 @@ if {$mended} {
   set before [placement_snapshot]
   remove_fill_cells $fill_cells
   global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_hold_target
+
+  # Put a delay cell before each endpoint pin short of the target, beside the pin, which leaves
+  # every other path as it was. The repair padded 196 cells for one endpoint of -0.012 ns and took
+  # 0.28 ns from the worst setup path.
+  set pad_cell sg13g2_dlygate4sd1_1
+  foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_target -group_path_count 100 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell [get_lib_cells */$pad_cell] -load_pins $pin \
+      -location [list [microns $x] [microns $y]] -buffer_name hold_pad -net_name hold_pad_net
+    puts [format "flow: %s before %s, hold %.3f ns" $pad_cell [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]]
+  }
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -42,24 +58,25 @@ if {$mended} {
   global_connect
   check_placement -report_file_name [report_file 12_hold placement]
 } else {
-  puts [format "flow: hold %.3f ns at the fast corner on the extracted layout, nothing to mend" $before_slack]
+  puts [format "flow: hold %.3f ns on the extracted layout, nothing to mend" $before_slack]
 }
 save_design 12_hold
 write_verilog $results_dir/12_hold.v
 
-# Keep the ECO only if the extracted layout gained by it
+# Keep the ECO only if the extracted layout gained hold by it and still meets setup
 set spef $results_dir/12_hold.spef
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $spef
 read_corner_spef $spef $timing_corners
 read_constraints
+report_clock_slack 12_hold
 report_clock_slack 12_hold min
-if {$mended && [worst_slack -min] < $before_slack} {
-  puts [format "flow: WARNING hold %.3f ns after the ECO, %.3f before it; the final layout stays as it was" \
-    [worst_slack -min] $before_slack]
+if {$mended && ([worst_slack -min] < $before_slack || [worst_slack -max] < 0.0)} {
+  puts [format "flow: WARNING hold %.3f ns and setup %.3f ns after the ECO, hold %.3f before it; the final layout stays as it was" \
+    [worst_slack -min] [worst_slack -max] $before_slack]
 } else {
   foreach {from to} {12_hold.def final.def 12_hold.odb final.odb 12_hold.v final.v 12_hold.spef final.spef} {
     file copy -force $results_dir/$from $results_dir/$to
   }
-  puts [format "flow: hold %.3f ns at the fast corner, wrote $results_dir/final.def and final.v" [worst_slack -min]]
+  puts [format "flow: setup %.3f ns, hold %.3f ns, wrote $results_dir/final.def and final.v" [worst_slack -max] [worst_slack -min]]
 }
