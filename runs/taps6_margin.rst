@@ -280,6 +280,47 @@ of the coefficient memory (-0.012, +0.013 and +0.020 ns before), and the
 fast corner's worst hold in the stage became +0.032 ns. The 6-tap top's
 worst hold in the stage was above the target, so it was left as it was.
 
+Release pins at 4 taps
+----------------------
+
+The layouts above let the pin placer place the 4-tap top's pins, as
+release 1.0 did, and with the SRAM pin faces kept clear it moved 108 of
+them (``clk_reg`` by 30.7 um, ``frame_sync`` by 9.2 um and most outputs by
+about 1 um). The abstract comparison with release 1.0 found it. Both tops
+now take their pins from the plan of release 1.0's layout
+(``flow/top/pin_plan.tcl``), which the 6-tap top used already.
+
+With those pins the 4-tap top's routing stage could not balance the
+partitions' clock against the top's: the lag stayed at 0.413 ns for 40
+rounds while each round delayed both. An earlier round had put the quarter
+clock gate behind a delay buffer, so every load of the clock port led to
+the partitions too. ``balance_partition_clock`` (``flow/top/clock.tcl``)
+now takes out the delay buffers ahead of the quarter gate before it delays
+the rest, and returns only the buffers that are still there.
+
+The 4-tap top then routed, but with release 1.0's pins the cleared pin
+faces and the gates' load limit did not serve it. Its flow read -0.052 ns
+of setup on the halfband's ``partial_high[31]`` on the scaled extraction
+(the setup ECO made it -0.184 ns and was dropped), and sign-off, which read
++0.300 ns of setup, failed two state-memory outputs over their 64 fF load
+limit (71.5 fF) at the slow corner. With the pins from the plan and release
+1.0's settings otherwise, the flow's ``11_finish`` read -0.381 ns on
+``partial_high[23]``, and the setup ECO, -0.001 ns on its estimate, read
+worse once extracted and was dropped. The plan's pins stand where the pin
+placer put them, but the database differs from the placer's, and the
+placement that follows it differs as well.
+
+The 4-tap top therefore keeps release 1.0's layout settings and pin placer,
+and only the 6-tap top takes the pin plan, clears its SRAM pin faces and
+limits its gates' loads (``FLOW_PIN_PLAN``, ``FLOW_PIN_FACE_HALO`` and
+``FLOW_GATE_LOAD_TIME`` in ``mk/flow.mk``). The 4-tap top's
+``11_finish`` DEF is then byte for byte release 1.1's, ``12_eco`` found
+setup met on the scaled extraction (+0.163 ns in the flow) and ``12_hold``
+found hold at +0.066 ns and left it, so its final layout is release 1.1's.
+Its global-route edge over capacity stays, as an open item, and the 4-tap
+"after" column of the results above and the hold ECO's three delay cells
+belong to the trial layout with moved pins, which was not kept.
+
 What failed or was not checked
 ------------------------------
 
@@ -291,13 +332,13 @@ What failed or was not checked
   unscaled +0.036 ns. A trial that repaired hold to 0.15 ns on the global
   routes gave -0.017 ns on this path, so more margin there does not help.
   The hold ECO above mends it on the extracted layout.
-* Sign-off's hold at 4 taps fell from +0.076 to +0.064 ns, on that path.
+* The 4-tap top keeps release 1.1's layout, with its one global-route edge
+  over capacity, as above.
 * The partition's flow still times and writes its views on its unscaled
   extraction, and ``scripts/handoff_sdc.tcl``, ``handoff_insertion.tcl``,
   ``handoff_sdc_check.tcl`` and ``state_loop.tcl`` read the top's SPEF
   unscaled. None of these was changed or run here.
-* Not run on the final layouts: ``checks``, ``clock-report``,
-  ``handoff``, ``handoff-report``, ``handoff-check``, ``handoff-table``,
-  ``antenna-strict``, ``state-loop``, the GDS and a full sign-off. The
-  floorplan checks passed (33 and 36).
+* The checks that this record leaves out on the final layouts (the own
+  checks, the GDS and a full sign-off) are run by the release run
+  (``runs/release_1_2.rst``).
 * The cell library that sign-off reads differs from the flow's, as above.

@@ -35,27 +35,29 @@ fix_clock_cells $clock_cells
 # Hold each logic gate's load to what it charges within the load time, on the global routes. A
 # two-input NAND of the halfband's partial sum drove 0.13 pF round a state memory, within every
 # limit of the kit, and took 0.6 ns. The limits stay in this session alone.
-set drive_resistance [dict create]
-set limited_pins 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [is_buffer_master $master]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+if {$gate_load_time > 0} {
+  set drive_resistance [dict create]
+  set limited_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [is_buffer_master $master]} {
       continue
     }
-    set port [$master getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $drive_resistance $port]} {
-      dict set drive_resistance $port [get_property [lindex [get_lib_pins */$port] 0] drive_resistance]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set port [$master getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $drive_resistance $port]} {
+        dict set drive_resistance $port [get_property [lindex [get_lib_pins */$port] 0] drive_resistance]
+      }
+      set_max_capacitance [expr {$gate_load_time / [dict get $drive_resistance $port]}] \
+        [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      incr limited_pins
     }
-    set_max_capacitance [expr {$gate_load_time / [dict get $drive_resistance $port]}] \
-      [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    incr limited_pins
   }
+  puts [format "flow: loads of %d gate outputs held to %.2f ns of their drive" $limited_pins $gate_load_time]
 }
-puts [format "flow: loads of %d gate outputs held to %.2f ns of their drive" $limited_pins $gate_load_time]
 
 # Repair on the global routes, and route again only the nets that the repair and legalizing
 # touched. A full second route shifted the critical halfband paths by up to 1.2 ns. The new routes

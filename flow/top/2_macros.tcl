@@ -117,30 +117,32 @@ foreach inst [concat $partitions $frame_buffer $coefficients $states] {
 
 # Leave more room at each SRAM's pin face, where the pins of its control block crowd the middle of
 # the edge. With the plain halo, their wires overflowed the first row of cells beyond it.
-foreach inst [concat $frame_buffer $coefficients $states] {
-  set box [$inst getBBox]
-  set halo [dbu $macro_halo]
-  set face [dbu $pin_face_halo]
-  if {[$inst getOrient] eq "MX"} {
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] \
-      [expr {[$box yMax] + $face}]
-  } else {
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $face}] \
-      [expr {[$box xMax] + $halo}] [$box yMin]
+if {$pin_face_halo > 0} {
+  foreach inst [concat $frame_buffer $coefficients $states] {
+    set box [$inst getBBox]
+    set halo [dbu $macro_halo]
+    set face [dbu $pin_face_halo]
+    if {[$inst getOrient] eq "MX"} {
+      odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] \
+        [expr {[$box yMax] + $face}]
+    } else {
+      odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $face}] \
+        [expr {[$box xMax] + $halo}] [$box yMin]
+    }
   }
 }
 
 # Keep the gaps between the SRAMs of a row free for the wires between the bands, out to the halo
-# above and below them
+# above and below them where the pin faces are kept clear
+set gap_reach [expr {$pin_face_halo > 0 ? [dbu $macro_halo] : 0}]
 foreach pair [list [list $frame_buffer [lindex $coefficients 0]] [lrange $states 0 1]] {
   if {[llength $pair] < 2 || [lindex $pair 1] eq ""} {
     continue
   }
   set left [[lindex $pair 0] getBBox]
   set right [[lindex $pair 1] getBBox]
-  set halo [dbu $macro_halo]
-  odb::dbBlockage_create $block [$left xMax] [expr {[$left yMin] - $halo}] [$right xMin] \
-    [expr {[$left yMax] + $halo}]
+  odb::dbBlockage_create $block [$left xMax] [expr {[$left yMin] - $gap_reach}] [$right xMin] \
+    [expr {[$left yMax] + $gap_reach}]
 }
 
 # Drop row pieces narrower than a strap pitch, which can miss every TopMetal1 strap

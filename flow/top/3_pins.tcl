@@ -104,7 +104,7 @@ set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$east_bot
 set south_left [expr {$edge_strip + 2 * [microns [[[ord::get_db] findMaster $partition_master] getWidth]] + $channel_x}]
 set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_left-[expr {$die_width - $edge_strip}]
 
-# A derivative top takes release 1.0's places from the pin plan, the release the pin placer's
+# Take release 1.0's places from the pin plan, or let the pin placer choose them
 if {$pin_plan ne ""} {
   source $pin_plan
   foreach bterm [$block getBTerms] {

@@ -268,8 +268,9 @@ proc balance_partition_clock {quarter_clock_pin corner lag cell tolerance {estim
     puts [format "flow: %s top registers at %.3f ns, partition registers at %.3f, lag %.3f" $corner $top \
       $partition $gap]
     if {abs($gap - $lag) < $tolerance} {
-      puts "flow: [llength $inserted] clock delay buffers"
-      return [lmap inst $inserted {get_full_name $inst}]
+      set kept [lmap name $inserted {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}]
+      puts "flow: [llength $kept] clock delay buffers"
+      return $kept
     }
 
     # Take every root load but the quarter gate, or the quarter gate alone
@@ -290,14 +291,43 @@ proc balance_partition_clock {quarter_clock_pin corner lag cell tolerance {estim
       bypass_buffer [get_full_name $first]
       continue
     }
+
+    # Take out a delay buffer ahead of the quarter gate before delaying the rest. Once an earlier
+    # round has put the gate behind one, every root load leads to the partitions too, and the 4-tap
+    # top's routing stage delayed both sides for 40 rounds.
+    if {$gap > $lag && [llength $quarter_loads] == 0} {
+      set head [quarter_branch_head $quarter_clock_pin $port_net]
+      if {$head ne ""} {
+        bypass_buffer $head
+        continue
+      }
+    }
     set loads [expr {$gap > $lag ? $top_loads : $quarter_loads}]
     foreach load $loads {
       release_cell [get_full_name [$load instance]]
     }
-    lappend inserted [insert_buffer -buffer_cell $cell -load_pins $loads -load_pins_on_diff_nets \
-      -buffer_name clock_delay -net_name clock_delay]
+    lappend inserted [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads -load_pins_on_diff_nets \
+      -buffer_name clock_delay -net_name clock_delay]]
   }
   error "flow: partition clock lag not reached"
+}
+
+# The delay buffer on the clock port's net whose chain of delay buffers leads to the quarter gate,
+# or empty
+proc quarter_branch_head {quarter_clock_pin port_net} {
+  set block [ord::get_db_block]
+  set gate [$block findInst [string range $quarter_clock_pin 0 [expr {[string last / $quarter_clock_pin] - 1}]]]
+  set net [[$gate findITerm [file tail $quarter_clock_pin]] getNet]
+  set head ""
+  while {$net ne "NULL" && [$net getName] ne [$port_net getName]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay* [[$driver getInst] getName]]} {
+      return ""
+    }
+    set head [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $head
 }
 
 # Mean rising clock arrival at the registers of one clock

@@ -70,12 +70,12 @@ set track_pitch_y 0.42
 # the 120 um column beside the partitions carry the wires between the bands and from the
 # partitions' east pins; at 30 and 60 um global routing overflowed there. The bands are sized
 # for a density of 0.5, at which the halfband's paths kept their slack on the routes.
-# Cells keep 20 um from an SRAM's pin face, twice the halo, because the pins of its control
-# block crowd the middle of that edge and their wires need room to spread.
+# At 6 taps cells keep 20 um from an SRAM's pin face, twice the halo, because the pins of its
+# control block crowd the middle of that edge and their wires need room to spread (mk/flow.mk).
 set partition_halo 2.0
 set macro_halo 10.0
 set macro_gap 100.0
-set pin_face_halo 20.0
+set pin_face_halo [flow_env FLOW_PIN_FACE_HALO 0.0]
 set east_margin 120.0
 set cell_growth 1.15
 set place_density 0.50
@@ -163,10 +163,10 @@ set hold_margin 0.1
 # partition pin. Repair on the global routes goes round until 0.3 ns of setup stands, which the
 # halfband lost again to detailed routing and extraction. Decap of 20 pF stands where the grid
 # sags, the cells taken at about 28 and 14 fF by their gate area. Detailed routing waits for setup
-# within 0.1 ns. On the global routes each logic gate keeps its load within 0.5 ns of its drive
-# resistance (0.4 ns with the repair's margin), which buffers the long nets that weak gates drive
-# round the state memories.
-set gate_load_time 0.5
+# within 0.1 ns. At 6 taps each logic gate keeps its load within 0.5 ns of its drive resistance on
+# the global routes (0.4 ns with the repair's margin), which buffers the long nets that weak gates
+# drive round the state memories (mk/flow.mk).
+set gate_load_time [flow_env FLOW_GATE_LOAD_TIME 0.0]
 set route_layer_adjustments {Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 set antenna_diode sg13g2_antennanp
 set diode_offset 4.0
