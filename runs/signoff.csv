@@ -23,7 +23,7 @@ fca_top,exceptions,11
 fca_top,hold_slack_ns,0.075529
 fca_top,max_delays_ns,22.221
 fca_top,period_ns,7.407
-fca_top,power_mw,80.1794
+fca_top,power_mw,82.4255
 fca_top,setup_slack_ns,0.227239
 fca_top,synth_cells,26676
 fca_top,timed_endpoints,29314
@@ -31,16 +31,16 @@ fca_top,wire_length_um,1.80172e+06
 fca_top-taps6,bench_cycles,31558
 fca_top-taps6,bench_frame_latency_cycles,162
 fca_top-taps6,bench_output_samples_per_cycle,1
-fca_top-taps6,cell_area_um2,629107
+fca_top-taps6,cell_area_um2,630520
 fca_top-taps6,core_area_um2,9.94873e+06
 fca_top-taps6,die_area_um2,1.00056e+07
 fca_top-taps6,excepted_endpoints,190
 fca_top-taps6,exceptions,11
-fca_top-taps6,hold_slack_ns,0.079782
+fca_top-taps6,hold_slack_ns,0.060565
 fca_top-taps6,max_delays_ns,22.221
 fca_top-taps6,period_ns,7.407
-fca_top-taps6,power_mw,91.8655
-fca_top-taps6,setup_slack_ns,0.139807
+fca_top-taps6,power_mw,95.0119
+fca_top-taps6,setup_slack_ns,0.296962
 fca_top-taps6,synth_cells,29730
 fca_top-taps6,timed_endpoints,30514
-fca_top-taps6,wire_length_um,2.11405e+06
+fca_top-taps6,wire_length_um,2.11351e+06
