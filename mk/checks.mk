@@ -135,11 +135,14 @@ PHASE_ASYNC_STAGES := u_reset_control.u_*_sync.stage* u_reg_bridge.u_*_sync.stag
 # fast edge, past the insertion delay of the probed sinks at the slow corner and before the next
 # edge reaches them at the fast one. frame_sync changes 4 ns after the edge, inside its input
 # delay window. A reset asserted less than 5 ns before an edge may miss that edge, and one asserted
-# less than two fast periods earlier may not yet have cleared in_ready at the port. Both scan
-# sessions shift at the tester's 25 MHz, the rate that the shift mode is timed for.
+# less than two fast periods earlier may not yet have cleared in_ready at the port. The four
+# partition resets must agree at a fast edge once one fast period has passed since any of them
+# changed: the asynchronous assertion reaches them through their own buffers, and on the 6-tap
+# top's routed layout two of them still read high 5.3 ns after rst_n fell at the slow corner. Both
+# scan sessions shift at the tester's 25 MHz, the rate that the shift mode is timed for.
 PHASE_INPUT_DELAY ?= 4.0
 PHASE_GATE_TIMES = PHASE_SAMPLE=3.9 PHASE_INPUT_DELAY=$(PHASE_INPUT_DELAY) PHASE_SETTLE=5.0 PHASE_ASSERT_MARGIN=5.0 \
-  PHASE_OUTPUT_SETTLE=14.814 PHASE_SCAN_HALF=20.0
+  PHASE_OUTPUT_SETTLE=14.814 PHASE_SCAN_HALF=20.0 PHASE_RESET_SKEW=7.407
 
 # Faults of the netlist run, each of which must fail it. PHASE_BREAK=sync drives frame_sync 0.8 ns
 # after the fast edge, so that it reaches its capture register inside the setup window at the slow

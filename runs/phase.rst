@@ -222,6 +222,29 @@ reset had grown with the settle time. The pulse now ends at its nominal
 length, so the 40 ns minimum is run on the netlists too, and the results
 above are from the runs after both changes.
 
+Partition resets in flight
+--------------------------
+
+On the 6-tap top's layout of this release the slow run failed twice on
+the comparison of the four partitions' ``rst_n`` pins, each time a fast
+edge after a one-period ``rst_n`` pulse:
+
+.. code-block:: text
+
+   phase test: rst_n asserted at 1284975.3 ns
+   phase test: rst_reg_n asserted at 1284979.0 ns
+     mismatch at 1284980.6 ns: partition resets differ (0101)
+
+The assertion reaches the partitions through the fast reset synchronizer,
+the ``running`` register's reset and the buffers of ``partition_rst_n``,
+and at the slow corner partitions 0 and 2 still read high 5.3 ns after the
+port fell, while 1 and 3 had gone low. The bench compared the four pins at
+every fast edge with no allowance, so any skew between them failed it when
+an edge fell inside it. The comparison now waits one fast period after any
+of the four pins changed (``PHASE_RESET_SKEW`` of 7.407 ns in the netlist
+runs, 0 on the RTL): four pins that still differ then fail it, and so does a
+skew of two periods or more. The RTL run is unchanged by it.
+
 Faults
 ------
 

@@ -30,6 +30,10 @@
 `define PHASE_OUTPUT_SETTLE 0.0
 `endif
 
+`ifndef PHASE_RESET_SKEW
+`define PHASE_RESET_SKEW 0.0
+`endif
+
 // Half period of the fast clock in the second scan session
 `ifndef PHASE_SCAN_HALF
 `define PHASE_SCAN_HALF 3.7035
@@ -67,6 +71,7 @@ module phase_tb;
   localparam real SETTLE = `PHASE_SETTLE;
   localparam real ASSERT_MARGIN = `PHASE_ASSERT_MARGIN;
   localparam real OUTPUT_SETTLE = `PHASE_OUTPUT_SETTLE;
+  localparam real RESET_SKEW = `PHASE_RESET_SKEW;
   localparam real REGISTER_INPUT_DELAY = 10.0;
   localparam logic [31:0] ID_VALUE = 32'h46434131;
 
@@ -236,6 +241,12 @@ module phase_tb;
 
   always @(negedge dut.u_partition0.rst_n) partition_reset_fall = $realtime;
 
+  // The four partition resets may change up to RESET_SKEW apart at the gates
+  realtime partition_reset_change = 0;
+
+  always @(dut.u_partition0.rst_n or dut.u_partition1.rst_n or dut.u_partition2.rst_n or dut.u_partition3.rst_n)
+    partition_reset_change = $realtime;
+
   // Registered outputs are read at the port edge, where they still hold what the edge before launched
   bit  phase_check_due = 0;
   bit  phase_expected = 0;
@@ -269,7 +280,7 @@ module phase_tb;
     if (phase_check_due && !scan_now && rst_n && reset_fall < phase_time - SETTLE && in_phase_before[0] !== phase_expected)
       fail($sformatf("in_phase %b after the quarter edge at e0+%0d", in_phase_before[0], phase_edge));
     phase_check_due = 0;
-    if (!scan_now && partition_resets !== {4{partition_reset_before}})
+    if (!scan_now && partition_resets !== {4{partition_reset_before}} && partition_reset_change <= edge_time - RESET_SKEW)
       fail($sformatf("partition resets differ (%b)", partition_resets));
 
     #(SAMPLE);
