@@ -55,13 +55,14 @@ if {[llength $partitions] != 4} {
 }
 puts "timing: linked fca_top with [llength [get_cells -hierarchical *]] instances, partitions $partitions"
 
-# Annotate each copy with the partition's extracted parasitics
-# Scale the capacitance for the corner, as the layout flow's timing does
+# Annotate each copy with the partition's extracted parasitics as its own flow and timing views
+# read them, unscaled, and the top's with the capacitance scaled for the corner as the top's flow
+# reads it. Scaled in the partitions too, flat timing read a shift path inside a partition 1.1 ns
+# worse than the partition's views, which were written on the unscaled file.
 source flow/top/parasitics.tcl
 set partition_spef [setting TIMING_PARTITION_SPEF]
-set partition_scaled [scaled_spef $partition_spef $corner $output_dir]
 foreach partition $partitions {
-  read_spef -path $partition $partition_scaled
+  read_spef -path $partition $partition_spef
 }
 if {$top_spef ne ""} {
   read_spef [scaled_spef $top_spef $corner $output_dir]
