@@ -101,8 +101,8 @@ resistance is not the cause.
 
 ``flow/top/parasitics.tcl`` now scales the extracted capacitance by 1.12 at
 the slow corner and by 0.84 at the fast one, for the flow's own timing
-(``11_finish``, ``12_eco``, ``13_views``, ``14_handoff``) and for flat
-timing. Sign-off's capacitance then lies 3% below the flow's at the slow
+(``11_finish``, ``12_eco``, ``13_views``, ``14_handoff``) and for the
+top's file in flat timing. Sign-off's capacitance then lies 3% below the flow's at the slow
 corner and 1% above it at the fast corner (median of the top's nets on the
 20 worst hold paths, 0.935 to 1.065), so setup and hold both read a little
 worse in the flow. On the final layouts below, the 20 worst setup paths of
@@ -335,7 +335,9 @@ What failed or was not checked
 * The 4-tap top keeps release 1.1's layout, with its one global-route edge
   over capacity, as above.
 * The partition's flow still times and writes its views on its unscaled
-  extraction, and ``scripts/handoff_sdc.tcl``, ``handoff_insertion.tcl``,
+  extraction, and flat timing reads the partition's file unscaled to match
+  (scaled, it read a shift path inside a partition 1.1 ns below the
+  partition's views, and the hand-off check failed them), and ``scripts/handoff_sdc.tcl``, ``handoff_insertion.tcl``,
   ``handoff_sdc_check.tcl`` and ``state_loop.tcl`` read the top's SPEF
   unscaled. None of these was changed or run here.
 * The checks that this record leaves out on the final layouts (the own
