@@ -61,11 +61,13 @@ signoff:
 signoff-partition:
 	signoff run signoff/fca_partition.toml $(SIGNOFF_FLAGS)
 
-# A top's own checks run whatever the sign-off command finds, and either one fails the target
+# A top's own checks run whatever the sign-off command finds, and either one fails the target.
+# They run in their listed order, one at a time: the hand-off table reads the clock report, and
+# with the parent's job slots it ran first and failed.
 signoff-top-4:
 	@status=0; signoff run signoff/fca_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) TAPS=4 $(TOP_OWN_CHECKS) || status=1; exit $$status
+	  $(MAKE) -j1 TAPS=4 $(TOP_OWN_CHECKS) || status=1; exit $$status
 
 signoff-top-6:
 	@status=0; signoff run signoff/fca_top.toml -D variant=-taps6 $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) TAPS=6 $(TOP_OWN_CHECKS) || status=1; exit $$status
+	  $(MAKE) -j1 TAPS=6 $(TOP_OWN_CHECKS) || status=1; exit $$status
