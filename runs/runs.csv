@@ -39,3 +39,7 @@ eco_taps6,fca_top-taps6,628908d,signoff_record,+0.140,0.000,+0.080,2,0,629107,ru
 release_1_1,fca_partition,3d325de,signoff,+0.447,0.000,+0.091,0,0,609402,runs/release_1_1.rst
 release_1_1,fca_top,3d325de,signoff,+0.227,0.000,+0.076,1,0,5443864,runs/release_1_1.rst
 release_1_1,fca_top-taps6,3d325de,signoff,+0.140,0.000,+0.080,2,0,5594023,runs/release_1_1.rst
+margin_taps6,fca_top-taps6,75e05d9,signoff_record,+0.297,0.000,+0.061,0,0,5595436,runs/taps6_margin.rst
+release_1_2,fca_partition,3b8147c,signoff,+0.447,0.000,+0.091,0,0,609402,runs/release_1_2.rst
+release_1_2,fca_top,3b8147c,signoff,+0.227,0.000,+0.076,1,0,5443864,runs/release_1_2.rst
+release_1_2,fca_top-taps6,3b8147c,signoff,+0.297,0.000,+0.061,0,0,5595436,runs/release_1_2.rst
