@@ -25,6 +25,9 @@ endef
 PNR         ?= laypnr
 PNR_THREADS ?= 4
 PNR_RUN      = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+# Global routing keeps every wire on its track. Left free, the router puts Metal4's wires off
+# their tracks once the last edges won't clear, and ends with them over capacity.
+PNR_GLOBAL_ROUTE_OPTIONS ?= -keep_to_tracks
 
 # Simulator, four-state runs and the Verilator bench
 # A run is $(SIM_RUN) $(SIM_TOP) TOP $(SIM_SEED) N $(SIM_DEFINE)NAME FILES, with
