@@ -83,7 +83,12 @@ gds-partition: $(BUILD)/partition/final.gds
 # session
 TOP_VIEWS := $(foreach corner,slow typ fast,$(TOP_DIR)/reports/13_views_$(corner).clock_slack.rpt)
 $(eval $(call flow_stage,top,9_cts,8_place,$(TOP_DIR)/9_cts.odb))
-$(eval $(call flow_stage,top,10_route,9_cts,$(TOP_DIR)/10_route.odb))
+# The 4-tap top's global routes keep their wires on the tracks (tools/tools.mk), which clears the
+# one edge below its upper state memory that went over capacity. The 6-tap top's cleared pin faces
+# keep its routes within capacity without that, and on the tracks alone its state memories' read
+# nets over the memory took detours and lost 0.225 ns of setup at sign-off.
+ROUTE_ENV_top := $(if $(VARIANT),,FLOW_GLOBAL_ROUTE_OPTIONS="$(PNR_GLOBAL_ROUTE_OPTIONS)")
+$(eval $(call flow_stage,top,10_route,9_cts,$(TOP_DIR)/10_route.odb,,$(ROUTE_ENV_top)))
 $(eval $(call flow_stage,top,11_finish,10_route,$(TOP_DIR)/11_finish.odb))
 $(eval $(call flow_stage,top,12_eco,11_finish,$(TOP_DIR)/12_eco.odb))
 $(eval $(call flow_stage,top,12_hold,12_eco,$(TOP_DIR)/12_hold.odb))

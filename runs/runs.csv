@@ -43,3 +43,5 @@ margin_taps6,fca_top-taps6,75e05d9,signoff_record,+0.297,0.000,+0.061,0,0,559543
 release_1_2,fca_partition,3b8147c,signoff,+0.447,0.000,+0.091,0,0,609402,runs/release_1_2.rst
 release_1_2,fca_top,3b8147c,signoff,+0.227,0.000,+0.076,1,0,5443864,runs/release_1_2.rst
 release_1_2,fca_top-taps6,3b8147c,signoff,+0.297,0.000,+0.061,0,0,5595436,runs/release_1_2.rst
+route_top_5,fca_top,cedf9db,trial_signoff_slack,+0.337,,+0.090,0,0,579948,runs/route_top_5.rst
+route_top_5_tracks,fca_top-taps6,cedf9db,trial_signoff_slack,+0.072,,+0.083,0,0,,runs/route_top_5.rst

@@ -15,19 +15,19 @@ fca_partition,wire_length_um,865736
 fca_top,bench_cycles,31558
 fca_top,bench_frame_latency_cycles,162
 fca_top,bench_output_samples_per_cycle,1
-fca_top,cell_area_um2,579926
+fca_top,cell_area_um2,579948
 fca_top,core_area_um2,9.94873e+06
 fca_top,die_area_um2,1.00056e+07
 fca_top,excepted_endpoints,190
 fca_top,exceptions,11
-fca_top,hold_slack_ns,0.075529
+fca_top,hold_slack_ns,0.09021
 fca_top,max_delays_ns,22.221
 fca_top,period_ns,7.407
-fca_top,power_mw,82.4255
-fca_top,setup_slack_ns,0.227239
+fca_top,power_mw,82.4224
+fca_top,setup_slack_ns,0.337246
 fca_top,synth_cells,26676
 fca_top,timed_endpoints,29314
-fca_top,wire_length_um,1.80172e+06
+fca_top,wire_length_um,1.80006e+06
 fca_top-taps6,bench_cycles,31558
 fca_top-taps6,bench_frame_latency_cycles,162
 fca_top-taps6,bench_output_samples_per_cycle,1

@@ -12,11 +12,17 @@ load_design 9_cts
 place_partition_diodes $antenna_diode $diode_offset
 detailed_placement
 
-# Route globally, with less room on the crowded lower layers
+# Route globally, with less room on the crowded lower layers. The congestion report is written
+# only once a route of this session has left gcell edges over capacity, so an earlier run's report
+# goes first. The router's own options come from the environment (mk/flow.mk): at 4 taps, routes
+# whose upper wires were let off their tracks left one edge below a state memory's pin face a
+# track over capacity into detailed routing, and routes kept on their tracks clear it.
+set global_route_options [flow_env FLOW_GLOBAL_ROUTE_OPTIONS ""]
+file delete -force [report_file 10_route congestion]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file [report_file 10_route congestion]
+global_route {*}$global_route_options -congestion_report_file [report_file 10_route congestion]
 estimate_parasitics -global_routing
 read_constraints
 report_clock_slack 10_route_global
@@ -68,7 +74,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
-  global_route -end_incremental -congestion_report_file [report_file 10_route congestion]
+  global_route -end_incremental {*}$global_route_options -congestion_report_file [report_file 10_route congestion]
   estimate_parasitics -global_routing
   report_clock_slack 10_route_round$round
   report_clock_slack 10_route_round$round min
