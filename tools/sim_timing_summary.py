@@ -23,17 +23,22 @@ log = open(arguments.log, errors="replace").read()
 sdf_pattern = re.compile(
     r"^\[sdf\] (\S+) \((\w+), scope (\S+)\): cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\); "
     r"IOPATH (\d+) \((\d+) applied\); INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\); "
-    r"TIMINGCHECK (\d+) \((\d+) applied\);.*?parse errors (\d+);", re.M)
+    r"TIMINGCHECK (\d+) \((\d+) applied\); empty selected delval components (\d+);.*?parse errors (\d+);", re.M)
 scopes = 0
 for match in sdf_pattern.finditer(log):
     (sdf, field, scope, cells_matched, cells, not_found, mismatched, paths, paths_applied, wires, wires_applied,
-     unresolved, checks, checks_applied, parse_errors) = match.groups()
+     unresolved, checks, checks_applied, empty, parse_errors) = match.groups()
     scopes += 1
     print(f"timing: {scope} from {sdf} ({field.lower()}): cells {cells_matched}/{cells}, "
           f"paths {paths_applied}/{paths}, wires {wires_applied}/{wires} ({unresolved} unresolved), "
-          f"checks {checks_applied}/{checks}, parse errors {parse_errors}")
+          f"checks {checks_applied}/{checks}, empty values in the field {empty}, parse errors {parse_errors}")
     if int(not_found) or int(mismatched) or int(parse_errors) or paths_applied != paths or cells_matched != cells:
         failures.append(f"incomplete annotation of {scope}")
+    # A field left empty in the SDF gives no delay. A run of the right field leaves about one empty
+    # value per register (4,636 at the 4-tap top); the empty typical field of a min::max SDF left
+    # 493,322 at the top, and the run had next to no delays.
+    if int(empty) > int(cells):
+        failures.append(f"{scope}: {empty} empty values in the {field.lower()} field, more than its {cells} cells")
 warnings = re.findall(r"^poppy: warning: (.*)$", log, re.M)
 print(f"timing: {len(warnings)} simulator warnings")
 for warning in warnings[:12]:
