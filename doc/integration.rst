@@ -651,7 +651,7 @@ Open items
 * The partition's view gives its tied output ``cfg_fwd_addr[8]`` no arc. The
   top's SDC states the constant on ``u_partition0`` and ``u_partition2``.
 * The phase test runs on the routed netlists of both tops with the delays
-  of the slow and fast corners. It counts apart the timing-check
+  of the slow, typical and fast corners. It counts apart the timing-check
   violations in the first two fast periods after a reset asserts, and the
   synchronizer stages that sample an asynchronous input run without timing
   checks (``runs/phase.rst``).

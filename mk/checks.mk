@@ -121,9 +121,10 @@ phase: $(CHECK_RTL) tests/phase/phase_tb.sv
 # checks set X on a violation, and a violation after the first reset fails the run unless it falls
 # in a reset's assertion window.
 PHASE_HANDOFF_DIR ?= $(BUILD)/handoff$(VARIANT)
-PHASE_CORNERS ?= slow fast
+PHASE_CORNERS ?= slow typ fast
 PHASE_SDF_DIR := $(CHECKS_DIR)/sdf
 PHASE_SDF_FIELD_slow := max
+PHASE_SDF_FIELD_typ := max
 PHASE_SDF_FIELD_fast := min
 PHASE_PARTITIONS := u_partition0 u_partition1 u_partition2 u_partition3
 PHASE_TOP_NETLIST := $(PHASE_HANDOFF_DIR)/fca_top/fca_top.v

@@ -6,8 +6,9 @@ against ``frame_sync`` after every reset and every resync, that a pulse on
 ``rst_reg_n`` alone leaves them on their phase, and that both divider gates
 pass every fast edge in scan mode. It runs on the RTL (``make phase``) and
 on the routed netlists of the hand-off with the delays of the final
-extraction (``make phase-gates``, once at the slow and once at the fast
-corner). ``make checks`` runs both, so ``make signoff`` runs the netlist
+extraction (``make phase-gates``, once at each of the slow, typical and
+fast corners; the typical corner since release 1.2's last run, section
+Typical corner). ``make checks`` runs both, so ``make signoff`` runs the netlist
 test on the 4-tap and the 6-tap top.
 
 The runs below are of the RTL of commit ``f140425`` with the bench of this
@@ -330,6 +331,41 @@ with four simulator threads, as ``make signoff`` does, so ``make signoff``
 spends about 16 minutes on the two tops. No run took more than 0.9 GB. The
 late sync fault ran 9 min 5 s, because its unknown values spread.
 
+Typical corner
+--------------
+
+``make phase-gates-typ`` runs the same test with the delays of the typical
+corner, from an SDF that ``scripts/write_sdf.tcl`` writes with the typical
+Liberty of the cells and memories and the partition's typical view. Its
+triplets are ``(min::max)``, so the run takes the max field. A first run
+took the empty typical field, ran with next to no delays and ended at the
+15-minute time-out; the timing summary now fails a scope with more empty
+values in its field than cells (``tools/README.rst``).
+
+The runs below are of commit ``fde35de`` with this change in the working
+tree, on the final layouts that it builds (the 4-tap top routed on its
+tracks, ``runs/route_top_5.rst``, and the 6-tap top of release 1.2). Both
+passed, with every section's counts equal to those of the other corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Result
+     - Violations before judging, in reset windows, elsewhere
+     - Latest after an assertion
+     - Wall time
+   * - 4 taps
+     - pass
+     - 811, 840, 0
+     - 6.605 ns
+     - 3 min 29 s
+   * - 6 taps
+     - pass
+     - 227, 2,196, 0
+     - 6.644 ns
+     - 4 min 0 s
+
 Shift and the filter's assertions
 ---------------------------------
 
@@ -356,4 +392,5 @@ What is not covered
   checked here (the scan shift check does that).
 * The filter's two state order assertions are off while ``scan_en`` is
   high. No ``rst_n`` pulse is shorter than the minimum.
-* The typical corner is not run.
+* The typical corner runs on the max field of its SDF, whose typical field
+  is empty; no min-field run is made there.
