@@ -456,14 +456,18 @@ arrival of ``clk_fast``. ``fca_top_shift.sdc`` names a register of the top,
 because the partitions are timing models on the hand-off files, while flat
 timing also counts the partitions' registers, which are clocked later. A
 path from or to a top port therefore reads better on the views than in flat
-timing, by 0.13 to 0.14 ns at the fast corner for the 4-tap top (hold of
-``out_valid``, setup from ``in_sample[0]``) and by 0.03 ns for the 6-tap
-top. A path between the top's registers reads up to 0.01 ns better on the
-views where one of its nets also drives a partition input, because the view
-lumps that input into one pin capacitance. Paths inside a partition read
-the same. The hand-off timing report (section Shift timing on the hand-off
-views) gives these figures for each top, from the layouts of commit
-``f140425``.
+timing: flat timing's worst fast-corner setup path from a port reads
+0.125 ns better on the views for the 4-tap top (from ``in_sample[2]``) and
+0.087 ns for the 6-tap top (from ``in_sample[0]``), and a port path that is
+not flat timing's worst can differ more (0.154 ns on the hold of
+``out_valid`` in the 4-tap layout of commit ``3b8147c``). A path between
+the top's registers reads up to 0.032 ns better on the views at the fast
+corner (0.018 ns at 4 taps). Where such a net also drives a partition
+input, the views lump that input into one pin capacitance; for the 6-tap
+top's path into a state memory's address the cause was not traced. Paths
+inside a partition read the same. The hand-off timing report (section
+Shift timing on the hand-off views) gives these figures for each top, from
+the layouts of commit ``74f6422``.
 
 A Liberty view keeps an exception only where it is given with ``-from``
 alone. Those given with ``-to`` in ``constraints/fca_top.sdc`` are left out,
@@ -534,7 +538,8 @@ on any fault:
   difference.
 
 For the 6-tap top (``make handoff-check TAPS=6``) the check first compares
-its LEF with release 1.0's, as the next section describes.
+its LEF with the 4-tap top's, whose pins are release 1.0's, as the next
+section describes.
 
 ``make handoff-check HANDOFF_CHECK_BREAK=lef`` runs the same checks on a
 copy whose top LEF has ``clk`` moved to the west edge, and
@@ -580,23 +585,23 @@ both tops, except what the table below lists.
      - 0 and 1. Words 2 and 3 read as zero and ignore writes
      - 0 to 2. Word 3 is stored but not used
    * - insertion delay of ``clk`` at the top's sinks, slow corner
-     - 1.361 to 1.850 ns
-     - 1.559 to 2.037 ns
+     - 1.609 to 1.979 ns
+     - 1.833 to 2.048 ns
    * - insertion delay of ``clk`` at the partition sinks, slow corner
-     - 1.827 to 2.161 ns
-     - 1.811 to 2.136 ns
+     - 2.063 to 2.244 ns
+     - 2.090 to 2.352 ns
    * - insertion delay of ``clk_reg``, slow corner
-     - 1.498 to 1.703 ns
-     - 1.622 to 1.842 ns
+     - 1.833 to 1.853 ns
+     - 1.938 to 1.949 ns
    * - worst setup and hold slack of the top at sign-off
-     - +0.227 ns and +0.076 ns
-     - +0.140 ns and +0.080 ns
+     - +0.337 ns and +0.090 ns
+     - +0.297 ns and +0.061 ns
    * - power in the workload, partitions included
-     - 80.18 mW
-     - 91.87 mW
+     - 82.42 mW
+     - 95.01 mW
    * - static drop at the top
-     - 0.167%
-     - 0.201%
+     - 0.171%
+     - 0.188%
    * - lengths of the top's scan chains (``scan_in[15:8]``)
      - as in section Scan
      - 587, 587, 586, 729, 729, 729, 729 and 90 flops (4 taps: 544, 544, 544, 729, 729, 729, 727 and 90)
@@ -605,8 +610,10 @@ both tops, except what the table below lists.
      - ``build/handoff-taps6``, ``runs/handoff-taps6.rst``
 
 The figures of both tops are those of the release run, ``make signoff``
-of commit ``3d325de`` (``runs/release_1_1.rst``), in which the 4-tap top
-gave the figures of release 1.0 again. Before you use the 6-tap top's feeder output, write
+of commit ``74f6422`` (``runs/release_1_2.rst``), with the top's
+extraction scaled by corner; insertion delays are from ``make
+clock-report`` in func and shift. The 4-tap top's routes changed in
+release 1.2 (``runs/route_top_5.rst``); its pins and outline did not. Before you use the 6-tap top's feeder output, write
 coefficient words 0 to 2 of every branch, 192 words in all. The filter has
 the same pipeline at every tap count, so the frame latency is the same. The
 feeder bench checks it at 4 to 8 taps (feeder chapter, section Latency).
@@ -620,10 +627,10 @@ antenna figures follow the routing inside the block.
 
 ``make handoff-check TAPS=6`` shows that the two abstracts agree. Before its
 other checks it compares ``build/handoff-taps6/fca_top/fca_top.lef`` with
-release 1.0's ``build/handoff/fca_top/fca_top.lef`` and fails on any
-difference:
+the 4-tap top's ``build/handoff/fca_top/fca_top.lef``, whose outline and
+pins are release 1.0's, and fails on any difference:
 
-* the release's LEF must have the digest that ``runs/handoff.rst`` lists,
+* the 4-tap LEF must have the digest that ``runs/handoff.rst`` lists,
   so that the comparison is made against the released abstract,
 * the macro name and size must be equal,
 * every pin of either LEF must be in the other, supply pins included,
@@ -631,9 +638,10 @@ difference:
   and have the same layers and rectangles, to the LEF's database unit of
   1 nm.
 
-The pins' antenna figures and the obstructions are not compared. If the
-release's LEF is missing, make first writes it from release 1.0's layout,
-and it never rewrites one that is there.
+The pins' antenna figures and the obstructions are not compared; the 4-tap
+top's antenna figures changed in release 1.2, whose routes inside the block
+differ from release 1.0's. If the 4-tap LEF is missing, make first writes it
+from the 4-tap layout, and it never rewrites one that is there.
 
 Open items
 ----------
@@ -645,7 +653,7 @@ Open items
 * The Liberty views leave out path exceptions that are given with
   ``-through`` or ``-to`` (section Timing views by mode), so a model can be
   tighter than the block.
-* In shift a path from or to a top port reads up to 0.14 ns better on the
+* In shift a path from or to a top port reads up to 0.154 ns better on the
   views than in flat timing, because ``fca_top_shift.sdc`` counts the port
   budgets from a register of the top alone (section Timing views by mode).
 * The partition's view gives its tied output ``cfg_fwd_addr[8]`` no arc. The

@@ -346,6 +346,9 @@ The runs below are of commit ``fde35de`` with this change in the working
 tree, on the final layouts that it builds (the 4-tap top routed on its
 tracks, ``runs/route_top_5.rst``, and the 6-tap top of release 1.2). Both
 passed, with every section's counts equal to those of the other corners.
+The release run of commit ``74f6422`` (``runs/release_1_2.rst``) ran all
+three corners on both tops and gave the same figures at the typical
+corner.
 
 .. list-table::
    :header-rows: 1

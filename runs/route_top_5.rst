@@ -105,6 +105,15 @@ its own. The 4-tap row of the router's default is the release 1.2 run of
 commit ``3b8147c``; the other sign-off figures come from the ``slack`` and
 ``electrical`` checks of the trials (both passed on every layout). The
 6-tap top with the router's default rebuilt release 1.2's DEF byte for byte.
+The release run of commit ``74f6422`` gave the trials' sign-off figures
+for both tops again.
+
+The 4-tap top's pins did not move. ``scripts/handoff_check.py --release``,
+run by hand on the trial's hand-off with the abstract of commit ``af8236a``'s
+build (digest ``8c58fea49f2161c4``, as that commit's ``runs/handoff.rst``
+lists it), found the same macro size and all 273 pins with the same
+direction, use, edge, layers and rectangles. The abstract's pin antenna
+figures changed with the routes.
 
 What this record leaves out
 ---------------------------

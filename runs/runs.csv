@@ -45,3 +45,9 @@ release_1_2,fca_top,3b8147c,signoff,+0.227,0.000,+0.076,1,0,5443864,runs/release
 release_1_2,fca_top-taps6,3b8147c,signoff,+0.297,0.000,+0.061,0,0,5595436,runs/release_1_2.rst
 route_top_5,fca_top,cedf9db,trial_signoff_slack,+0.337,,+0.090,0,0,579948,runs/route_top_5.rst
 route_top_5_tracks,fca_top-taps6,cedf9db,trial_signoff_slack,+0.072,,+0.083,0,0,,runs/route_top_5.rst
+release_1_2_af8236a,fca_partition,af8236a,signoff,+0.447,0.000,+0.091,0,0,609402,runs/release_1_2.rst
+release_1_2_af8236a,fca_top,af8236a,signoff,+0.227,0.000,+0.076,1,0,5443864,runs/release_1_2.rst
+release_1_2_af8236a,fca_top-taps6,af8236a,signoff,+0.297,0.000,+0.061,0,0,5595436,runs/release_1_2.rst
+release_1_2_74f6422,fca_partition,74f6422,signoff,+0.447,0.000,+0.091,0,0,609402,runs/release_1_2.rst
+release_1_2_74f6422,fca_top,74f6422,signoff,+0.337,0.000,+0.090,0,0,5443885,runs/release_1_2.rst
+release_1_2_74f6422,fca_top-taps6,74f6422,signoff,+0.297,0.000,+0.061,0,0,5595436,runs/release_1_2.rst

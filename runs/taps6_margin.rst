@@ -333,7 +333,9 @@ What failed or was not checked
   routes gave -0.017 ns on this path, so more margin there does not help.
   The hold ECO above mends it on the extracted layout.
 * The 4-tap top keeps release 1.1's layout, with its one global-route edge
-  over capacity, as above.
+  over capacity, as above. A later change keeps that top's global routes on
+  their tracks, which clears the edge without moving its pins or placement
+  (``runs/route_top_5.rst``).
 * The partition's flow still times and writes its views on its unscaled
   extraction, and flat timing reads the partition's file unscaled to match
   (scaled, it read a shift path inside a partition 1.1 ns below the
