@@ -480,6 +480,25 @@ or after a flush is the first accepted frame that meets these conditions.
 After a flush that is the first frame whose ``fft_in_first`` falls after
 the ``flush_half`` cycle.
 
+Spectral inversion
+------------------
+
+The spectral-inversion build (``fca_top-invert``) mirrors the feeder
+spectrum for frequency plans that need it. CONTROL.INVERT_Q is sampled once
+for each frame, in half cycle ``f+75`` together with ``coef_loaded``. When
+the sample is high, every one of the frame's 128 output samples carries
+
+``out_q = min(-z_q, 8191)``
+
+where ``z_q`` is the Q sample of section Output, so -8192 gives +8191.
+``out_i`` is unchanged, and samples with ``out_valid`` low stay zero. A
+frame is sent wholly one way, because the flag changes only between the
+last sample of one frame and the first of the next. The latency (186 fast
+cycles from half cycle ``f``, 162 from the frame's last write) and the
+throughput of one sample per fast cycle are the same as without the
+inversion. A restart drops the sampled flag as it drops the
+coefficients-loaded sample, and ``rst_n`` clears INVERT_Q.
+
 Flush
 -----
 

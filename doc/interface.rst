@@ -177,7 +177,8 @@ to an unmapped address, which reads 0 and ignores writes.
      - RW
      - 0
      - [0] ``coef_loaded``, set by software once the coefficients are
-       written. Other bits read 0.
+       written. [1] INVERT_Q, the feeder output carries Q negated (feeder
+       data path chapter, section Spectral inversion). Other bits read 0.
    * - 0x002
      - STATUS
      - RO, W1C
@@ -211,6 +212,10 @@ to an unmapped address, which reads 0 and ignores writes.
      - partition's
      - partition p = addr[10:9] (row p[1], column p[0]). addr[7:0] selects
        the partition's local register, and addr[8] is ignored.
+
+INVERT_Q exists only in the spectral-inversion build of the 6-tap top
+(``fca_top-invert``, made by ECO on the 6-tap layout). In ``fca_top`` and
+``fca_top-taps6`` bit 1 reads 0 and a write to it is ignored.
 
 CONTROL and STATUS are cleared by ``rst_n``. The COEF words are stored in
 SRAM and keep their contents through both resets. A partition access goes
@@ -315,6 +320,11 @@ Collisions and special cases
      - The feeder samples it once for each frame (feeder data path chapter,
        section Output). Until a frame sees it set, ``out_valid`` is low and
        ``out_i`` and ``out_q`` are 0.
+   * - CONTROL.INVERT_Q set or cleared during a frame
+     - Sampled in the same half cycle as ``coef_loaded``, so every frame is
+       sent wholly inverted or wholly plain (feeder data path chapter,
+       section Spectral inversion). A write whose register update is seen
+       in half cycle ``f+75`` applies to that frame.
    * - ``frame_sync`` in phase
      - Nothing changes anywhere. No flush, no ``slot_sync``, no flag.
    * - ``frame_sync`` out of phase
