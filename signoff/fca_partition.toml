@@ -1,5 +1,5 @@
 # fca_partition: one hardened beam partition
-include = ["signoff/fca_partition.limits.toml", "signoff/fca_partition.faults.toml"]
+include = ["signoff/fca_partition.limits.toml", "signoff/fca_partition.faults.toml", "signoff/kit_liberty.toml"]
 design = "designs/fca_partition.json"
 
 [files]
@@ -7,12 +7,14 @@ synth = "build/synth/fca_partition/synth.v"
 def = "build/partition/final.def"
 gds = "build/partition/final.gds"
 
-# Kit memories
+# Kit memories, with the kit's Liberty
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Modes, one file switched by SIGNOFF_MODE
 [[mode]]
