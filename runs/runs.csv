@@ -51,3 +51,6 @@ release_1_2_af8236a,fca_top-taps6,af8236a,signoff,+0.297,0.000,+0.061,0,0,559543
 release_1_2_74f6422,fca_partition,74f6422,signoff,+0.447,0.000,+0.091,0,0,609402,runs/release_1_2.rst
 release_1_2_74f6422,fca_top,74f6422,signoff,+0.337,0.000,+0.090,0,0,5443885,runs/release_1_2.rst
 release_1_2_74f6422,fca_top-taps6,74f6422,signoff,+0.297,0.000,+0.061,0,0,5595436,runs/release_1_2.rst
+kit_liberty_74f6422,fca_partition,951a573,signoff slack,+0.397,0.000,+0.071,0,0,609402,runs/kit_liberty.rst
+kit_liberty_74f6422,fca_top,951a573,signoff slack,+0.304,0.000,+0.063,0,0,5443885,runs/kit_liberty.rst
+kit_liberty_74f6422,fca_top-taps6,951a573,signoff slack,+0.202,0.000,+0.040,0,0,5595436,runs/kit_liberty.rst
