@@ -9,6 +9,12 @@ BUILD ?= build
 TAPS ?= 4
 VARIANT := $(if $(filter-out 4,$(TAPS)),-taps$(TAPS))
 
+# The spectral-inversion build (make ECO=invert) is an ECO on the 6-tap top's layout
+ifeq ($(ECO),invert)
+override TAPS := 6
+VARIANT := -invert
+endif
+
 # Each level's build folder; the top's follows the tap count
 DIR_partition := $(BUILD)/partition
 DIR_top := $(BUILD)/top$(VARIANT)

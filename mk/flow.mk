@@ -59,7 +59,10 @@ $(eval $(call flow_stage,$(1),8_place,7_scan_stitch,$(DIR_$(1))/8_place.odb))
 endef
 
 $(call flow_level,partition)
+# An ECO build takes the 6-tap top's routed layout instead (mk/eco.mk)
+ifeq ($(ECO),)
 $(call flow_level,top)
+endif
 # Partition back end: tree, routing, the final layout, its abstract and a timing view a corner
 $(eval $(call flow_stage,partition,9_cts,8_place,$(BUILD)/partition/9_cts.odb))
 $(eval $(call flow_stage,partition,10_route,9_cts,$(BUILD)/partition/10_route.odb))
@@ -82,6 +85,7 @@ gds-partition: $(BUILD)/partition/final.gds
 # Top back end: tree, routing, the final layout, its setup and hold ECOs and its timing a corner a
 # session
 TOP_VIEWS := $(foreach corner,slow typ fast,$(TOP_DIR)/reports/13_views_$(corner).clock_slack.rpt)
+ifeq ($(ECO),)
 $(eval $(call flow_stage,top,9_cts,8_place,$(TOP_DIR)/9_cts.odb))
 # The 4-tap top's global routes keep their wires on the tracks (tools/tools.mk), which clears the
 # one edge below its upper state memory that went over capacity. The 6-tap top's cleared pin faces
@@ -92,6 +96,7 @@ $(eval $(call flow_stage,top,10_route,9_cts,$(TOP_DIR)/10_route.odb,,$(ROUTE_ENV
 $(eval $(call flow_stage,top,11_finish,10_route,$(TOP_DIR)/11_finish.odb))
 $(eval $(call flow_stage,top,12_eco,11_finish,$(TOP_DIR)/12_eco.odb))
 $(eval $(call flow_stage,top,12_hold,12_eco,$(TOP_DIR)/12_hold.odb))
+endif
 $(foreach corner,slow typ fast,$(eval $(call flow_stage,top,13_views_$(corner),12_hold,\
   $(TOP_DIR)/reports/13_views_$(corner).clock_slack.rpt,flow/top/13_views.tcl,FLOW_CORNER=$(corner))))
 

@@ -1,0 +1,758 @@
+# Functional ECO procedures
+
+set ::eco_new {}
+set ::eco_registers {}
+set ::eco_pending {}
+set ::eco_touched [dict create]
+set ::eco_removed 0
+set ::eco_tie_count 0
+
+proc eco_block {} {
+  return [ord::get_db_block]
+}
+
+proc eco_inst {name} {
+  set inst [[eco_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the layout"
+  }
+  return $inst
+}
+
+proc eco_iterm {name pin} {
+  set iterm [[eco_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $name/$pin"
+  }
+  return $iterm
+}
+
+proc eco_touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::eco_touched [$net getName] 1
+  }
+}
+
+proc eco_net {name} {
+  set net [[eco_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [eco_block] $name]
+  }
+  return $net
+}
+
+# Edits that the generator writes. A new flop is made as its scan twin.
+proc eco_create {master name kind} {
+  if {$kind eq "register" && [dict exists $::scan_map $master]} {
+    set master [dict get $::scan_map $master]
+  }
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no master $master"
+  }
+  if {[[eco_block] findInst $name] ne "NULL"} {
+    error "eco: $name is in the layout already"
+  }
+  odb::dbInst_create [eco_block] $cell $name
+  lappend ::eco_new $name
+  if {$kind eq "register"} {
+    lappend ::eco_registers $name
+  }
+}
+
+proc eco_connect_new {name pin net} {
+  set net [eco_net $net]
+  [eco_iterm $name $pin] connect $net
+  eco_touch $net
+}
+
+# A layout signal joins the pin once the cell is placed, on the net of its buffer tree nearest to it
+proc eco_connect_signal {name pin source source_pin} {
+  set driver [eco_iterm $source $source_pin]
+  set net [$driver getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [eco_block] eco_open_[incr ::eco_tie_count]]
+    $driver connect $net
+  }
+  lappend ::eco_pending [list $name $pin [$net getName]]
+}
+
+proc eco_connect_port {name pin port} {
+  set bterm [[eco_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco: no net on port $port"
+  }
+  lappend ::eco_pending [list $name $pin [[$bterm getNet] getName]]
+}
+
+proc eco_connect_constant {name pin value} {
+  set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set output [expr {$value ? "L_HI" : "L_LO"}]
+  set tie eco_tie_[incr ::eco_tie_count]
+  eco_create $master $tie gate
+  eco_connect_new $tie $output ${tie}_net
+  eco_connect_new $name $pin ${tie}_net
+}
+
+proc eco_disconnect {name pin} {
+  set iterm [eco_iterm $name $pin]
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+}
+
+# Take a register out of its scan chain and the layout
+proc eco_remove_register {name} {
+  set inst [eco_inst $name]
+  set scan_in [[$inst findITerm SCD] getNet]
+  set output [[$inst findITerm Q] getNet]
+  if {$output ne "NULL"} {
+    lassign [next_scan_stop $output [dict values $::scan_map]] kind next
+    if {$kind eq "flop"} {
+      set next_scan [$next findITerm SCD]
+      eco_touch [$next_scan getNet]
+      $next_scan disconnect
+      $next_scan connect $scan_in
+      eco_touch $scan_in
+    } elseif {$kind eq "port"} {
+      error "eco: register $name ends a scan chain, which the ECO does not mend"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    eco_touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  incr ::eco_removed
+}
+
+# Cells that drive nothing, and the nets and diodes that they leave, go
+proc is_register_master {master} {
+  return [regexp {^sg13g2_(s?dfr|s?dll|s?dlh|slgcp|lgcp|sdfbb)} [$master getName]]
+}
+
+proc remove_dead_cells {} {
+  set block [eco_block]
+  set removed {}
+  set todo [dict keys $::eco_touched]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo net_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [is_register_master $master]} {
+        continue
+      }
+      set busy 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+          set busy 1
+        }
+      }
+      if {$busy} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {![$iterm isOutputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
+          eco_touch $input
+          lappend todo [$input getName]
+        }
+      }
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+    foreach diode $diodes {
+      lappend removed [$diode getName]
+      odb::dbInst_destroy $diode
+    }
+    dict unset ::eco_touched $net_name
+    odb::dbNet_destroy $net
+  }
+  return $removed
+}
+
+# Nets equal to a net through buffers alone, delay cells aside, with the pins on each
+proc buffered_nets {net} {
+  set found [list $net]
+  set todo [list $net]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || [string match *dlygate* [$master getName]] || \
+          ![is_buffer_master $master] || [get_property [lindex [get_lib_cells */[$master getName]] 0] is_inverter]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Distance from a point to the nearest pin of a net
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [inst_center [$iterm getInst]] pin_x pin_y
+    set span [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $span < $best} {
+      set best $span
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [pin_center $bterm] pin_x pin_y
+    set span [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $span < $best} {
+      set best $span
+    }
+  }
+  return [expr {$best eq "" ? 1e12 : $best}]
+}
+
+# The net that a placed pin joins for a signal: a leaf of the clock tree for a register's clock, else
+# the nearest net of the signal's buffer tree with room
+proc nearest_signal_net {inst pin root} {
+  lassign [inst_center $inst] x y
+  if {$pin eq "CLK"} {
+    set candidates [tree_leaf_nets $root $::clock_fanout]
+    if {[llength $candidates] == 0} {
+      set candidates [list $root]
+    }
+  } else {
+    set candidates [buffered_nets $root]
+  }
+  set best ""
+  foreach net $candidates {
+    if {[load_count $net] >= $::eco_fanout && [llength $candidates] > 1} {
+      continue
+    }
+    set span [net_distance $net $x $y]
+    if {$best eq "" || $span < $best_span} {
+      set best $net
+      set best_span $span
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+    set best_span [net_distance $root $x $y]
+  }
+  return [list $best $best_span]
+}
+
+# Join each pending pin to the nearest net of its signal with room. Pins that find none within the
+# isolation distance share new buffers, at most eco_fanout - 1 each, put beside the signal's nearest
+# pin, so that an existing net gains one short branch and keeps its timing. The buffers are
+# returned to be placed.
+proc connect_pending {buffer_master isolation} {
+  set block [eco_block]
+  set groups [dict create]
+  foreach entry $::eco_pending {
+    lassign $entry name pin root_name
+    dict lappend groups $root_name [list $name $pin]
+  }
+  set buffers {}
+  set reach [dbu $isolation]
+  dict for {root_name pins} $groups {
+    set root [$block findNet $root_name]
+    set nets [buffered_nets $root]
+    set room [dict create]
+    foreach net $nets {
+      dict set room [$net getName] [expr {$::eco_fanout - [load_count $net]}]
+    }
+    set left {}
+    foreach item $pins {
+      lassign $item name pin
+      set inst [eco_inst $name]
+      lassign [inst_center $inst] x y
+      if {$pin eq "CLK"} {
+        lassign [nearest_signal_net $inst $pin $root] net span
+        [$inst findITerm $pin] connect $net
+        eco_touch $net
+        puts [format "eco: %s/%s on leaf %s of %s, %.1f um away" $name $pin [$net getName] $root_name [microns $span]]
+        continue
+      }
+      set best ""
+      foreach net $nets {
+        if {[dict get $room [$net getName]] <= 0} {
+          continue
+        }
+        set span [net_distance $net $x $y]
+        if {$best eq "" || $span < $best_span} {
+          set best $net
+          set best_span $span
+        }
+      }
+      if {$best eq "" || $best_span > $reach} {
+        lappend left [list $x $inst $pin]
+        continue
+      }
+      dict incr room [$best getName] -1
+      [$inst findITerm $pin] connect $best
+      eco_touch $best
+    }
+
+    # Share a new buffer among the pins left, in order of place
+    set left [lsort -integer -index 0 $left]
+    set size [expr {$::eco_fanout - 1}]
+    for {set first 0} {$first < [llength $left]} {incr first $size} {
+      set part [lrange $left $first [expr {$first + $size - 1}]]
+      set xs {}
+      set ys {}
+      foreach item $part {
+        lassign $item unused inst pin
+        lassign [inst_center $inst] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {round([mean $xs])}]
+      set y [expr {round([mean $ys])}]
+
+      # Feed it from the signal's pin nearest to its loads, beside which it stands
+      set input $root
+      set best_span ""
+      foreach net $nets {
+        if {[dict get $room [$net getName]] <= 0 && [llength $nets] > 1} {
+          continue
+        }
+        set span [net_distance $net $x $y]
+        if {$best_span eq "" || $span < $best_span} {
+          set input $net
+          set best_span $span
+        }
+      }
+      dict incr room [$input getName] -1
+      lassign [nearest_pin $input $x $y] pin_x pin_y
+      set buffer eco_buffer_[llength $::eco_new]
+      eco_create $buffer_master $buffer gate
+      set inst [eco_inst $buffer]
+      set output [eco_net ${buffer}_net]
+      foreach item $part {
+        lassign $item unused load pin
+        [$load findITerm $pin] connect $output
+      }
+      [$inst findITerm X] connect $output
+      [$inst findITerm A] connect $input
+      $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      eco_touch $input
+      eco_touch $output
+      lappend buffers $buffer
+      puts [format "eco: %s takes %d loads of %s from %s, %.1f um from them" $buffer [llength $part] $root_name \
+        [$input getName] [microns $best_span]]
+    }
+  }
+  return $buffers
+}
+
+# Center of the pin of a net nearest to a point
+proc nearest_pin {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [inst_center [$iterm getInst]] pin_x pin_y
+    set span [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $span < $best} {
+      set best $span
+      set found [list $pin_x $pin_y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [pin_center $bterm] pin_x pin_y
+    set span [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $span < $best} {
+      set best $span
+      set found [list $pin_x $pin_y]
+    }
+  }
+  return $found
+}
+
+# Put each new cell where the cells that it connects to pull it, the ECO's own cells moving with each
+# round. The start cells on its own nets (the changed registers) pull hardest, so that each cone
+# gathers next to its endpoints, where the logic it replaces stood. A layout signal pulls from its
+# driver alone, and clocks and resets don't pull.
+proc place_new_cells {rounds endpoint_weight} {
+  set block [eco_block]
+  set position [dict create]
+  set links [dict create]
+  set pending [dict create]
+  set is_new [dict create]
+  foreach name $::eco_new {
+    dict set is_new $name 1
+  }
+  foreach entry $::eco_pending {
+    lassign $entry name pin root_name
+    if {$pin ni {CLK RESET_B SCE}} {
+      dict lappend pending $name $root_name
+    }
+  }
+  foreach name $::eco_new {
+    set inst [eco_inst $name]
+    set neighbours {}
+    if {[dict exists $pending $name]} {
+      foreach root_name [dict get $pending $name] {
+        set driver [net_driver [$block findNet $root_name]]
+        if {$driver ne ""} {
+          lappend neighbours [list [[$driver getInst] getName] 1]
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name eq $name} {
+          continue
+        }
+        lappend neighbours [list $other_name [expr {[dict exists $is_new $other_name] ? 2 : $endpoint_weight}]]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend neighbours [list bterm:[$bterm getName] $endpoint_weight]
+      }
+    }
+    dict set links $name $neighbours
+  }
+  set core [$block getCoreArea]
+  set center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  for {set round 0} {$round <= $rounds} {incr round} {
+    foreach name $::eco_new {
+      set sum_x 0.0
+      set sum_y 0.0
+      set total 0.0
+      foreach link [dict get $links $name] {
+        lassign $link other weight
+        if {[string match bterm:* $other]} {
+          lassign [pin_center [$block findBTerm [string range $other 6 end]]] x y
+        } elseif {[dict exists $position $other]} {
+          lassign [dict get $position $other] x y
+        } elseif {[dict exists $is_new $other]} {
+          continue
+        } else {
+          lassign [inst_center [eco_inst $other]] x y
+        }
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set total [expr {$total + $weight}]
+      }
+      if {$total > 0} {
+        dict set position $name [list [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}]]
+      } elseif {$round == $rounds} {
+        dict set position $name $center
+      }
+    }
+  }
+  foreach name $::eco_new {
+    set inst [eco_inst $name]
+    lassign [dict get $position $name] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Put each new flop into the scan chain of its clock root, ahead of the nearest flop of that chain,
+# so that no chain gains a new last flop, and on the nearest scan enable net
+proc stitch_new_registers {} {
+  find_clock_sources
+  set scan_masters [dict values $::scan_map]
+  set roots [dict create]
+  foreach inst [[eco_block] getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters && [lsearch -exact $::eco_registers [$inst getName]] < 0} {
+      dict lappend roots [clock_root [$inst findITerm CLK]] $inst
+    }
+  }
+  foreach name $::eco_registers {
+    set inst [eco_inst $name]
+    if {[$inst findITerm SCD] eq "NULL"} {
+      error "eco: new register $name has no scan input"
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $roots $root]} {
+      error "eco: no scan chain holds flops of $root, the clock of $name"
+    }
+    lassign [inst_center $inst] x y
+    set best ""
+    foreach other [dict get $roots $root] {
+      lassign [inst_center $other] other_x other_y
+      set span [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $span < $best_span} {
+        set best $other
+        set best_span $span
+      }
+    }
+    set next_scan [$best findITerm SCD]
+    set chain_net [$next_scan getNet]
+    $next_scan disconnect
+    [$inst findITerm SCD] connect $chain_net
+    $next_scan connect [flop_output_net $inst]
+    eco_touch $chain_net
+    eco_touch [[$inst findITerm Q] getNet]
+    set enable [[$best findITerm SCE] getNet]
+    lassign [nearest_signal_net $inst SCE $enable] enable_net span
+    [$inst findITerm SCE] connect $enable_net
+    eco_touch $enable_net
+    puts [format "eco: %s joins the chain of %s ahead of %s, %.1f um away" $name $root [$best getName] \
+      [microns $best_span]]
+  }
+}
+
+# Take the wires off every touched net that is still there
+proc unroute_touched {} {
+  set count 0
+  dict for {name unused} $::eco_touched {
+    set net [[eco_block] findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr count
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $count
+}
+
+# Take out the fill cells within a window around each named cell, and return how many
+proc clear_fill_around {names fill_masters half_width half_height} {
+  set window_x [dbu $half_width]
+  set window_y [dbu $half_height]
+  set boxes {}
+  foreach name $names {
+    lassign [inst_center [eco_inst $name]] x y
+    lappend boxes [list [expr {$x - $window_x}] [expr {$y - $window_y}] [expr {$x + $window_x}] [expr {$y + $window_y}]]
+  }
+  set taken 0
+  foreach inst [[eco_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $boxes {
+      lassign $window x_min y_min x_max y_max
+      if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+        odb::dbInst_destroy $inst
+        incr taken
+        break
+      }
+    }
+  }
+  return $taken
+}
+
+# Write the start cells' masters and places, for the later stages to compare against
+proc write_start_cells {before file} {
+  set channel [open $file w]
+  dict for {name entry} $before {
+    puts $channel [list $name {*}$entry]
+  }
+  close $channel
+}
+
+# Start cells moved, resized and removed since the ECO's start, logic and fill apart
+proc report_start_cells {file fill_masters report} {
+  set block [eco_block]
+  set counts [dict create]
+  foreach kind {logic fill} {
+    foreach what {moved resized removed} {
+      dict set counts $kind $what 0
+    }
+  }
+  set channel [open $file r]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set out [open $report w]
+  foreach line $lines {
+    lassign $line name master x y
+    set kind [expr {$master in $fill_masters ? "fill" : "logic"}]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      dict set counts $kind removed [expr {[dict get $counts $kind removed] + 1}]
+      if {$kind eq "logic"} {
+        puts $out "removed $name $master"
+      }
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      dict set counts $kind resized [expr {[dict get $counts $kind resized] + 1}]
+      if {$kind eq "logic"} {
+        puts $out "resized $name $master [[$inst getMaster] getName]"
+      }
+    }
+    if {[$inst getLocation] ne [list $x $y]} {
+      dict set counts $kind moved [expr {[dict get $counts $kind moved] + 1}]
+      if {$kind eq "logic"} {
+        puts $out "moved $name $x $y [$inst getLocation]"
+      }
+    }
+  }
+  close $out
+  return $counts
+}
+
+# Follow each scan chain from its scan input, through buffers, flop by flop to its scan output,
+# and write the chains as the stitching stage reports them
+proc trace_scan_chains {report_path} {
+  set block [eco_block]
+  find_clock_sources
+  set scan_masters [dict values $::scan_map]
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters} {
+      incr total
+    }
+  }
+  set traced 0
+  set report [open $report_path w]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $::scan_in_ports [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend names [$bterm getName]
+    }
+  }
+  foreach name [lsort -dictionary $names] {
+    set bterm [$block findBTerm $name]
+    regexp {\[(\d+)\]$} [$bterm getName] -> index
+    set flops {}
+    set net [$bterm getNet]
+    set end ""
+    while {1} {
+      lassign [next_scan_stop $net $scan_masters] kind found
+      if {$kind eq "port"} {
+        set end $found
+        break
+      }
+      if {$kind ne "flop"} {
+        break
+      }
+      lappend flops $found
+      set net [[$found findITerm Q] getNet]
+      if {$net eq "NULL" || [llength $flops] > 100000} {
+        break
+      }
+    }
+    if {[llength $flops] == 0} {
+      continue
+    }
+    if {$end eq ""} {
+      error "flow: chain from [$bterm getName] stops after [llength $flops] flops at [[lindex $flops end] getName]"
+    }
+    set root [clock_root [[lindex $flops 0] findITerm CLK]]
+    foreach flop $flops {
+      if {[clock_root [$flop findITerm CLK]] ne $root} {
+        error "flow: chain from [$bterm getName] mixes clock roots $root and [clock_root [$flop findITerm CLK]]"
+      }
+    }
+    if {![chain_end_allowed [lindex $flops end]]} {
+      error "flow: chain from [$bterm getName] ends on [[lindex $flops end] getName]"
+    }
+    set line "chain $index root $root length [llength $flops] from [$bterm getName] to $end"
+    puts "flow: $line"
+    puts $report $line
+    foreach flop $flops {
+      puts $report "  [$flop getName]"
+    }
+    incr traced [llength $flops]
+  }
+  close $report
+  if {$traced != $total} {
+    error "flow: the chains hold $traced of $total scan flops"
+  }
+  puts "flow: the chains hold all $total scan flops"
+}
+
+# The scan flop (by its SCD pin) or scan output port that a net reaches through buffers and
+# inverters alone
+proc next_scan_stop {net scan_masters} {
+  set todo [list $net]
+  set seen [dict create]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match $::scan_out_ports [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] eq "SCD" && [$master getName] in $scan_masters} {
+        return [list flop $inst]
+      }
+      if {![$master isBlock] && [is_buffer_master $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend todo [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return {none ""}
+}
+
+# Route in detail, mending antennas with every cell held until the check is clean
+proc route_and_mend_antennas {stage rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    detailed_route -output_drc [report_file $stage drc] -droute_end_iter $::route_iterations
+    set violations [check_antennas -report_file [report_file $stage antennas]]
+    puts "flow: antenna round $round, $violations nets over the ratio"
+    if {$violations == 0} {
+      return 0
+    }
+    set held {}
+    foreach inst [[eco_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $violations
+}

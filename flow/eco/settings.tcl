@@ -1,0 +1,29 @@
+# ECO layout settings
+
+# Start from the 6-tap top's final layout
+set base_dir [flow_env FLOW_ECO_BASE build/top-taps6]
+set edits_file [flow_env FLOW_ECO_EDITS $results_dir/eco_edits.tcl]
+
+# New loads join nets with fewer loads than the kit's fanout limit
+set eco_fanout 8
+
+# New cells start where their neighbours pull them, in this many rounds, the changed registers
+# with this weight against one for a signal's driver
+set eco_place_rounds 20
+set eco_endpoint_weight 8
+
+# Antenna repair and detailed routing alternate until clean, at most this often
+set eco_antenna_rounds 3
+
+# Timing repair of the ECO's own cells on the extracted layout
+set eco_setup_target 0.05
+set eco_hold_target 0.03
+set eco_hold_cell sg13g2_dlygate4sd1_1
+
+# New loads further than the isolation distance from a signal, or on full nets, share a buffer
+set eco_buffer sg13g2_buf_2
+set eco_isolation 30.0
+
+# Repair of the ECO's cells on placement estimates, judged on extraction after each round
+set eco_repair_rounds 3
+set eco_setup_margin 0.3
