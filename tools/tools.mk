@@ -61,6 +61,18 @@ EQUIV         ?= eqcheck
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 3600
 
+# Write the reference of a level from its RTL: $(call equiv_reference,LEVEL,EQUIV_FOLDER,SOURCES,OPTIONS)
+define equiv_reference
+	@$(SYNTH) ref --top $(1) $(4) --remove-port scan_out $(addprefix --lib ,$(SLOW_LIBERTY)) -o $(2)/in/ref.v \
+	  --findings $(2)/in/findings.txt $(3) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	@! grep -E '^stop ' $(2)/in/findings.txt
+	@grep -E '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt | sed 's/^/equivalence: reference finding: /' || true
+endef
+
+# Fill in a job file: $(call equiv_job,JOB,EQUIV_FOLDER)
+equiv_job = sed -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'\''$(lib)'\'',)|; s|,\]|]|' \
+  -e 's|@THREADS@|$(EQUIV_THREADS)|; s|@WALL@|$(EQUIV_WALL_S)|' $(1) > $(2)/job.yaml
+
 # Prove a synthesized level equal to its RTL: $(call prove,LEVEL,SYNTH_FOLDER,EQUIV_FOLDER,SOURCES,OPTIONS)
 # The scan outputs, which the layout flow stitches, are left out of both sides.
 # The checker refuses a path through a link and inputs in its working folder,
@@ -69,14 +81,29 @@ define prove
 	@rm -rf $(3) && mkdir -p $(3)/in
 	@echo "equivalence: $(1) from $(2), log $(3)/eqcheck.log"
 	@cp $(2)/synth_core.v $(3)/in/synth.v
-	@$(SYNTH) ref --top $(1) $(5) --remove-port scan_out $(addprefix --lib ,$(SLOW_LIBERTY)) -o $(3)/in/ref.v \
-	  --findings $(3)/in/findings.txt $(4) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
-	@! grep -E '^stop ' $(3)/in/findings.txt
-	@grep -E '^(x|undriven|full_case|parallel_case) ' $(3)/in/findings.txt | sed 's/^/equivalence: reference finding: /' || true
+	$(call equiv_reference,$(1),$(3),$(4),$(5))
 	@cp -r $(2)/hints $(3)/in/hints
-	@sed -e 's|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'\''$(lib)'\'',)|; s|,\]|]|' \
-	  -e 's|@THREADS@|$(EQUIV_THREADS)|; s|@WALL@|$(EQUIV_WALL_S)|' tools/eqcheck_$(1).yaml > $(3)/job.yaml
+	@$(call equiv_job,tools/eqcheck_$(1).yaml,$(3))
 	@cd $$(realpath $(3)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.out; \
 	  echo "equivalence: $(1) exit $$status"; exit $$status
+endef
+
+# Prove a final netlist equal to its RTL: $(call prove_final,LEVEL,NETLIST,HINTS,EQUIV_FOLDER,SOURCES,OPTIONS)
+# NETLIST comes without its scan outputs and physical-only cells. The report must show every
+# point compared, none open and no instance dropped, and the top's job lets the checker guess
+# nothing either.
+define prove_final
+	@rm -rf $(4) && mkdir -p $(4)/in
+	@echo "equivalence: $(1) final netlist $(2), log $(4)/eqcheck.log"
+	@test -s $(2) || { echo "equivalence: no netlist $(2)"; exit 1; }
+	@test -d $(3) || { echo "equivalence: no hints $(3)"; exit 1; }
+	@cp $(2) $(4)/in/final.v
+	$(call equiv_reference,$(1),$(4),$(5),$(6))
+	@cp -r $(3) $(4)/in/hints
+	@$(call equiv_job,tools/eqcheck_final_$(1).yaml,$(4))
+	@cd $$(realpath $(4)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.out; \
+	  echo "equivalence: $(1) exit $$status"; \
+	  python3 $(CURDIR)/tools/equiv_report.py $(1) report.json && exit $$status; exit 1
 endef
