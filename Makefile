@@ -49,12 +49,13 @@ else
 endif
 
 # Sign-off at the release bars: the partition and both tops rebuilt to GDS and handed off, the
-# sign-off command on the partition, then on each top beside that top's own checks, and the
-# feeder bench at every accepted tap count. The two tops are judged side by side, each in
-# folders of its own, and each one's output is printed when it ends. Every step runs whatever
+# sign-off command and the equivalence of the final netlist on the partition, then the command
+# on each top beside that top's own checks, and the feeder bench at every accepted tap count. The
+# two tops are judged side by side, each in folders of its own, and each one's output is printed when it ends. Every step runs whatever
 # an earlier one found, so that one run lists every miss.
 SIGNOFF_FLAGS ?= --release
-TOP_OWN_CHECKS := checks flat-timing clock-report handoff-report handoff-check handoff-table antenna-strict state-loop
+TOP_OWN_CHECKS := checks flat-timing clock-report handoff-report handoff-check handoff-table antenna-strict state-loop \
+  equiv-final-top
 .PHONY: signoff-partition signoff-top-4 signoff-top-6
 
 signoff:
@@ -65,7 +66,8 @@ signoff:
 	  $(MAKE) feeder-bench || status=1; exit $$status
 
 signoff-partition:
-	signoff run signoff/fca_partition.toml $(SIGNOFF_FLAGS)
+	@status=0; signoff run signoff/fca_partition.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) equiv-final-partition || status=1; exit $$status
 
 # A top's own checks run whatever the sign-off command finds, and either one fails the target.
 # They run in their listed order, one at a time: the hand-off table reads the clock report, and

@@ -47,3 +47,60 @@ Both would need a stimulus inside the partition or the configuration link
 (a read word that changes while its acknowledge is high, or a write between
 the two reads), which the top's bench cannot apply through the ports. They
 are listed as open in the README.
+
+Proofs
+------
+
+``make proof-top-mutants`` (``tests/mutants/README.rst``) proves mutant 24
+equivalent. The state pipeline with the mutant, beside the one without it,
+gives the same outputs in every cycle from reset under free inputs and free
+``slot_sync`` (abc pdr, PASS in 10 min 14 s). With ``PROOF_BREAK=1`` the
+memory enable is stuck at 0 instead, and the proof fails at step 9 on
+``interp_history`` in 10 s, as it must. Mutant 24 is therefore equivalent,
+and stays a survivor of sign-off's check only because sign-off's own proof
+does not decide it.
+
+Mutant 19 is not decided. On the register path of the top with both clocks
+free (task ``inverted``), abc pdr found in 3 min 10 s a trace in which
+``reg_rdata`` differs at step 172. It needs ``rst_n`` pulses of one fast
+cycle during accesses and a ``clk_reg`` far slower than the half clock. The
+register side then re-raises a withdrawn request (``retry``) while its
+acknowledge synchronizer still holds the previous acknowledge, takes that
+acknowledge, and loads ``reg_rdata`` from ``access_rdata`` in the half cycle
+between the original strobe and the mutant's, just as ``rst_n`` falls
+again. ``reg_ack`` stays low throughout, and ``reg_req`` is high only in
+a few single steps, which the free model lets it do.
+Whether the same can happen at the specified clocks is open: with
+``clk_reg`` held to 40 ns against the 7.407 ns fast clock, the specified
+minimum reset widths and the port's hold rule (task ``timed``), abc pdr had
+not finished after 20 minutes. With the strobe's select stuck at 0 (task
+``stuck0``) the free-clock proof fails at step 93 on ``reg_rdata`` in
+9 min 17 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Task
+     - Result
+     - Time
+   * - 24
+     - ``stuck1``
+     - PASS, equivalent
+     - 10 min 14 s
+   * - 24, variant that differs
+     - ``stuck0``
+     - FAIL at step 9, ``interp_history``
+     - 10 s
+   * - 19, free clocks
+     - ``inverted``
+     - FAIL at step 172, ``reg_rdata``
+     - 3 min 10 s
+   * - 19, specified clocks
+     - ``timed``
+     - undecided
+     - stopped at 20 min
+   * - 19, variant that differs
+     - ``stuck0``
+     - FAIL at step 93, ``reg_rdata``
+     - 9 min 17 s
