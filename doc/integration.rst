@@ -350,23 +350,46 @@ Parasitics
 
 Each level's SPEF is the router's own extraction of the final layout, at
 nominal capacitance (``*C_UNIT 1 PF``), and one file serves every corner.
-The top's layout flow and flat timing read it with its capacitance scaled
-by 1.12 at the slow corner and by 0.84 at the fast corner
-(``flow/top/parasitics.tcl``). Do the same when you time the top from this
-file, for example by changing its ``*C_UNIT`` line to ``1.12 PF`` or
-``0.84 PF`` in a copy.
+Each level's layout flow, its timing views, flat timing and the hand-off
+scripts read it with its capacitance scaled by corner, by the level's own
+factors (``flow/parasitics.tcl``), and the partition's resistance scaled as
+well. Do the same when you time a level from this file, for example by
+changing its ``*C_UNIT`` line to ``1.12 PF`` in a copy of the top's file,
+or its ``*C_UNIT`` and ``*R_UNIT`` lines to ``1.08 PF`` and ``2 OHM`` in a
+copy of the partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - slow
+     - typ
+     - fast
+   * - ``fca_top``, capacitance
+     - 1.12
+     - 1.0
+     - 0.84
+   * - ``fca_partition``, capacitance
+     - 1.08
+     - 1.0
+     - 0.76
+   * - ``fca_partition``, resistance
+     - 2.0
+     - 2.0
+     - 2.2
 
 Sign-off extracts the layout again with OpenRCX and the same rules file,
 and scales its capacitance by 1.12 at the slow corner and by 0.88 at the
-fast corner. Its per-net capacitance is about 3% below the router's. With
-the scaling above, the file therefore reads a little heavier than sign-off
-at the slow corner and a little lighter at the fast one, so that both setup
-and hold come out slightly worse than at sign-off. The rare path that
-reads better does so by 0.02 ns at most. ``make
-extraction-compare COMPARE_RUN=FOLDER`` compares the two extractions on the
-twenty worst paths, in one timing session with the same netlist and
-Liberty (``COMPARE_DELAY=min`` for hold). The table gives the result on the
-layouts of ``runs/taps6_margin.rst``.
+fast corner. Its per-net capacitance is about 3% below the router's. Each
+level's factors are chosen so that both setup and hold come out slightly
+worse than at sign-off. ``make extraction-compare COMPARE_RUN=FOLDER``
+compares the two extractions on the twenty worst paths, in one timing
+session with the same netlist and Liberty (``COMPARE_DELAY=min`` for hold,
+``COMPARE_LEVEL=fca_partition`` for the partition alone on its own
+constraints). The constraints are read again after each SPEF, as sign-off
+reads them after its own. The table gives the result on the layouts of
+``runs/taps6_margin.rst`` for the tops and of release 1.2 for the partition
+(``runs/partition_extraction.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -374,29 +397,39 @@ layouts of ``runs/taps6_margin.rst``.
    * - Figure
      - 4-tap top
      - 6-tap top
+     - Partition
    * - sign-off's capacitance over the scaled SPEF's, slow corner, median
        (range) of the nets above 5 fF on the 20 worst setup paths
      - 0.982 (0.895 to 1.004)
      - 0.975 (0.897 to 1.011)
+     - 0.984 (0.944 to 1.034)
    * - setup slack on sign-off's parasitics less that on the scaled SPEF,
        slow corner, median (range), ns
      - +0.006 (0.000 to +0.104)
      - +0.115 (-0.006 to +0.122)
+     - +0.005 (+0.001 to +0.009)
    * - the same on the unscaled SPEF, ns
      - -0.013 (-0.040 to -0.004)
      - -0.093 (-0.096 to -0.013)
+     - -0.046 (-0.050 to -0.040)
    * - hold slack on sign-off's parasitics less that on the scaled SPEF,
-       fast corner, median (range) of the top's own paths among the 20
+       fast corner, median (range) of the level's own paths among the 20
        worst, ns
      - +0.020 (+0.003 to +0.038), 20 paths
      - +0.016 (-0.019 to +0.038), 4 paths
+     - +0.015 (+0.006 to +0.035), 20 paths
 
 Read unscaled, the file is light at the slow corner, and a path can read
 up to 0.09 ns better than on sign-off's parasitics. The file's resistance is
-about half of sign-off's, and taking it from the technology LEF instead
-changed the slack of these paths by 8 ps at most. The partition's SPEF and
-its timing views are still the partition flow's, from its unscaled
-extraction.
+about half of sign-off's. Taking it from the technology LEF instead
+changed the slack of the top's paths by 8 ps at most, but the partition's
+clock tree feels it. With capacitance alone scaled, the partition's
+registers' mean clock arrival was 1.136 ns at the slow corner and 0.465 ns
+at the fast one, against 1.167 and 0.515 ns on sign-off's file, and a hold
+check into the partition read up to about 0.06 ns better on its fast view
+than on a view written from sign-off's parasitics. The partition's factors
+therefore scale resistance as well, and are chosen on both the 20 worst
+paths and the mean clock arrival, which then reads 1.167 and 0.511 ns.
 
 Sign-off times the cells with an older release of the kit's Liberty (0.1.3,
 in the flow scripts' platform) than the layout flow and flat timing, which

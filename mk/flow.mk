@@ -10,7 +10,7 @@ SDC_top ?= constraints/fca_top.sdc
 PARTITION_LEF := $(BUILD)/partition/fca_partition.lef
 EXTRA_partition :=
 PARTITION_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/partition/fca_partition_$(corner).lib)
-EXTRA_top := $(PARTITION_LEF) $(PARTITION_VIEWS) $(wildcard flow/top/[a-z]*[a-z].tcl)
+EXTRA_top := $(PARTITION_LEF) $(PARTITION_VIEWS) $(wildcard flow/top/[a-z]*[a-z].tcl) flow/parasitics.tcl
 
 # A derivative top keeps release 1.0's pins: its pin stage takes their places from the plan that
 # scripts/pin_plan.py wrote from release 1.0's layout. It alone keeps its SRAM pin faces clear and
@@ -76,6 +76,10 @@ $(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,13_views_$(cor
 PARTITION_SHIFT_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/partition/fca_partition_shift_$(corner).lib)
 $(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,14_shift_views_$(corner),11_finish,\
   $(BUILD)/partition/fca_partition_shift_$(corner).lib,flow/partition/14_shift_views.tcl,FLOW_CORNER=$(corner))))
+
+# The stages that time the partition's extraction read it scaled by corner
+$(foreach stage,11_finish $(foreach corner,slow typ fast,13_views_$(corner) 14_shift_views_$(corner)),\
+  $(eval $(BUILD)/partition/$(stage).inputs: flow/parasitics.tcl))
 
 .PHONY: route-partition views-partition gds-partition
 route-partition: $(BUILD)/partition/11_finish.odb

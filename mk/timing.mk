@@ -27,7 +27,7 @@ TIMING_RUN_DIR = $(TIMING_DIR)$(if $(TIMING_BREAK_CLOCK),/break_$(TIMING_BREAK_C
 
 TIMING_PARTITION_NETLIST = $(TIMING_DIR)/fca_partition_$(basename $(notdir $(TIMING_PARTITION_DB))).v
 TIMING_TOP_NETLIST = $(TIMING_DIR)/fca_top_$(basename $(notdir $(TIMING_TOP_DB))).v
-TIMING_INPUTS = $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) constraints/fca_top.sdc scripts/flat_timing.tcl flow/top/parasitics.tcl
+TIMING_INPUTS = $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_NETLIST) constraints/fca_top.sdc scripts/flat_timing.tcl flow/parasitics.tcl
 TIMING_ENV = TIMING_DIR=$(TIMING_RUN_DIR) TIMING_TOP_TREE=$(TIMING_TOP_TREE) \
   TIMING_PARTITION_NETLIST=$(TIMING_PARTITION_NETLIST) TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) \
   TIMING_PARTITION_SPEF=$(TIMING_PARTITION_SPEF) TIMING_TOP_SPEF=$(TIMING_TOP_SPEF) \
@@ -96,13 +96,18 @@ handoff-corners:
 	$(call timing_run,scripts/clock_report.tcl,handoff,func,CLOCK_REPORT=handoff)
 
 # The flow's extraction against sign-off's on the worst setup paths, with the parasitics of a
-# sign-off run: make extraction-compare COMPARE_RUN=FOLDER (COMPARE_DELAY=min for hold)
-COMPARE_RUN ?= $(BUILD)/signoff/fca_top$(VARIANT)
+# sign-off run: make extraction-compare COMPARE_RUN=FOLDER (COMPARE_DELAY=min for hold). The
+# partition is compared alone with COMPARE_LEVEL=fca_partition.
+COMPARE_LEVEL ?= fca_top
+COMPARE_PARTITION := $(filter fca_partition,$(COMPARE_LEVEL))
+COMPARE_RUN ?= $(BUILD)/signoff/$(if $(COMPARE_PARTITION),fca_partition,fca_top$(VARIANT))
 COMPARE_PATHS ?= 20
 COMPARE_DELAY ?= max
+COMPARE_INPUTS = $(if $(COMPARE_PARTITION),$(TIMING_PARTITION_NETLIST) constraints/fca_partition.sdc flow/parasitics.tcl,$(TIMING_INPUTS))
+COMPARE_ENV = COMPARE_LEVEL=$(COMPARE_LEVEL) COMPARE_RUN=$(COMPARE_RUN) COMPARE_PATHS=$(COMPARE_PATHS) COMPARE_DELAY=$(COMPARE_DELAY)
 .PHONY: extraction-compare
-extraction-compare: $(TIMING_INPUTS) scripts/extraction_compare.tcl
-	$(call timing_run,scripts/extraction_compare.tcl,extraction,func,COMPARE_RUN=$(COMPARE_RUN) COMPARE_PATHS=$(COMPARE_PATHS) COMPARE_DELAY=$(COMPARE_DELAY))
+extraction-compare: $(COMPARE_INPUTS) scripts/extraction_compare.tcl
+	$(call timing_run,scripts/extraction_compare.tcl,extraction$(if $(COMPARE_PARTITION),_partition),func,$(COMPARE_ENV))
 
 # Worst path of the filter state loop at a stage of the top's layout (8_place or final)
 STATE_LOOP_STAGE ?= final

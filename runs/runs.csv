@@ -54,3 +54,6 @@ release_1_2_74f6422,fca_top-taps6,74f6422,signoff,+0.297,0.000,+0.061,0,0,559543
 kit_liberty_74f6422,fca_partition,951a573,signoff slack,+0.397,0.000,+0.071,0,0,609402,runs/kit_liberty.rst
 kit_liberty_74f6422,fca_top,951a573,signoff slack,+0.304,0.000,+0.063,0,0,5443885,runs/kit_liberty.rst
 kit_liberty_74f6422,fca_top-taps6,951a573,signoff slack,+0.202,0.000,+0.040,0,0,5595436,runs/kit_liberty.rst
+partition_extraction,fca_partition,951a573,trial_signoff_slack,+0.397,,+0.071,,,609402,runs/partition_extraction.rst
+partition_extraction,fca_top,951a573,trial_signoff_slack,+0.344,,+0.064,0,0,5446801,runs/partition_extraction.rst
+partition_extraction,fca_top-taps6,951a573,trial_signoff_slack,+0.115,,+0.012,1,0,5598506,runs/partition_extraction.rst

@@ -1,5 +1,15 @@
 # Flow and sign-off extraction on the worst paths
 
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "timing: $name is not set"
+  }
+  return $default
+}
+
 # Find sign-off's parasitics of the corner
 set compare_run [expr {[info exists ::env(COMPARE_RUN)] ? $::env(COMPARE_RUN) : ""}]
 set compare_spef [lindex [glob -nocomplain $compare_run/parasitics/$::env(TIMING_CORNER)_*.spef] 0]
@@ -8,9 +18,72 @@ if {$compare_spef eq ""} {
   exit 1
 }
 
-# Load both levels with the flow's parasitics, as flat timing does
-set load_only 1
-source scripts/flat_timing.tcl
+# Load both levels with the flow's parasitics, as flat timing does, or the partition alone on
+# its own constraints, as sign-off times it
+set level [setting COMPARE_LEVEL fca_top]
+if {$level eq "fca_top"} {
+  set load_only 1
+  source scripts/flat_timing.tcl
+  set flow_spef $top_spef
+} elseif {$level eq "fca_partition"} {
+  set corner [setting TIMING_CORNER]
+  set output_dir [setting TIMING_DIR]/fca_partition
+  file mkdir $output_dir
+  set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+  puts "timing: fca_partition alone, corner $corner, mode [setting SIGNOFF_MODE]"
+  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach memory {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist} {
+    read_liberty $kit_dir/sg13g2_sram/lib/${memory}_$memory_corner.lib
+  }
+  read_verilog [setting TIMING_PARTITION_NETLIST]
+  link_design fca_partition
+
+  # Read the parasitics ahead of the constraints, whose port delays count from the registers'
+  # mean clock arrival
+  source flow/parasitics.tcl
+  set flow_spef [setting TIMING_PARTITION_SPEF]
+  read_spef [scaled_spef $flow_spef fca_partition $corner $output_dir]
+  set ::clock_tree_built 1
+} else {
+  puts "timing: FAIL, unknown level $level"
+  exit 1
+}
+
+# Read the level's constraints again after each SPEF, as sign-off reads them after its own. The
+# partition's fast launch takes the quarter registers' mean arrival as a number when they are read,
+# and kept from the flow's parasitics it put its worst paths 0.03 ns off sign-off's.
+proc read_level_constraints {} {
+  if {$::level eq "fca_top"} {
+    read_sdc constraints/fca_top.sdc
+    if {$::top_tree} {
+      set_propagated_clock [all_clocks]
+    } else {
+      foreach partition $::partitions {
+        set_propagated_clock [get_pins -of_objects [get_nets $partition/clk]]
+      }
+    }
+    return
+  }
+  read_sdc constraints/fca_partition.sdc
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+}
+
+# Give the registers' mean clock arrival, from which the partition's port delays count
+proc report_arrival {parasitics} {
+  if {$::level eq "fca_partition"} {
+    puts [format "timing: mean clock arrival %.4f ns on %s" [mean_clock_arrival clk_quarter] $parasitics]
+  }
+}
+if {$level eq "fca_partition"} {
+  read_level_constraints
+  report_arrival "the flow's parasitics"
+}
 set path_count [setting COMPARE_PATHS 20]
 set delay [setting COMPARE_DELAY max]
 set check [expr {$delay eq "max" ? "setup" : "hold"}]
@@ -52,18 +125,25 @@ foreach path_end [worst_paths $delay $path_count] {
 puts "timing: [llength $paths] worst $check paths on the flow's parasitics"
 
 # Time the same paths on sign-off's parasitics at the top, then on the flow's unscaled
-proc path_slack {start end} {
-  set path_end [lindex [find_timing_paths -path_delay $::delay -from [get_pins -quiet $start] -to [get_pins -quiet $end]] 0]
-  if {$path_end eq ""} {
-    set path_end [lindex [find_timing_paths -path_delay $::delay -from [get_ports -quiet $start] -to [get_pins -quiet $end]] 0]
+proc pin_or_port {name} {
+  set found [get_pins -quiet $name]
+  if {$found eq ""} {
+    set found [get_ports -quiet $name]
   }
+  return $found
+}
+
+proc path_slack {start end} {
+  set path_end [lindex [find_timing_paths -path_delay $::delay -from [pin_or_port $start] -to [pin_or_port $end]] 0]
   if {$path_end eq ""} {
     error "timing: no path from $start to $end"
   }
   return [get_property $path_end slack]
 }
 read_spef $compare_spef
-puts "timing: top parasitics from $compare_spef"
+read_level_constraints
+puts "timing: $level parasitics from $compare_spef"
+report_arrival "sign-off's parasitics"
 set signoff_slacks {}
 set signoff_caps [dict create]
 foreach path $paths {
@@ -74,8 +154,10 @@ foreach path $paths {
     dict set signoff_caps $net [[get_nets $net] capacitance $scene $delay]
   }
 }
-read_spef $top_spef
-puts "timing: top parasitics from $top_spef, unscaled"
+read_spef $flow_spef
+read_level_constraints
+puts "timing: $level parasitics from $flow_spef, unscaled"
+report_arrival "the flow's parasitics, unscaled"
 set report_file $output_dir/extraction_$::env(SIGNOFF_MODE)_${corner}_$check.csv
 set report [open $report_file w]
 puts $report "path,startpoint,endpoint,net,driver,flow_pf,signoff_pf,flow_unscaled_pf,flow_slack_ns,signoff_slack_ns,flow_unscaled_slack_ns"

@@ -55,17 +55,18 @@ if {[llength $partitions] != 4} {
 }
 puts "timing: linked fca_top with [llength [get_cells -hierarchical *]] instances, partitions $partitions"
 
-# Annotate each copy with the partition's extracted parasitics as its own flow and timing views
-# read them, unscaled, and the top's with the capacitance scaled for the corner as the top's flow
-# reads it. Scaled in the partitions too, flat timing read a shift path inside a partition 1.1 ns
-# worse than the partition's views, which were written on the unscaled file.
-source flow/top/parasitics.tcl
+# Annotate each copy and the top with their extracted parasitics, each scaled for the corner by its
+# own level's factor, as each level's flow and timing views read them. The partition's copy goes in
+# a folder of its own, since both files are called final.spef.
+source flow/parasitics.tcl
 set partition_spef [setting TIMING_PARTITION_SPEF]
+file mkdir $output_dir/fca_partition
+set partition_scaled [scaled_spef $partition_spef fca_partition $corner $output_dir/fca_partition]
 foreach partition $partitions {
-  read_spef -path $partition $partition_spef
+  read_spef -path $partition $partition_scaled
 }
 if {$top_spef ne ""} {
-  read_spef [scaled_spef $top_spef $corner $output_dir]
+  read_spef [scaled_spef $top_spef fca_top $corner $output_dir]
   puts "timing: parasitics from $partition_spef in each partition, $top_spef at the top"
 } else {
   puts "timing: parasitics from $partition_spef in each partition, none at the top"

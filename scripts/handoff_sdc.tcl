@@ -42,8 +42,11 @@ foreach {corner cell_corner memory_corner} {
 }
 read_verilog $netlist
 link_design $level
+
+# Read the parasitics scaled for each corner, as the level's views were written on them
+source flow/parasitics.tcl
 foreach corner $corners {
-  read_spef -corner $corner $spef
+  read_scaled_spef $spef $level $corner -corner $corner
 }
 
 # Resolve the mode, the mean arrivals and the reference pins on the routed tree

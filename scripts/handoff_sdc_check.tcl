@@ -34,7 +34,8 @@ if {$block_views ne "none"} {
 }
 read_verilog $folder/$level.v
 link_design $level
-read_spef $folder/$level.spef
+source flow/parasitics.tcl
+read_scaled_spef $folder/$level.spef $level $sdc_corner
 
 # Read the level's own view of the mode and corner, as a block above it would
 puts "handoff: reading view $own_view"

@@ -32,10 +32,11 @@ if {$block_views ne "none"} {
   read_liberty [format $block_views $corner]
 }
 
-# Link the routed netlist with its extracted parasitics
+# Link the routed netlist with its extracted parasitics, scaled for the corner
 read_verilog $folder/$level/$level.v
 link_design $level
-read_spef $folder/$level/$level.spef
+source flow/parasitics.tcl
+read_scaled_spef $folder/$level/$level.spef $level $corner
 puts "sdf: $level at the $corner corner, [llength [get_cells *]] instances"
 
 # Take port slews and loads from the functional constraints, without the derates of OCV

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/partition/settings.tcl
+source flow/parasitics.tcl
 set timing_corners {slow fast}
 set_arrival_corner slow
 set clock_tree_built 1
@@ -25,7 +26,7 @@ puts "flow: wrote $results_dir/final.def"
 set spef $results_dir/final.spef
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $spef
-read_spef $spef
+read_corner_spef $spef $timing_corners
 read_constraints
 report_stage 11_finish
 report_clock_tree 11_finish

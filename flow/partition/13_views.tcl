@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/partition/settings.tcl
+source flow/parasitics.tcl
 
 # Write one corner a session, since a view written beside other corners takes the slow corner's
 # clock to output. The constraints leave out the ports' driving cell for views, which would
@@ -13,7 +14,7 @@ set clock_tree_built 1
 load_design final
 
 # Time the extracted layout
-read_spef $results_dir/final.spef
+read_corner_spef $results_dir/final.spef $timing_corners
 read_constraints
 report_clock_slack 13_views_$corner
 report_clock_slack 13_views_$corner min

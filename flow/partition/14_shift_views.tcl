@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/partition/settings.tcl
+source flow/parasitics.tcl
 
 # Write one corner a session in the shift mode, from constraints without the ports' driving cell
 set corner [flow_env FLOW_CORNER slow]
@@ -12,7 +13,7 @@ set clock_tree_built 1
 load_design final
 
 # Time the extracted layout
-read_spef $results_dir/final.spef
+read_corner_spef $results_dir/final.spef $timing_corners
 read_constraints
 report_clock_slack 14_shift_views_$corner
 report_clock_slack 14_shift_views_$corner min

@@ -38,19 +38,21 @@ lappend clock_cells {*}[balance_partition_clock $quarter_gate_name/CLK slow $par
 lappend clock_cells {*}[align_port_clock clk_reg clk_reg slow $clock_delay_cell $clock_tolerance -global_routing]
 fix_clock_cells $clock_cells
 
-# Hold each logic gate's load to what it charges within the load time, on the global routes. A
-# two-input NAND of the halfband's partial sum drove 0.13 pF round a state memory, within every
-# limit of the kit, and took 0.6 ns. The limits stay in this session alone.
+# Hold each logic gate's and data buffer's load to what it charges within the load time, on the
+# global routes. A two-input NAND of the halfband's partial sum drove 0.13 pF round a state memory,
+# within every limit of the kit, and took 0.6 ns, and a buffer of the repair on the same sums drove
+# 0.1 pF from its smallest size. Clock nets keep the tree's own limits. The limits stay in this
+# session alone.
 if {$gate_load_time > 0} {
   set drive_resistance [dict create]
   set limited_pins 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [is_buffer_master $master]} {
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
         continue
       }
       set port [$master getName]/[[$iterm getMTerm] getName]

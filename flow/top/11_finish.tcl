@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/settings.tcl
-source flow/top/parasitics.tcl
+source flow/parasitics.tcl
 set timing_corners {slow fast}
 set clock_tree_built 1
 load_design 10_route

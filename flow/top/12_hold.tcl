@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/eco.tcl
 source flow/top/settings.tcl
-source flow/top/parasitics.tcl
+source flow/parasitics.tcl
 
 # Time both corners, so that the pads keep within the slow corner's setup and slew. A session of the
 # fast corner alone mended hold there but took the 4-tap top's setup from +0.507 to +0.087 ns at

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/settings.tcl
-source flow/top/parasitics.tcl
+source flow/parasitics.tcl
 
 # Time one corner a session, as sign-off does, each with the partition's view of that corner
 set corner [flow_env FLOW_CORNER slow]

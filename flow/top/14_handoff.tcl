@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/settings.tcl
-source flow/top/parasitics.tcl
+source flow/parasitics.tcl
 
 # Write one corner a session, from constraints without the ports' driving cell
 set corner [flow_env FLOW_CORNER slow]

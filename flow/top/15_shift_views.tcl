@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/settings.tcl
-source flow/top/parasitics.tcl
+source flow/parasitics.tcl
 
 # Link the partitions' shift views in place of their functional ones
 dict for {view_corner files} $liberty_by_corner {

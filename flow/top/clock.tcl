@@ -260,6 +260,8 @@ proc balance_partition_clock {quarter_clock_pin corner lag cell tolerance {estim
   set scene [corner_scene $corner]
   set port_net [[$block findBTerm [lindex [clock_ports] 0]] getNet]
   set inserted {}
+  set previous ""
+  set settle 0
   for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics $estimate
     set top [top_register_arrival $scene]
@@ -267,11 +269,21 @@ proc balance_partition_clock {quarter_clock_pin corner lag cell tolerance {estim
     set gap [expr {$partition - $top}]
     puts [format "flow: %s top registers at %.3f ns, partition registers at %.3f, lag %.3f" $corner $top \
       $partition $gap]
-    if {abs($gap - $lag) < $tolerance} {
+
+    # One buffer at the root moves the lag by up to 0.16 ns, more than the window is wide, so the
+    # lag can fall between two settings. Once a step has crossed the target, keep the nearer one.
+    set crossed [expr {$previous ne "" && ($gap - $lag) * ($previous - $lag) < 0}]
+    if {$crossed && abs($gap - $lag) > abs($previous - $lag) && !$settle} {
+      set settle 1
+    } elseif {abs($gap - $lag) < $tolerance || $settle || $crossed} {
       set kept [lmap name $inserted {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}]
+      if {abs($gap - $lag) >= $tolerance} {
+        puts [format "flow: lag %.3f ns, the nearest of one buffer's steps to %.3f" $gap $lag]
+      }
       puts "flow: [llength $kept] clock delay buffers"
       return $kept
     }
+    set previous $gap
 
     # Take every root load but the quarter gate, or the quarter gate alone
     set top_loads {}
@@ -349,6 +361,8 @@ proc align_port_clock {port clock corner cell tolerance {estimate -placement}} {
   set block [ord::get_db_block]
   set scene [corner_scene $corner]
   set inserted {}
+  set previous ""
+  set settle 0
   estimate_parasitics $estimate
   set top [top_register_arrival $scene]
   for {set round 0} {$round < 40} {incr round} {
@@ -356,9 +370,20 @@ proc align_port_clock {port clock corner cell tolerance {estimate -placement}} {
     set own [clock_register_arrival $clock $scene]
     set gap [expr {$top - $own}]
     puts [format "flow: %s %s registers at %.3f ns, the others at %.3f" $corner $clock $own $top]
-    if {abs($gap) < $tolerance} {
+
+    # A buffer moves these registers by about as much as the window is wide, and a gap just
+    # outside it on both sides took the same buffer in and out for every round. Once a step has
+    # crossed the target, keep the nearer setting.
+    set crossed [expr {$previous ne "" && $gap * $previous < 0}]
+    if {$crossed && abs($gap) > abs($previous) && !$settle} {
+      set settle 1
+    } elseif {abs($gap) < $tolerance || $settle || $crossed} {
+      if {abs($gap) >= $tolerance} {
+        puts [format "flow: %s registers %.3f ns from the others, the nearest of one buffer's steps" $clock $gap]
+      }
       break
     }
+    set previous $gap
     set port_net [[$block findBTerm $port] getNet]
     set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
     set first [[lindex $loads 0] getInst]
@@ -376,6 +401,7 @@ proc align_port_clock {port clock corner cell tolerance {estimate -placement}} {
       -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
       -load_pins_on_diff_nets -buffer_name ${port}_delay -net_name ${port}_delay]]
   }
+  set inserted [lmap name $inserted {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}]
   puts "flow: [llength $inserted] $port delay buffers"
   return $inserted
 }

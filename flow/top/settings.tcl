@@ -184,10 +184,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # 12_eco: where setup holds less than 0.05 ns on the extracted layout, give a larger drive to
-# cells with edges slower than 0.15 ns on the late paths, in up to four rounds
+# cells with edges slower than 0.15 ns on the late paths, in up to four rounds a pass and three
+# routed passes
 set eco_setup_target 0.05
 set eco_slew 0.15
 set eco_rounds 4
+set eco_passes 3
 
 # 12_hold: pad every path with less than 0.03 ns of hold at the fast corner, timed alone
 set eco_hold_target 0.03
