@@ -49,21 +49,27 @@ else
 endif
 
 # Sign-off at the release bars: the partition and both tops rebuilt to GDS and handed off, the
-# sign-off command and the equivalence of the final netlist on the partition, then the command
-# on each top beside that top's own checks, and the feeder bench at every accepted tap count. The
-# two tops are judged side by side, each in folders of its own, and each one's output is printed when it ends. Every step runs whatever
-# an earlier one found, so that one run lists every miss.
+# spectral-inversion ECO on the 6-tap layout, the sign-off command and the equivalence of the
+# final netlist on the partition, then the command on each top beside that top's own checks, and
+# the feeder bench at every accepted tap count. The two tops are judged side by side, each in
+# folders of its own, and each one's output is printed when it ends. Every step runs whatever an
+# earlier one found, so that one run lists every miss.
+#
+# The ECO is judged after the two tops, beside the feeder bench, and not as a third top beside
+# them: the two tops together peak near 23 GB of the machine's 47, and a third would leave too
+# little for anything else that runs. Its sign-off reads the partition's run as the others do.
 SIGNOFF_FLAGS ?= --release
 TOP_OWN_CHECKS := checks flat-timing clock-report handoff-report handoff-check handoff-table antenna-strict state-loop \
   equiv-final-top
-.PHONY: signoff-partition signoff-top-4 signoff-top-6
+.PHONY: signoff-partition signoff-top-4 signoff-top-6 signoff-top-invert
 
 signoff:
 	$(MAKE) TAPS=4 handoff power-sources
 	$(MAKE) TAPS=6 handoff power-sources
-	@status=0; $(MAKE) signoff-partition || status=1; \
+	@status=0; $(MAKE) ECO=invert handoff power-sources || status=1; \
+	  $(MAKE) signoff-partition || status=1; \
 	  $(MAKE) -k -j2 --output-sync=recurse signoff-top-4 signoff-top-6 || status=1; \
-	  $(MAKE) feeder-bench || status=1; exit $$status
+	  $(MAKE) -k -j2 --output-sync=recurse signoff-top-invert feeder-bench || status=1; exit $$status
 
 signoff-partition:
 	@status=0; signoff run signoff/fca_partition.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -79,3 +85,8 @@ signoff-top-4:
 signoff-top-6:
 	@status=0; signoff run signoff/fca_top.toml -D variant=-taps6 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -j1 TAPS=6 $(TOP_OWN_CHECKS) || status=1; exit $$status
+
+# The ECO's own checks end with the feeder bench's inversion scenario at every accepted tap count
+signoff-top-invert:
+	@status=0; signoff run signoff/fca_top_invert.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) -j1 ECO=invert $(TOP_OWN_CHECKS) feeder-bench-invert || status=1; exit $$status

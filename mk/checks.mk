@@ -3,7 +3,15 @@
 CHECKS_DIR ?= $(BUILD)/checks$(VARIANT)
 CHECK_SEED ?= 1
 CHECK_TIMEOUT ?= 900
-CHECK_RTL := $(wildcard rtl/*.sv)
+
+# An ECO build's checks read the patched copy of the RTL and tests that make writes from eco/
+CHECK_SOURCE := $(if $(ECO),$(BUILD)/eco/$(ECO)/)
+CHECK_RTL := $(addprefix $(CHECK_SOURCE),$(wildcard rtl/*.sv))
+CHECK_TESTS := $(CHECK_SOURCE)tests
+ifneq ($(ECO),)
+$(CHECK_RTL) $(addprefix $(CHECK_TESTS)/,xprop/xprop_tb.sv scan/scan_tb.sv scan/write_netlist.tcl phase/phase_tb.sv): \
+  $(CHECK_SOURCE).applied
+endif
 
 .PHONY: checks xprop xprop-synth xprop-stitched scan-partition scan-top phase
 
@@ -32,65 +40,78 @@ endef
 
 # Four-state reset check
 XPROP_DIR := $(CHECKS_DIR)/xprop
-XPROP_ARGS = $(SIM_DEFINE)FUNCTIONAL $(SIM_DEFINE)FCA_TAPS=$(TAPS) $(SIM_TOP) xprop_tb $(SIM_SEED) $(CHECK_SEED) tests/xprop/xprop_tb.sv \
+XPROP_ARGS = $(SIM_DEFINE)FUNCTIONAL $(SIM_DEFINE)FCA_TAPS=$(TAPS) $(SIM_TOP) xprop_tb $(SIM_SEED) $(CHECK_SEED) $(CHECK_TESTS)/xprop/xprop_tb.sv \
   $(CELL_MODELS) $(MEMORY_MODELS)
 XPROP_SYNTH := $(BUILD)/synth/fca_top$(VARIANT)/synth.v $(BUILD)/synth/fca_partition/synth.v
 XPROP_STITCHED := $(CHECKS_DIR)/scan/fca_top.v $(CHECKS_DIR)/scan/fca_partition.v
 
 # XPROP_BREAK=1 runs a copy of the RTL whose in_ready register has lost its reset
 ifeq ($(XPROP_BREAK),1)
-XPROP_RTL := $(patsubst rtl/%,$(XPROP_DIR)/broken/%,$(CHECK_RTL))
+XPROP_RTL := $(patsubst $(CHECK_SOURCE)rtl/%,$(XPROP_DIR)/broken/%,$(CHECK_RTL))
 XPROP_LOG := $(XPROP_DIR)/broken.log
 else
 XPROP_RTL := $(CHECK_RTL)
 XPROP_LOG := $(XPROP_DIR)/rtl.log
 endif
 
-$(XPROP_DIR)/broken/%.sv: rtl/%.sv
+$(XPROP_DIR)/broken/%.sv: $(CHECK_SOURCE)rtl/%.sv
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(XPROP_DIR)/broken/fca_part_ingress.sv: rtl/fca_part_ingress.sv
+$(XPROP_DIR)/broken/fca_part_ingress.sv: $(CHECK_SOURCE)rtl/fca_part_ingress.sv
 	@mkdir -p $(@D)
 	@sed '/in_ready *<= *1.b0;/d' $< > $@
 	@if cmp -s $< $@; then echo "checks: no reset of in_ready found to remove"; rm $@; exit 1; fi
 	@echo "checks: $@ has no reset of in_ready"
 
-xprop: $(XPROP_RTL) tests/xprop/xprop_tb.sv
+xprop: $(XPROP_RTL) $(CHECK_TESTS)/xprop/xprop_tb.sv
 	$(call run_bench,$(XPROP_LOG),XPROP,$(XPROP_ARGS) $(XPROP_RTL))
 
 # The synthesized netlists leave the scan outputs to the layout flow
-xprop-synth: $(XPROP_SYNTH) tests/xprop/xprop_tb.sv
+xprop-synth: $(XPROP_SYNTH) $(CHECK_TESTS)/xprop/xprop_tb.sv
 	$(call run_bench,$(XPROP_DIR)/synth.log,XPROP,$(XPROP_ARGS) $(SIM_GATES) +unstitched $(XPROP_SYNTH))
 
-xprop-stitched: $(XPROP_STITCHED) tests/xprop/xprop_tb.sv
+xprop-stitched: $(XPROP_STITCHED) $(CHECK_TESTS)/xprop/xprop_tb.sv
 	$(call run_bench,$(XPROP_DIR)/stitched.log,XPROP,$(XPROP_ARGS) $(SIM_GATES) $(XPROP_STITCHED))
 
 # Scan shift through every chain of the stitched netlists
 SCAN_DIR := $(CHECKS_DIR)/scan
 PARTITION_CHAINS := $(BUILD)/partition/reports/7_scan_stitch.chains.rpt
-TOP_CHAINS := $(TOP_DIR)/reports/7_scan_stitch.chains.rpt
-SCAN_ARGS = $(SIM_DEFINE)FUNCTIONAL $(SIM_GATES) $(SIM_TOP) scan_tb $(SIM_SEED) $(CHECK_SEED) tests/scan/scan_tb.sv \
+SCAN_ARGS = $(SIM_DEFINE)FUNCTIONAL $(SIM_GATES) $(SIM_TOP) scan_tb $(SIM_SEED) $(CHECK_SEED) $(CHECK_TESTS)/scan/scan_tb.sv \
   $(CELL_MODELS) $(MEMORY_MODELS) $(if $(SCAN_LENGTH_OFFSET),+length_offset=$(SCAN_LENGTH_OFFSET))
 
 # Write a netlist from a layout database: $(call write_netlist,DATABASE,NETLIST,ENVIRONMENT)
 define write_netlist
 	@mkdir -p $(dir $(2))
 	@echo "checks: writing $(2) from $(1)"
-	@SCAN_DATABASE=$(1) SCAN_NETLIST=$(2) $(3) $(PNR_RUN) tests/scan/write_netlist.tcl > $(basename $(2)).log 2>&1 \
+	@SCAN_DATABASE=$(1) SCAN_NETLIST=$(2) $(3) $(PNR_RUN) $(CHECK_TESTS)/scan/write_netlist.tcl > $(basename $(2)).log 2>&1 \
 	  || { tail -20 $(basename $(2)).log; rm -f $(2); exit 1; }
 	@grep -h '^scan:' $(basename $(2)).log
 endef
 
-$(SCAN_DIR)/fca_partition.v: $(BUILD)/partition/7_scan_stitch.odb tests/scan/write_netlist.tcl
+# The top's chains as the flow stitched them. An ECO stitches its new registers into the chains of
+# the routed layout, so its check reads the final database, and its chains are traced through
+# that netlist and held to the chains of the 6-tap layout that it starts from.
+ifeq ($(ECO),)
+TOP_SCAN_DATABASE := $(TOP_DIR)/7_scan_stitch.odb
+TOP_SCAN_STAGE := $(TOP_SCAN_DATABASE)
+TOP_CHAINS := $(TOP_DIR)/reports/7_scan_stitch.chains.rpt
+else
+TOP_SCAN_DATABASE := $(TOP_DIR)/final.odb
+TOP_SCAN_STAGE := $(TOP_DIR)/12_hold.odb
+TOP_CHAINS := $(SCAN_DIR)/fca_top.chains.rpt
+SCAN_BASE_CHAINS ?= $(BUILD)/top-taps6/reports/7_scan_stitch.chains.rpt
+endif
+
+$(SCAN_DIR)/fca_partition.v: $(BUILD)/partition/7_scan_stitch.odb $(CHECK_TESTS)/scan/write_netlist.tcl
 	$(call write_netlist,$<,$@)
 
-$(SCAN_DIR)/fca_top.v: $(TOP_DIR)/7_scan_stitch.odb tests/scan/write_netlist.tcl
-	$(call write_netlist,$<,$@)
+$(SCAN_DIR)/fca_top.v: $(TOP_SCAN_STAGE) $(CHECK_TESTS)/scan/write_netlist.tcl
+	$(call write_netlist,$(TOP_SCAN_DATABASE),$@)
 
 # Bad input of the top's scan check: the partition reset without its scan bypass
-$(SCAN_DIR)/fca_top_no_bypass.v: $(TOP_DIR)/7_scan_stitch.odb tests/scan/write_netlist.tcl
-	$(call write_netlist,$<,$@,SCAN_BREAK_BYPASS=1)
+$(SCAN_DIR)/fca_top_no_bypass.v: $(TOP_SCAN_STAGE) $(CHECK_TESTS)/scan/write_netlist.tcl
+	$(call write_netlist,$(TOP_SCAN_DATABASE),$@,SCAN_BREAK_BYPASS=1)
 
 ifeq ($(SCAN_BREAK),bypass)
 SCAN_TOP_NETLIST := $(SCAN_DIR)/fca_top_no_bypass.v
@@ -100,21 +121,43 @@ SCAN_TOP_NETLIST := $(SCAN_DIR)/fca_top.v
 SCAN_TOP_LOG := $(SCAN_DIR)/top$(if $(SCAN_LENGTH_OFFSET),_offset).log
 endif
 
-scan-partition: $(SCAN_DIR)/fca_partition.v tests/scan/scan_tb.sv
+scan-partition: $(SCAN_DIR)/fca_partition.v $(CHECK_TESTS)/scan/scan_tb.sv
 	$(call run_bench,$(SCAN_DIR)/partition$(if $(SCAN_LENGTH_OFFSET),_offset).log,SCAN,$(SCAN_ARGS) \
 	  +chains=$(PARTITION_CHAINS) $(SCAN_DIR)/fca_partition.v)
 
-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_DIR)/fca_partition.v tests/scan/scan_tb.sv
+scan-top: $(SCAN_TOP_NETLIST) $(SCAN_DIR)/fca_partition.v $(CHECK_TESTS)/scan/scan_tb.sv $(if $(ECO),$(TOP_CHAINS) scan-census)
 	$(call run_bench,$(SCAN_TOP_LOG),SCAN,$(SCAN_ARGS) $(SIM_DEFINE)SCAN_TOP \
 	  +chains=$(TOP_CHAINS) +partition_chains=$(PARTITION_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_DIR)/fca_partition.v)
 
+ifneq ($(ECO),)
+# Trace an ECO's chains: every register of the start in its chain and order, new registers only
+# among them and on their chain's clock root
+$(SCAN_DIR)/fca_top.chains.rpt: $(SCAN_DIR)/fca_top.v $(SCAN_BASE_CHAINS) scripts/scan_chains.py
+	@echo "checks: tracing the chains of $< against $(SCAN_BASE_CHAINS), log $(@:.rpt=.log)"
+	@python3 scripts/scan_chains.py --base $(SCAN_BASE_CHAINS) $< > $@.new 2> $(@:.rpt=.log); status=$$?; \
+	  cat $(@:.rpt=.log); if [ $$status = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
+
+# Every register of an ECO's netlist on a chain. The shift alone can't see a new register that the
+# ECO left off its chains, so the registers of the top's netlist are counted against the chain
+# lengths that the list gives.
+.PHONY: scan-census
+scan-census: $(SCAN_TOP_NETLIST) $(TOP_CHAINS)
+	@test -s $(TOP_CHAINS) || { echo "checks: no chain list $(TOP_CHAINS)"; exit 1; }
+	@listed=$$(awk '$$1 == "chain" { for (i = 2; i < NF; i++) if ($$i == "length") total += $$(i + 1) } END { print total + 0 }' $(TOP_CHAINS)); \
+	  scanned=$$(grep -cE '^ *sg13g2_sdf[a-z0-9_]* ' $(SCAN_TOP_NETLIST)); \
+	  plain=$$(grep -cE '^ *sg13g2_(df|dl[hl])[a-z0-9_]* ' $(SCAN_TOP_NETLIST)); \
+	  echo "checks: $$scanned scan registers and $$plain other registers in $(SCAN_TOP_NETLIST), $$listed on the chains of $(TOP_CHAINS)"; \
+	  if [ "$$scanned" -gt 0 ] && [ "$$plain" = 0 ] && [ "$$scanned" = "$$listed" ]; then echo "checks: scan census PASS"; \
+	  else echo "checks: scan census FAIL"; exit 1; fi
+endif
+
 # Divided clock phase against frame sync
 # PHASE_SHIFT=1 and PHASE_BREAK=1, 2 or 3 run the bench against a bad reference, which must fail.
-phase: $(CHECK_RTL) tests/phase/phase_tb.sv
+phase: $(CHECK_RTL) $(CHECK_TESTS)/phase/phase_tb.sv
 	$(call run_bench,$(CHECKS_DIR)/phase/phase$(if $(PHASE_SHIFT),_shift)$(if $(PHASE_BREAK),_break$(PHASE_BREAK)).log,PHASE, \
 	  $(SIM_DEFINE)FUNCTIONAL $(SIM_DEFINE)FCA_TAPS=$(TAPS) $(if $(PHASE_SHIFT),$(SIM_DEFINE)PHASE_SHIFT=$(PHASE_SHIFT)) \
 	  $(if $(PHASE_BREAK),$(SIM_DEFINE)PHASE_BREAK=$(PHASE_BREAK)) $(SIM_TOP) phase_tb $(SIM_SEED) $(CHECK_SEED) \
-	  tests/phase/phase_tb.sv $(CELL_MODELS) $(MEMORY_MODELS) $(CHECK_RTL))
+	  $(CHECK_TESTS)/phase/phase_tb.sv $(CELL_MODELS) $(MEMORY_MODELS) $(CHECK_RTL))
 
 # Phase test on the routed netlists, with the delays of each corner from the final extraction.
 # The top's SDF annotates the top and the partition's SDF each of the four partitions. Timing
@@ -176,14 +219,14 @@ $(CHECKS_DIR)/phase/fca_top_late_quarter.v: $(PHASE_HANDOFF_DIR)/fca_top/fca_top
 PHASE_ASSERTION_WINDOW ?= 14.814
 
 $(PHASE_SDF_DIR)/fca_partition_%.sdf: $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition.v \
-    $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition.spef scripts/write_sdf.tcl
+    $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition.spef scripts/write_sdf.tcl flow/parasitics.tcl
 	@mkdir -p $(@D)
 	@echo "checks: SDF of fca_partition at the $* corner, log $(@:.sdf=.log)"
 	@SDF_LEVEL=fca_partition SDF_HANDOFF_DIR=$(PHASE_HANDOFF_DIR) SDF_CORNER=$* SDF_OUTPUT=$@ \
 	  $(STA) -no_splash -exit scripts/write_sdf.tcl > $(@:.sdf=.log) 2>&1 || { tail -20 $(@:.sdf=.log); rm -f $@; exit 1; }
 
 $(PHASE_SDF_DIR)/fca_top_%.sdf: $(PHASE_HANDOFF_DIR)/fca_top/fca_top.v $(PHASE_HANDOFF_DIR)/fca_top/fca_top.spef \
-    $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition_%.lib scripts/write_sdf.tcl
+    $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition_%.lib scripts/write_sdf.tcl flow/parasitics.tcl
 	@mkdir -p $(@D)
 	@echo "checks: SDF of fca_top at the $* corner, log $(@:.sdf=.log)"
 	@SDF_LEVEL=fca_top SDF_HANDOFF_DIR=$(PHASE_HANDOFF_DIR) SDF_CORNER=$* SDF_OUTPUT=$@ \
@@ -198,7 +241,7 @@ phase-gates: $(addprefix phase-gates-,$(PHASE_CORNERS))
 
 # PHASE_BREAK against the netlist runs the same bad references as the RTL run
 PHASE_GATE_LOG = $(CHECKS_DIR)/phase/gates_$(1)$(if $(PHASE_BREAK),_break$(PHASE_BREAK)).log
-phase-gates-%: $(PHASE_SDF_DIR)/fca_top_%.sdf $(PHASE_SDF_DIR)/fca_partition_%.sdf $(PHASE_NETLISTS) tests/phase/phase_tb.sv \
+phase-gates-%: $(PHASE_SDF_DIR)/fca_top_%.sdf $(PHASE_SDF_DIR)/fca_partition_%.sdf $(PHASE_NETLISTS) $(CHECK_TESTS)/phase/phase_tb.sv \
     tools/sim_timing_summary.py
 	@if [ -z "$(call SIM_SDF,max,scope,file)" ] || [ -z "$(SIM_TIMING_CHECKS)" ]; then echo "checks: tools/tools.mk defines no SIM_SDF or SIM_TIMING_CHECKS"; exit 1; fi
 	$(call run_bench,$(call PHASE_GATE_LOG,$*),PHASE, \
@@ -207,7 +250,7 @@ phase-gates-%: $(PHASE_SDF_DIR)/fca_top_%.sdf $(PHASE_SDF_DIR)/fca_partition_%.s
 	  $(call SIM_SDF,$(PHASE_SDF_FIELD_$*),phase_tb.dut,$(PHASE_SDF_DIR)/fca_top_$*.sdf) \
 	  $(foreach partition,$(PHASE_PARTITIONS),$(call SIM_SDF,$(PHASE_SDF_FIELD_$*),phase_tb.dut.$(partition),$(PHASE_SDF_DIR)/fca_partition_$*.sdf)) \
 	  $(SIM_SDF_OPTIONS) $(call SIM_TIMING_CHECKS,$(call PHASE_GATE_LOG,$*).violations) \
-	  tests/phase/phase_tb.sv $(CELL_MODELS) $(MEMORY_MODELS) $(PHASE_NETLISTS))
+	  $(CHECK_TESTS)/phase/phase_tb.sv $(CELL_MODELS) $(MEMORY_MODELS) $(PHASE_NETLISTS))
 	@python3 tools/sim_timing_summary.py --scopes 5 --assertion 'phase test: rst(?:_reg)?_n asserted at' \
 	  --window $(PHASE_ASSERTION_WINDOW) $(call PHASE_GATE_LOG,$*) $(call PHASE_GATE_LOG,$*).violations \
 	  > $(basename $(call PHASE_GATE_LOG,$*)).timing; status=$$?; cat $(basename $(call PHASE_GATE_LOG,$*)).timing; exit $$status

@@ -52,7 +52,7 @@ $(TOP_DIR)/eco_edits.tcl: $(ECO_BASE)/12_hold.odb $(ECO_BASE_NETLIST) $(ECO_NETL
 	@mv $@.new $@
 
 # ECO stages, run again when the hash of their inputs changes: $(call eco_stage,STAGE,INPUTS)
-ECO_FLOW := flow/common.tcl flow/scan.tcl flow/eco/settings.tcl flow/eco/eco.tcl $(wildcard flow/top/[a-z]*[a-z].tcl)
+ECO_FLOW := flow/common.tcl flow/scan.tcl flow/parasitics.tcl flow/eco/settings.tcl flow/eco/eco.tcl $(wildcard flow/top/[a-z]*[a-z].tcl)
 ECO_ENV := FLOW_RESULTS=$(TOP_DIR) FLOW_NETLIST=$(ECO_NETLIST) FLOW_SDC=constraints/fca_top.sdc \
   FLOW_PARTITION_LEF=$(BUILD)/partition/fca_partition.lef FLOW_ECO_BASE=$(ECO_BASE)
 define eco_stage

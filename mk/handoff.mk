@@ -71,7 +71,7 @@ handoff_block_files = $(if $(filter fca_top,$(1)),\
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fca_partition/fca_partition_$(HANDOFF_VIEW_PREFIX_$(2))$(corner).lib))
 define handoff_sdc
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).sdc \
-    scripts/handoff_sdc.tcl $(call handoff_block_files,$(1),$(2))
+    scripts/handoff_sdc.tcl flow/parasitics.tcl $(call handoff_block_files,$(1),$(2))
 	@echo "handoff: $(1) constraints in $(2), log $$(@:.sdc=.log)"
 	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_BLOCK_VIEWS=$(call handoff_block_views,$(1),$(HANDOFF_DIR),$(2)) \
@@ -108,16 +108,24 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES_fca_partition) $(HANDOFF_FILES_fca_to
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 # A derivative top must keep release 1.0's outline and pins, so its check first compares its
-# abstract with the release's. make writes the release's abstract from the release's own layout
-# only where it is missing, and never touches one that is there.
+# abstract with the release's. An ECO's abstract is compared with that of the 6-tap top that it
+# changes. make writes the abstract compared with from its own layout only where it is missing,
+# and never touches one that is there.
+ifeq ($(ECO),)
 HANDOFF_RELEASE_DIR ?= $(BUILD)/handoff
-HANDOFF_RELEASE_LEF := $(HANDOFF_RELEASE_DIR)/fca_top/fca_top.lef
 HANDOFF_RELEASE_RECORD := runs/handoff.rst
+HANDOFF_RELEASE_MAKE := TAPS=4
+else
+HANDOFF_RELEASE_DIR ?= $(BUILD)/handoff-taps6
+HANDOFF_RELEASE_RECORD := runs/handoff-taps6.rst
+HANDOFF_RELEASE_MAKE := ECO= TAPS=6
+endif
+HANDOFF_RELEASE_LEF := $(HANDOFF_RELEASE_DIR)/fca_top/fca_top.lef
 
 ifneq ($(VARIANT),)
 $(HANDOFF_RELEASE_LEF):
 	@echo "handoff: no release abstract $@, writing it from the release's layout"
-	$(MAKE) --no-print-directory TAPS=4 HANDOFF_DIR=$(HANDOFF_RELEASE_DIR) $@
+	$(MAKE) --no-print-directory $(HANDOFF_RELEASE_MAKE) HANDOFF_DIR=$(HANDOFF_RELEASE_DIR) $@
 endif
 
 # Check the views as chip integration reads them. HANDOFF_CHECK_BREAK=lef checks a copy of the
@@ -130,7 +138,7 @@ HANDOFF_CHECK_BREAK ?=
 HANDOFF_CHECK_SOURCE = $(if $(HANDOFF_CHECK_BREAK),$(HANDOFF_CHECK_DIR)/break_$(HANDOFF_CHECK_BREAK),$(HANDOFF_DIR))
 HANDOFF_CHECK_LOGS = $(HANDOFF_CHECK_DIR)/sdc$(if $(HANDOFF_CHECK_BREAK),_break_$(HANDOFF_CHECK_BREAK))
 HANDOFF_COMPARE := $(if $(or $(VARIANT),$(filter pin,$(HANDOFF_CHECK_BREAK))),1)
-handoff-check: scripts/handoff_check.py scripts/handoff_sdc_check.tcl $(if $(HANDOFF_CHECK_BREAK),,handoff) \
+handoff-check: scripts/handoff_check.py scripts/handoff_sdc_check.tcl flow/parasitics.tcl $(if $(HANDOFF_CHECK_BREAK),,handoff) \
     $(if $(VARIANT),$(HANDOFF_RELEASE_LEF))
 	@rm -rf $(HANDOFF_CHECK_LOGS) && mkdir -p $(HANDOFF_CHECK_LOGS)
 	@if [ -n "$(HANDOFF_CHECK_BREAK)" ]; then \
@@ -153,7 +161,7 @@ handoff-check: scripts/handoff_check.py scripts/handoff_sdc_check.tcl $(if $(HAN
 
 # Hand-off timing report from the clock, path-group and insertion reports
 handoff-table: scripts/handoff_table.py
-	python3 scripts/handoff_table.py --layout-commit $(LAYOUT_COMMIT) --timing $(TIMING_DIR) --taps $(TAPS) \
+	python3 scripts/handoff_table.py --layout-commit $(LAYOUT_COMMIT) --timing $(TIMING_DIR) --taps $(TAPS) $(if $(ECO),--eco $(ECO)) \
 	  --groups $(TIMING_REPORTS)/handoff.csv --handoff $(HANDOFF_DIR) --shift-timing $(HANDOFF_CHECK_DIR)/sdc/shift_timing.csv \
 	  > runs/handoff$(VARIANT).rst.new
 	@mv runs/handoff$(VARIANT).rst.new runs/handoff$(VARIANT).rst

@@ -2,7 +2,7 @@
 """Write the hand-off timing report from the clock, path-group and insertion reports.
 
 Usage: handoff_table.py --layout-commit COMMIT --timing DIR --groups HANDOFF.csv --handoff DIR
-                        --shift-timing SHIFT_TIMING.csv [--taps N] > runs/handoff.rst
+                        --shift-timing SHIFT_TIMING.csv [--taps N] [--eco NAME] > runs/handoff.rst
 """
 
 import argparse
@@ -58,12 +58,16 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--shift-timing", required=True)
     parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--eco", help="the ECO build of the top that make ECO=NAME builds")
     arguments = parser.parse_args()
     commit = arguments.layout_commit
 
-    # Name a derivative's tap count, make variable and folder
+    # Name a derivative's tap count or ECO, make variable and folder
     title = "Hand-off timing report" + (f", {arguments.taps} taps" if arguments.taps != 4 else "")
     make_variables = f" TAPS={arguments.taps}" if arguments.taps != 4 else ""
+    if arguments.eco:
+        title = f"Hand-off timing report, fca_top-{arguments.eco}"
+        make_variables = f" ECO={arguments.eco}"
     handoff_folder = os.path.normpath(arguments.handoff)
 
     func = {corner: clock_report(os.path.join(arguments.timing, f"clocks_{corner}.rpt")) for corner in ("slow", "fast")}

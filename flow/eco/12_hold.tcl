@@ -5,7 +5,7 @@ source flow/scan.tcl
 source flow/top/clock.tcl
 source flow/top/eco.tcl
 source flow/top/settings.tcl
-source flow/top/parasitics.tcl
+source flow/parasitics.tcl
 source flow/eco/settings.tcl
 source flow/eco/eco.tcl
 set timing_corners {slow fast}
