@@ -8,8 +8,8 @@ corner, so the partition's slow view gave the tops arcs that were a little
 fast, and its fast view arcs that were a little slow. This record derives
 the partition's own factors from its 20 worst paths, makes every timing
 session read each level's SPEF with its own factors, and rebuilds the
-partition's views and both tops from them. A second step scales the
-partition's resistance as well.
+partition's views and both tops from them. A trial that scaled the
+partition's resistance as well is not kept.
 
 The runs started from the clean release build of commit ``74f6422`` with
 the flow of commit ``951a573`` and the change below in the working tree,
@@ -98,7 +98,7 @@ against 1.167 ns on sign-off's parasitics, and 0.465 ns at the fast corner
 (0.78) against 0.515 ns. In a trial copy with the resistance doubled, the
 tops' factors of 1.12 and 0.84 gave 0.374 ns of setup and 0.069 ns of hold
 against sign-off's 0.397 and 0.071 ns, with the mean arrivals within
-0.012 ns. The section on resistance below takes this into the flow.
+0.012 ns. The trial at the end of this record followed from this.
 
 The change
 ----------
@@ -113,9 +113,8 @@ The change
   (``scripts/handoff_sdc.tcl``), their check (``scripts/handoff_sdc_check.tcl``)
   and the SDF of the phase test (``scripts/write_sdf.tcl``) read each level's
   hand-off SPEF scaled by its own factors from a private copy.
-* In the resistance step, ``flow/parasitics.tcl`` scales the partition's
-  ``*R_UNIT`` by corner too, and ``extraction_compare.tcl`` logs the quarter
-  registers' mean clock arrival on each reading.
+* ``extraction_compare.tcl`` logs the quarter registers' mean clock
+  arrival on each reading.
 * Make hashes ``flow/parasitics.tcl`` into the partition stages that read
   the SPEF and into every top stage.
 
@@ -280,345 +279,52 @@ its worst path at +0.344 ns on sign-off's parasitics, exactly sign-off's
 figure. Over the 20 worst paths sign-off read +0.015 ns better than the
 scaled file in the median (-0.032 to +0.094 ns).
 
-Resistance
-----------
+Resistance, a trial not kept
+----------------------------
 
-The capacitance factors above left the partition's clock tree short. The
-router's file carries about half of sign-off's wire resistance, and a fast
-capacitance factor of 0.78 shortened the fast view's clock tree further, so
-a hold check from a top into the partition read up to 0.057 ns better on
-the view than on a view written from sign-off's parasitics (largest
-functional input hold -0.029 ns against +0.028 ns). The partition's
-scaled copy now takes a resistance factor as well, on its ``*R_UNIT``
-line. The top keeps its capacitance factors and the router's resistance.
+The capacitance factors leave the partition's clock tree short, because
+the router's file carries about half of sign-off's wire resistance. With a
+fast factor of 0.78, a hold check from a top into the partition reads up to
+0.057 ns better on the fast view than on a view written from sign-off's
+parasitics (largest functional input hold -0.029 ns against +0.028 ns).
+A trial scaled the partition's ``*R_UNIT`` as well. Its factors came from
+the same comparison and from the quarter registers' mean clock arrival
+(sign-off 1.1667 ns slow, 0.5147 ns fast): resistance 2.0 with capacitance
+1.08 at the slow corner (+0.005 ns median, arrival 1.1674 ns), and 2.2
+with 0.76 at the fast corner (+0.015 ns, arrival 0.5112 ns), where no pair
+near sign-off's 0.88 kept every path at or below sign-off. The fast view's
+largest functional input hold then read +0.023 ns against the reference's
++0.028 ns, and the slow view's input setup 0.027 ns better than the
+reference.
 
-Sign-off's three files hold the same resistance, so the trial copy's
-factor of 2 was the starting point, and the sweep took resistance at 1.8,
-2.0 and 2.2 against capacitance near sign-off's own factors (1.08 to 1.12
-at the slow corner, 0.84 to 0.88 at the fast one). At the fast corner no
-such pair kept every path at or below sign-off, so capacitance went down in
-steps of 0.02 until one did. The pair chosen at each corner is the one
-nearest sign-off on both measures at which every one of the 20 worst paths
-reads at or below its slack on sign-off's parasitics and the quarter
-registers' mean clock arrival, which the comparison now logs, is within
-0.02 ns of that on sign-off's file. Slack is that on sign-off's parasitics
-less that on the scaled file, median and range in ns, with the number of
-paths that read better than at sign-off.
-
-.. list-table:: Slow corner, setup, sign-off's mean arrival 1.1667 ns
-   :header-rows: 1
-
-   * - Resistance
-     - Capacitance
-     - Setup
-     - Paths above
-     - Mean arrival
-   * - 1.0
-     - 1.12
-     - +0.008 (+0.004 to +0.022)
-     - 0
-     - 1.1361
-   * - 1.8
-     - 1.08
-     - +0.002 (-0.002 to +0.006)
-     - 3
-     - 1.1584
-   * - 1.8
-     - 1.10
-     - +0.011 (+0.007 to +0.016)
-     - 0
-     - 1.1638
-   * - 1.8
-     - 1.12
-     - +0.020 (+0.016 to +0.031)
-     - 0
-     - 1.1693
-   * - 2.0
-     - 1.08, chosen
-     - +0.005 (+0.001 to +0.009)
-     - 0
-     - 1.1674
-   * - 2.0
-     - 1.10
-     - +0.014 (+0.011 to +0.018)
-     - 0
-     - 1.1730
-   * - 2.0
-     - 1.12
-     - +0.023 (+0.020 to +0.034)
-     - 0
-     - 1.1785
-   * - 2.2
-     - 1.08
-     - +0.008 (+0.005 to +0.012)
-     - 0
-     - 1.1767
-   * - 2.2
-     - 1.12
-     - +0.026 (+0.023 to +0.036)
-     - 0
-     - 1.1880
-
-.. list-table:: Fast corner, hold, sign-off's mean arrival 0.5147 ns
-   :header-rows: 1
-
-   * - Resistance
-     - Capacitance
-     - Hold
-     - Paths above
-     - Mean arrival
-   * - 1.0
-     - 0.78
-     - +0.009 (+0.002 to +0.054)
-     - 0
-     - 0.4647
-   * - 1.8
-     - 0.80
-     - +0.006 (-0.002 to +0.022)
-     - 3
-     - 0.4992
-   * - 1.8
-     - 0.84
-     - +0.001 (-0.006 to +0.009)
-     - 7
-     - 0.5045
-   * - 1.8
-     - 0.88
-     - -0.003 (-0.009 to +0.013)
-     - 17
-     - 0.5099
-   * - 2.0
-     - 0.76
-     - +0.014 (+0.005 to +0.035)
-     - 0
-     - 0.5024
-   * - 2.0
-     - 0.78
-     - +0.009 (-0.001 to +0.021)
-     - 1
-     - 0.5052
-   * - 2.0
-     - 0.84
-     - +0.001 (-0.004 to +0.017)
-     - 7
-     - 0.5136
-   * - 2.0
-     - 0.88
-     - -0.002 (-0.013 to +0.018)
-     - 16
-     - 0.5192
-   * - 2.2
-     - 0.76, chosen
-     - +0.015 (+0.006 to +0.035)
-     - 0
-     - 0.5112
-   * - 2.2
-     - 0.78
-     - +0.009 (-0.001 to +0.014)
-     - 1
-     - 0.5141
-   * - 2.2
-     - 0.80
-     - +0.007 (-0.002 to +0.020)
-     - 1
-     - 0.5171
-   * - 2.2
-     - 0.84
-     - +0.001 (-0.009 to +0.022)
-     - 8
-     - 0.5229
-   * - 2.2
-     - 0.88
-     - -0.002 (-0.022 to +0.023)
-     - 15
-     - 0.5288
-
-The path that holds the fast capacitance down is the read address of the
-elastic buffer, which reads 0.002 ns better than at sign-off down to a
-factor of 0.78:
-
-.. code-block:: text
-
-   timing: path 17 flow   0.097 sign-off   0.095 unscaled   0.107 ns  u_state.read_channel[1]$_DFFE_PN0P_/Q -> u_buffer.u_macro/B_ADDR[7]
-
-At the typical corner capacitance stays at 1.0. Unscaled, all 20 worst
-setup paths read better than on sign-off's typical file (-0.005 ns, -0.007
-to -0.002) and the mean arrival is 0.7124 ns against 0.7490. With the
-resistance doubled they read +0.011 ns (+0.009 to +0.014) and 0.7574 ns, so
-the typical corner takes 2.0. The factors are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Partition
-     - slow
-     - typ
-     - fast
-   * - capacitance, before
-     - 1.12
-     - 1.0
-     - 0.78
-   * - capacitance
-     - 1.08
-     - 1.0
-     - 0.76
-   * - resistance
-     - 2.0
-     - 2.0
-     - 2.2
-
-``make views-partition`` ran ``11_finish`` and the views again. The layout
-files came out byte for byte as before, and ``11_finish`` read +0.392 ns of
-setup and +0.049 ns of hold. The views, read as in the results above, with
-the C-only views as the before column:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Arc
-     - Slow, before
-     - Slow, after
-     - Slow, reference
-     - Fast, before
-     - Fast, after
-     - Fast, reference
-   * - largest input setup
-     - 6.273 (``cfg_addr[3]``)
-     - 6.199 (``cfg_wdata[8]``)
-     - 6.226
-     - 2.551
-     - 2.509
-     - 2.533
-   * - largest input hold, scan ports aside
-     - -0.104 (``in_sample[22]``)
-     - -0.063
-     - -0.057 (``in_sample[17]``)
-     - -0.029 (``in_sample[22]``)
-     - +0.023
-     - +0.028 (``in_sample[17]``)
-   * - largest input hold (``scan_in[1]``)
-     - 0.638
-     - 0.668
-     - 0.664
-     - 0.286
-     - 0.328
-     - 0.331
-   * - largest clock to output, late (``scan_out[1]``)
-     - 3.662
-     - 3.689
-     - 3.682
-     - 1.418
-     - 1.490
-     - 1.506
-   * - largest clock to output, late, scan ports aside (``in_ready``)
-     - 2.756
-     - 2.787
-     - 2.797
-     - 1.139
-     - 1.189
-     - 1.205
-   * - smallest clock to output, early (``cfg_fwd_wdata[8]``)
-     - 1.635
-     - 1.664
-     - 1.668
-     - 0.675
-     - 0.719
-     - 0.728
-   * - clock-tree path, early and late
-     - 1.050, 1.234
-     - 1.087, 1.261
-     - 1.085, 1.263
-     - 0.449, 0.519
-     - 0.496, 0.596
-     - 0.500, 0.579
-
-The fast view's largest functional input hold now reads 0.005 ns better
-than the reference, against 0.057 ns before, and its clock-tree path lies
-within 0.004 ns early and 0.017 ns late. Note that the slow view's largest
-input setup and late clock to output now read 0.027 and 0.010 ns better
-than the reference, since the slow capacitance went down to 1.08.
-
-The hand-off func SDC now gives the virtual ``clk_fast`` the latencies
-1.1674, 0.7574 and 0.5112 ns (slow, typical, fast), against 1.1361, 0.7124
-and 0.4647 ns with capacitance alone.
-
-Both tops were laid out again from the floorplan. The 4-tap top passed
-``make route-top views-top`` and ``make handoff``, and its lag loop stopped
-at 0.265 ns in ``10_route``. Sign-off, func unless stated, in ns, with the
-before column from the C-only layouts above:
-
-.. list-table::
+.. list-table:: Sign-off with the resistance trial, setup slow and hold fast, ns
    :header-rows: 1
 
    * - Level
-     - Setup slow, before
-     - Setup slow, after
-     - Hold fast, before
-     - Hold fast, after
+     - Capacitance only
+     - With resistance
    * - ``fca_partition``
-     - +0.397
-     - +0.397
-     - +0.071
-     - +0.071
+     - +0.397 / +0.071
+     - +0.397 / +0.071
    * - ``fca_top``
-     - +0.344
-     - +0.423
-     - +0.064
-     - +0.069 (+0.046 in shift)
+     - +0.344 / +0.064
+     - +0.423 / +0.046 (shift, ``clk_reg``)
    * - ``fca_top-taps6``
-     - +0.115
-     - not built
-     - +0.012
-     - not built
+     - +0.115 / +0.012
+     - -0.110 / -0.023
 
-The 4-tap top's worst setup path is ``g_state[1]/A_DOUT`` to
-``operand[3][1]``, and its worst func hold ``access_wdata[4]`` into the
-coefficient memory. Its worst hold of all, and the figure that sign-off
-gives, is in shift, ``u_reg_bridge.address_hold[10]`` to
-``access_addr[10]`` on ``clk_reg``, a path of the top alone.
-
-The 6-tap top failed twice in ``10_route``. First, ``align_port_clock``,
-which sets the ``clk_reg`` registers beside the top's others, took the
-same delay buffer in and out for its 40 rounds, since one buffer moves
-them by 0.123 ns and the gap sat just outside the 0.06 ns window on both
-sides:
-
-.. code-block:: text
-
-   flow: slow clk_reg registers at 1.823 ns, the others at 1.761
-   flow: clk_reg_delay14268 taken out
-   flow: slow clk_reg registers at 1.700 ns, the others at 1.761
-   Error: 10_route.tcl, 39 invalid command name "NULL": a call before this one found nothing
-
-The buffers taken out were still in its list. ``align_port_clock`` now
-keeps the nearer of the two readings once a step has crossed the target, as
-``balance_partition_clock`` does, and returns only the buffers that
-remain. The 4-tap top, whose loops never crossed, gave the same
-``final.def`` and ``final.spef`` again with the change.
-
-Second, the repair on the global routes left the halfband's partial sums
-short of the limit for detailed routing:
-
-.. code-block:: text
-
-   flow: setup clk_fast ... worst   -0.437 ns ... at u_feeder.u_halfband.partial_low[26]$_DFF_PP0_/D   global route
-   flow: setup clk_fast ... worst   -0.361 ns ... at u_feeder.u_halfband.partial_low[23]$_DFF_PP0_/D   round 1
-   flow: setup clk_fast ... worst    0.180 ns ... at u_feeder.u_halfband.partial_low[27]$_DFF_PP0_/D   round 2
-   flow: setup clk_fast ... worst   -0.309 ns ... at u_feeder.u_halfband.partial_low[27]$_DFF_PP0_/D   round 3
-   Error: 10_route.tcl, 104 flow: setup slack -0.309 ns at global route, past -0.100
-
-The halfband lies in the top alone. The partition's slow view now has a
-clock-tree path 0.03 ns longer, so the lag loop set the top's registers at
-1.761 ns instead of 1.727 ns, and the layout that followed left
-``partial_low[26]`` at -0.437 ns on the first global route, against
--0.225 ns before. Round 2 reached +0.180 ns, short of the 0.3 ns at which
-the loop stops, and the reroute of round 3 undid it, because the loop keeps
-its last round, not its best. That loop is what needs mending, not the
-factors, and it was not mended here. The last round's global route left no
-edge over capacity (an overflow of 160 before its reroute), so the
-congestion report on disk still holds the marker of round 2, one edge at 9
-of 8 tracks near (936, 1339) um. The C-only run ended ``10_route`` with
-one such edge, near (936, 1390) um.
+The 6-tap top first stopped in ``10_route``: the ``clk_reg`` alignment loop
+took the same delay buffer in and out, one buffer moving the registers
+0.123 ns against a window of +-0.06 ns, and then passed on buffers it had
+removed. ``align_port_clock`` now keeps the nearer setting once a step
+crosses the target, as the lag loop does, and the 4-tap top came out byte
+for byte the same with it. The 6-tap top then stopped at its setup limit
+before detailed routing: its repair rounds on the global routes read
+-0.361, +0.180 and -0.309 ns, all on the halfband's ``partial_low`` sums,
+since the slower partition view moved the top's registers 0.034 ns later.
+With the rounds stopped at +0.15 ns it routed, and failed sign-off as
+above. The trial is not kept: the flow's factors stay at capacitance only,
+and the fast view's optimism on hold into the partition is listed as open.
 
 Commands
 --------
@@ -637,20 +343,6 @@ Commands
    signoff run signoff/fca_top.toml -D variant=-taps6 --only slack,electrical --out DIR
    make flat-timing TIMING_MODES=func
 
-The resistance step:
-
-.. code-block:: text
-
-   make extraction-compare COMPARE_LEVEL=fca_partition TIMING_AS_BUILT=1 TIMING_CORNERS=slow TIMING_DIR=DIR
-   make extraction-compare COMPARE_LEVEL=fca_partition TIMING_AS_BUILT=1 TIMING_CORNERS=fast COMPARE_DELAY=min TIMING_DIR=DIR
-   make extraction-compare COMPARE_LEVEL=fca_partition TIMING_AS_BUILT=1 TIMING_CORNERS=typ TIMING_DIR=DIR
-   make views-partition                                   10 s
-   make route-top views-top                               3 min
-   make TAPS=6 route-top views-top                        failed in 10_route, twice
-   make handoff                                           4 min, the 4-tap top laid out again
-   signoff run signoff/fca_partition.toml --only slack,electrical --out DIR
-   signoff run signoff/fca_top.toml --only slack,electrical --out DIR
-
 Each point of the sweep ran once, with its factors set in
 ``flow/parasitics.tcl`` and a folder of its own.
 
@@ -660,23 +352,12 @@ folder and with ``COMPARE_LEVEL=partition``.
 Not run or not changed
 ----------------------
 
-Sign-off ran only its ``slack`` and ``electrical`` checks, so the new top
-layouts have no sign-off DRC, LVS, antenna, routing, IR or clock check.
-The 6-tap top now starts detailed routing with one gcell edge a track over
-its adjusted capacity, where the release had none; detailed routing ended
-without violations. Flat timing ran in func for the 4-tap top only, and
-``clock-report``, ``handoff-report``, ``handoff-check``, the phase test
-and the benches did not run. The top's own stage reports of a rejected ECO
-pass show that pass, not the layout kept. ``scripts/state_loop.tcl`` and
+The figures above came from ``signoff run --only slack,electrical``; the
+release run of the change is in ``runs/release_1_3.rst``. Flat timing ran
+in func for the 4-tap top only. ``scripts/state_loop.tcl`` and
 ``scripts/handoff_insertion.tcl`` still read the top's SPEF unscaled, and
-the handed-over SPEF files stay at nominal capacitance. Flat timing, the hand-off check and the
-hand-off report did not run after the resistance step. The 6-tap top was
-not built with the resistance factors, so ``make TAPS=6 handoff`` and its sign-off did not
-run, and its layout files in the build folder are those of a failed flow.
-The sweep tested no slow capacitance below 1.08 and no fast resistance
-above 2.2. Sign-off's files hold the same resistance at every corner, yet
-the fast corner takes 2.2 against 2.0 elsewhere, and its capacitance of
-0.76 stays far below sign-off's 0.88, because one read address path of the
-elastic buffer reads better than at sign-off on every lighter pair. The
-slow view's input setup and late clock to output now read slightly better
-than the reference.
+the handed-over SPEF files stay at nominal capacitance. The 6-tap top now
+starts detailed routing with one gcell edge a track over its adjusted
+capacity, where release 1.2 had none; detailed routing ended without
+violations. The top's stage reports of a rejected ECO pass show that pass,
+not the layout kept.

@@ -132,7 +132,7 @@ foreach {from to} {12_hold.def final.def 12_hold.odb final.odb 12_hold.v final.v
   file copy -force $results_dir/$from $results_dir/$to
 }
 foreach corner {slow typ fast} {
-  scaled_spef $results_dir/final.spef $corner
+  scaled_spef $results_dir/final.spef $design $corner
 }
 read_corner_spef $spef $timing_corners
 read_constraints
