@@ -5,42 +5,42 @@ fca_partition,core_area_um2,1.13488e+06
 fca_partition,die_area_um2,1.15405e+06
 fca_partition,excepted_endpoints,0
 fca_partition,exceptions,2
-fca_partition,hold_slack_ns,0.091281
+fca_partition,hold_slack_ns,0.070729
 fca_partition,period_ns,29.628
-fca_partition,power_mw,6.30495
-fca_partition,setup_slack_ns,0.447105
+fca_partition,power_mw,6.37003
+fca_partition,setup_slack_ns,0.396532
 fca_partition,synth_cells,12792
 fca_partition,timed_endpoints,10066
 fca_partition,wire_length_um,865736
 fca_top,bench_cycles,31558
 fca_top,bench_frame_latency_cycles,162
 fca_top,bench_output_samples_per_cycle,1
-fca_top,cell_area_um2,579948
+fca_top,cell_area_um2,582863
 fca_top,core_area_um2,9.94873e+06
 fca_top,die_area_um2,1.00056e+07
 fca_top,excepted_endpoints,190
 fca_top,exceptions,11
-fca_top,hold_slack_ns,0.09021
+fca_top,hold_slack_ns,0.064429
 fca_top,max_delays_ns,22.221
 fca_top,period_ns,7.407
-fca_top,power_mw,82.4224
-fca_top,setup_slack_ns,0.337246
+fca_top,power_mw,83.5529
+fca_top,setup_slack_ns,0.343944
 fca_top,synth_cells,26676
 fca_top,timed_endpoints,29314
-fca_top,wire_length_um,1.80006e+06
+fca_top,wire_length_um,1.78071e+06
 fca_top-taps6,bench_cycles,31558
 fca_top-taps6,bench_frame_latency_cycles,162
 fca_top-taps6,bench_output_samples_per_cycle,1
-fca_top-taps6,cell_area_um2,630520
+fca_top-taps6,cell_area_um2,633590
 fca_top-taps6,core_area_um2,9.94873e+06
 fca_top-taps6,die_area_um2,1.00056e+07
 fca_top-taps6,excepted_endpoints,190
 fca_top-taps6,exceptions,11
-fca_top-taps6,hold_slack_ns,0.060565
+fca_top-taps6,hold_slack_ns,0.011836
 fca_top-taps6,max_delays_ns,22.221
 fca_top-taps6,period_ns,7.407
-fca_top-taps6,power_mw,95.0119
-fca_top-taps6,setup_slack_ns,0.296962
+fca_top-taps6,power_mw,95.2291
+fca_top-taps6,setup_slack_ns,0.114603
 fca_top-taps6,synth_cells,29730
 fca_top-taps6,timed_endpoints,30514
-fca_top-taps6,wire_length_um,2.11351e+06
+fca_top-taps6,wire_length_um,2.10057e+06
