@@ -22,6 +22,11 @@ read_corner_spef $base_dir/final.spef $timing_corners
 read_constraints
 report_clock_slack 12_eco_base
 report_clock_slack 12_eco_base min
+
+# Keep the released layout's own slack, the least that the ECO's repair must hold
+set channel [open [report_file 12_eco base_slack] w]
+puts $channel [format "%.4f %.4f" [worst_slack -max] [worst_slack -min]]
+close $channel
 set before [placement_snapshot]
 set start_cells [dict size $before]
 write_start_cells $before [report_file 12_eco start_cells]

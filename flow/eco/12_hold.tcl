@@ -48,11 +48,32 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "flow: [llength $eco_cells] ECO cells and [dict size $eco_nets] nets free, [llength $held_cells] cells and [llength $held_nets] nets held"
 
-# Repair on estimated wires, round after round, until the extracted layout keeps the targets
+# Signal nets with pins and no wires
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" && \
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Repair on estimated wires, round after round, until the extracted layout keeps the targets. Where
+# the released layout itself reads below a target, it only has to keep the released slack: its own
+# paths are held, and repairing the ECO's cells for them only moved wires.
+set channel [open [report_file 12_eco base_slack] r]
+lassign [read $channel] base_setup base_hold
+close $channel
+set setup_goal [expr {min($eco_setup_target, $base_setup)}]
+set hold_goal [expr {min($eco_hold_target, $base_hold)}]
+puts [format "flow: repair to setup %.3f ns and hold %.3f ns, the released layout reads %.3f and %.3f" \
+  $setup_goal $hold_goal $base_setup $base_hold]
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
-  if {[worst_slack -max] >= $eco_setup_target && [worst_slack -min] >= $eco_hold_target} {
+  if {[worst_slack -max] >= $setup_goal && [worst_slack -min] >= $hold_goal} {
     break
   }
   set snapshot [placement_snapshot]
@@ -73,8 +94,13 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
       }
     }
   }
+  # A round that changed no cell may still have taken wires off: route those nets again
   if {[llength $changed] == 0} {
     puts "flow: repair round $round changed nothing"
+    global_route -end_incremental
+    if {[unrouted_nets] > 0} {
+      route_and_mend_antennas 12_hold $eco_antenna_rounds
+    }
     break
   }
 
