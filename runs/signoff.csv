@@ -28,6 +28,22 @@ fca_top,setup_slack_ns,0.343944
 fca_top,synth_cells,26676
 fca_top,timed_endpoints,29314
 fca_top,wire_length_um,1.78071e+06
+fca_top-invert,bench_cycles,31558
+fca_top-invert,bench_frame_latency_cycles,162
+fca_top-invert,bench_output_samples_per_cycle,1
+fca_top-invert,cell_area_um2,634875
+fca_top-invert,core_area_um2,9.94873e+06
+fca_top-invert,die_area_um2,1.00056e+07
+fca_top-invert,excepted_endpoints,190
+fca_top-invert,exceptions,11
+fca_top-invert,hold_slack_ns,0.02157
+fca_top-invert,max_delays_ns,22.221
+fca_top-invert,period_ns,7.407
+fca_top-invert,power_mw,95.3909
+fca_top-invert,setup_slack_ns,0.08474
+fca_top-invert,synth_cells,29672
+fca_top-invert,timed_endpoints,30532
+fca_top-invert,wire_length_um,2.13101e+06
 fca_top-taps6,bench_cycles,31558
 fca_top-taps6,bench_frame_latency_cycles,162
 fca_top-taps6,bench_output_samples_per_cycle,1

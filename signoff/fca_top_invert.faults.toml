@@ -30,7 +30,8 @@ says = "does not reach scan_out["
 release = true
 needs = ["build/synth/fca_partition/synth.v", "build/synth/fca_top-taps6/synth.v", "build/partition/*.odb",
          "build/partition/*.lib", "build/top-taps6/12_hold.odb", "build/top-taps6/final.odb",
-         "build/top-taps6/final.v", "build/top-taps6/final.spef", "build/top-invert/12_eco.odb",
+         "build/top-taps6/final.v", "build/top-taps6/final.spef", "build/synth/fca_top-invert/synth.v",
+         "build/top-invert/eco_edits.tcl", "build/top-invert/12_eco.odb",
          "build/top-invert/12_hold.odb", "build/top-invert/final.odb"]
 
 # The ECO's abstract against the 6-tap top's
