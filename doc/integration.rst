@@ -352,11 +352,9 @@ Each level's SPEF is the router's own extraction of the final layout, at
 nominal capacitance (``*C_UNIT 1 PF``), and one file serves every corner.
 Each level's layout flow, its timing views, flat timing and the hand-off
 scripts read it with its capacitance scaled by corner, by the level's own
-factors (``flow/parasitics.tcl``), and the partition's resistance scaled as
-well. Do the same when you time a level from this file, for example by
-changing its ``*C_UNIT`` line to ``1.12 PF`` in a copy of the top's file,
-or its ``*C_UNIT`` and ``*R_UNIT`` lines to ``1.08 PF`` and ``2 OHM`` in a
-copy of the partition's.
+factors (``flow/parasitics.tcl``). Do the same when you time a level from
+this file, for example by changing its ``*C_UNIT`` line to ``1.12 PF`` in a
+copy of the file for the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -370,13 +368,9 @@ copy of the partition's.
      - 1.0
      - 0.84
    * - ``fca_partition``, capacitance
-     - 1.08
+     - 1.12
      - 1.0
-     - 0.76
-   * - ``fca_partition``, resistance
-     - 2.0
-     - 2.0
-     - 2.2
+     - 0.78
 
 Sign-off extracts the layout again with OpenRCX and the same rules file,
 and scales its capacitance by 1.12 at the slow corner and by 0.88 at the
@@ -402,12 +396,12 @@ reads them after its own. The table gives the result on the layouts of
        (range) of the nets above 5 fF on the 20 worst setup paths
      - 0.982 (0.895 to 1.004)
      - 0.975 (0.897 to 1.011)
-     - 0.984 (0.944 to 1.034)
+     - 0.979 (0.935 to 1.006)
    * - setup slack on sign-off's parasitics less that on the scaled SPEF,
        slow corner, median (range), ns
      - +0.006 (0.000 to +0.104)
      - +0.115 (-0.006 to +0.122)
-     - +0.005 (+0.001 to +0.009)
+     - +0.008 (+0.004 to +0.022)
    * - the same on the unscaled SPEF, ns
      - -0.013 (-0.040 to -0.004)
      - -0.093 (-0.096 to -0.013)
@@ -417,7 +411,7 @@ reads them after its own. The table gives the result on the layouts of
        worst, ns
      - +0.020 (+0.003 to +0.038), 20 paths
      - +0.016 (-0.019 to +0.038), 4 paths
-     - +0.015 (+0.006 to +0.035), 20 paths
+     - +0.009 (+0.002 to +0.054), 20 paths
 
 Read unscaled, the file is light at the slow corner, and a path can read
 up to 0.09 ns better than on sign-off's parasitics. The file's resistance is
@@ -427,15 +421,16 @@ clock tree feels it. With capacitance alone scaled, the partition's
 registers' mean clock arrival was 1.136 ns at the slow corner and 0.465 ns
 at the fast one, against 1.167 and 0.515 ns on sign-off's file, and a hold
 check into the partition read up to about 0.06 ns better on its fast view
-than on a view written from sign-off's parasitics. The partition's factors
-therefore scale resistance as well, and are chosen on both the 20 worst
-paths and the mean clock arrival, which then reads 1.167 and 0.511 ns.
+than on a view written from sign-off's parasitics. A trial that scaled the
+partition's resistance as well brought the arrivals and that hold check
+within 0.01 ns of sign-off's, but the 6-tap top built on its views missed
+setup and hold at sign-off, so the flow scales capacitance alone
+(``runs/partition_extraction.rst``). Allow for that 0.06 ns when you time
+hold into the partition from its fast view.
 
-Sign-off times the cells with an older release of the kit's Liberty (0.1.3,
-in the flow scripts' platform) than the layout flow and flat timing, which
-read the kit's own (0.1.4). On the halfband path of the 6-tap top that
-alone is worth 0.28 ns in sign-off's favour, so flat timing reads the top's
-worst setup paths below sign-off even on sign-off's parasitics.
+Sign-off, the layout flow, flat timing and the hand-off views all read the
+kit's own Liberty in ``$PDK_ROOT`` for the cells and the SRAMs
+(``signoff/kit_liberty.toml``, ``runs/kit_liberty.rst``).
 
 The handed-over SDC files are written with ``write_sdc`` after the level's
 own constraints have been read in their mode on the hand-off netlist and
