@@ -22,6 +22,7 @@ report_clock_slack 12_hold_before min
 
 # Pad the paths short of the target, and route again the nets at every new or moved cell
 set before_slack [worst_slack -min]
+set setup_before [worst_slack -max]
 set mended [expr {$before_slack < $eco_hold_target}]
 if {$mended} {
   set before [placement_snapshot]
@@ -63,7 +64,8 @@ if {$mended} {
 save_design 12_hold
 write_verilog $results_dir/12_hold.v
 
-# Keep the ECO only if the extracted layout gained hold by it and still meets setup
+# Keep the ECO only if the extracted layout gained hold by it and meets setup, or loses none where
+# it did not
 set spef $results_dir/12_hold.spef
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $spef
@@ -71,7 +73,7 @@ read_corner_spef $spef $timing_corners
 read_constraints
 report_clock_slack 12_hold
 report_clock_slack 12_hold min
-if {$mended && ([worst_slack -min] < $before_slack || [worst_slack -max] < 0.0)} {
+if {$mended && ([worst_slack -min] < $before_slack || [worst_slack -max] < min(0.0, $setup_before))} {
   puts [format "flow: WARNING hold %.3f ns and setup %.3f ns after the ECO, hold %.3f before it; the final layout stays as it was" \
     [worst_slack -min] [worst_slack -max] $before_slack]
 } else {

@@ -175,7 +175,10 @@ set decap_cells {sg13g2_decap_8 0.028 sg13g2_decap_4 0.014}
 set decap_target 20.0
 set route_slack_limit 0.1
 set route_setup_margin 0.5
-set route_setup_kept 0.3
+# Repair rounds on the global routes stop once setup holds 0.2 ns. Each round's new routes undo part
+# of the last: on the 6-tap top a third round took setup from +0.246 to +0.087 ns, and the routed
+# layout then read -0.059 ns.
+set route_setup_kept 0.2
 set route_repair_rounds 3
 set route_iterations 64
 
