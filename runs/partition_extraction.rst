@@ -264,6 +264,17 @@ release layouts on the kit's Liberty.
      - +0.040
      - +0.012
 
+The 6-tap top's figures above are those of its first rebuild. Its repair
+rounds on the global routes read -0.249, +0.246 and +0.087 ns, the last
+round's routes undoing part of the second's repair, and its routed layout
+then read -0.059 ns of setup and -0.036 ns of hold in the flow. The hold
+ECO that mended the coefficient memory's inputs was thrown away because
+setup stood below zero. Commit ``4a7667c`` stops the rounds once setup holds
+0.2 ns and keeps a hold ECO that loses no setup. The 6-tap top then reads
++0.139 ns of setup and +0.036 ns of hold in the flow, and +0.222 ns and
++0.032 ns at sign-off; the 4-tap top, whose first round holds +0.449 ns,
+gives the same final DEF.
+
 The 4-tap top's worst setup path is ``g_state[0]/A_DOUT[16]`` to
 ``operand[1][0]``, and its worst hold ``access_wdata[23]`` into the
 coefficient memory. The 6-tap top's are ``pair[0][8]`` to
