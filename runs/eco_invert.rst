@@ -20,8 +20,9 @@ stages on ``build/top-taps6/final.odb``:
   every other cell and net held, routes what the repair touched, traces the
   scan chains and writes the final layout, netlist and SPEF.
 
-The figures below come from the layout of commit ``f83b7ad`` on the 6-tap
-layout rebuilt with the partition's scaled views (``runs/partition_extraction.rst``),
+The figures below come from the layouts of commit ``ec37675``, the ECO on
+the 6-tap layout rebuilt with the partition's scaled views
+(``runs/partition_extraction.rst``),
 judged by ``signoff run signoff/fca_top_invert.toml --only ...`` in folders
 of their own. The release run of the ECO is in ``runs/release_1_3.rst``.
 
@@ -83,7 +84,7 @@ From sign-off's ``frozen`` check against ``build/top-taps6/final.def``:
        distant signals, 24 cells of timing and slew repair
      - at most 80
    * - nets routed again
-     - 731
+     - 719
      - at most 200
 
 The goals were set from the resynthesized netlist's difference before the
@@ -103,7 +104,8 @@ cells, with 462, 461 and 459 nets routed again, but the 85-cell layout read
 +0.023 ns of setup and the 82-cell one -0.050 ns, and the latter reused the
 old multiplexer's outputs in a way that sign-off's equivalence check
 rejected. None of these is kept. The third is the layout above, whose
-repair is held to the released layout's own slack.
+repair is held to the released layout's own slack (731 nets on the first
+6-tap rebuild, 719 on the final one).
 
 Timing
 ------
@@ -117,52 +119,57 @@ Sign-off's worst slack, in ns, on the kit's Liberty:
      - 6-tap base
      - ``fca_top-invert``
    * - func setup, slow
-     - +0.115
-     - +0.085
+     - +0.222
+     - +0.080
    * - func setup, fast
-     - +2.741
-     - +2.743
+     - +2.735
+     - +2.736
    * - func hold, slow
-     - +0.053
-     - +0.075
+     - +0.226
+     - +0.262
    * - func hold, fast
-     - +0.012
-     - +0.022
+     - +0.032
+     - +0.041
    * - shift setup, slow
-     - +16.512
-     - +16.531
+     - +16.285
+     - +16.187
    * - shift hold, fast
-     - +0.012
-     - +0.022
+     - +0.032
+     - +0.041
 
-The worst setup path of both is the halfband's ``pair[0][8]`` to
-``partial_low[23]``, outside the ECO, which loses 0.030 ns to neighbouring
-wires that the router moved; the worst hold path of both is
-``u_reg_bridge.access_wdata[17]`` into the coefficient memory's
-``A_DIN[17]``. The worst path through the new logic, timed on sign-off's
-slow parasitics in the layout flow's session (without sign-off's 5% OCV),
-runs from the phase counter through the negation into ``out_q[13]`` with
-0.581 ns to spare:
+The base's worst setup path is the halfband's ``pair[6][2]`` to
+``partial_low[27]``; the ECO's is ``pair[0][8]`` to ``partial_low[26]``,
+outside the ECO, which loses 0.142 ns to neighbouring wires that detailed
+routing moved beside the changed nets. The worst hold paths of both run
+from ``u_reg_bridge.access_wdata`` into the coefficient memory's data
+inputs. On the flow's own scaled extraction the base reads +0.139 ns of
+setup and +0.036 ns of hold, and the ECO -0.065 ns on that halfband path
+and +0.034 ns, so the ECO's own checks that time the flow's extraction
+(``clock-report``, ``flat-timing``) miss setup by 0.065 ns.
+
+The worst path through the new logic, timed on sign-off's slow parasitics
+in the layout flow's session (without sign-off's 5% OCV), runs from the
+phase counter through the negation into ``out_q[13]`` with 0.494 ns to
+spare:
 
 .. code-block:: text
 
-   2.313 ^ u_divider.fast_count[0]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
-   4.688 v eco_buffer_97/X (sg13g2_buf_2)
-   5.087 ^ eco_cell_14/Y (sg13g2_a22oi_1)
-   7.730 v eco_cell_43/Y (sg13g2_xnor2_1)
-   8.062 ^ u_feeder.u_output.out_q[13]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
-                              0.581   slack (MET)
+   2.314 ^ u_divider.fast_count[0]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+   4.743 v eco_buffer_97/X (sg13g2_buf_2)
+   5.152 ^ eco_cell_14/Y (sg13g2_a22oi_1)
+   7.790 v eco_cell_43/Y (sg13g2_xnor2_1)
+   8.146 ^ u_feeder.u_output.out_q[13]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+   8.640   data required time
+   0.494   slack (MET)
 
-From the new registers the least setup slack is 4.413 ns
+From the new registers the least setup slack is 4.366 ns
 (``u_feeder.u_output.invert`` to ``out_q[9]``), and the least hold at the
-fast corner 0.317 ns (``frame_invert``). In the flow's own scaled
-extraction the released layout reads -0.059 ns of setup and -0.036 ns of
-hold on paths that the ECO holds, and the ECO -0.085 and -0.031 ns.
+fast corner 0.320 ns (``u_regs.invert_q``).
 
 Run times and what failed
 -------------------------
 
-``make ECO=invert handoff power-sources`` took 4 min 18 s with four router
+``make ECO=invert handoff power-sources`` took 5 min 4 s with four router
 threads: synthesis 12 s, the cone script 8 s, ``12_eco`` and ``12_hold``
 about a minute each, the rest the hand-off views and the GDS.
 
@@ -172,7 +179,7 @@ about a minute each, the rest the hand-off views and the GDS.
   pulls new cells toward their endpoints.
 * The repair moved ECO cells without legalizing them (144 router
   violations and RCX-0577); they are now placed before routing.
-* On the rebuilt 6-tap layout the repair worked its own cells for paths of
+* On the first 6-tap rebuild the repair worked its own cells for paths of
   the released layout that the flow's scaled extraction reads short, and a
   round that changed no cell left four nets without wires (RCX-0577). The
   repair now holds the released layout's own slack as its target and
