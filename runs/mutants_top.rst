@@ -73,7 +73,11 @@ a few single steps, which the free model lets it do.
 Whether the same can happen at the specified clocks is open: with
 ``clk_reg`` held to 40 ns against the 7.407 ns fast clock, the specified
 minimum reset widths and the port's hold rule (task ``timed``), abc pdr had
-not finished after 20 minutes. With the strobe's select stuck at 0 (task
+not finished after 20 minutes, nor in a later run of two hours
+(``PROOF_LIMIT_S=7200``, frame 121 reached), and the variant with the select
+stuck at 0 at the specified clocks (task ``timed_stuck0``) also ran two hours
+without a counterexample, so neither the proof nor its check on a differing
+variant is decided at the specified clocks. With the strobe's select stuck at 0 (task
 ``stuck0``) the free-clock proof fails at step 93 on ``reg_rdata`` in
 9 min 17 s.
 
