@@ -57,3 +57,7 @@ kit_liberty_74f6422,fca_top-taps6,951a573,signoff slack,+0.202,0.000,+0.040,0,0,
 partition_extraction,fca_partition,951a573,trial_signoff_slack,+0.397,,+0.071,,,609402,runs/partition_extraction.rst
 partition_extraction,fca_top,951a573,trial_signoff_slack,+0.344,,+0.064,0,0,5446801,runs/partition_extraction.rst
 partition_extraction,fca_top-taps6,951a573,trial_signoff_slack,+0.115,,+0.012,1,0,5598506,runs/partition_extraction.rst
+release_1_3_ec37675,fca_partition,ec37675,signoff,+0.397,0.000,+0.071,0,0,609402,runs/release_1_3.rst
+release_1_3_ec37675,fca_top,ec37675,signoff,+0.344,0.000,+0.064,0,0,5446801,runs/release_1_3.rst
+release_1_3_ec37675,fca_top-taps6,ec37675,signoff,+0.222,0.000,+0.032,1,0,5598506,runs/release_1_3.rst
+release_1_3_ec37675,fca_top-invert,ec37675,signoff,+0.080,0.000,+0.041,,0,5598506,runs/release_1_3.rst
