@@ -77,8 +77,9 @@ set report [open [report_file 12_eco rerouted] w]
 puts $report [join [lsort [dict keys $::eco_touched]] \n]
 close $report
 
-# Route in detail, mending antennas until the check is clean
-route_and_mend_antennas 12_eco $eco_antenna_rounds
+# Route the touched nets in detail around the held wiring of every other net, mending antennas
+# until the check is clean
+route_and_mend_antennas 12_eco $eco_antenna_rounds $::eco_touched $::eco_new
 
 # Fill the rows again
 filler_placement $fill_cells

@@ -99,7 +99,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     puts "flow: repair round $round changed nothing"
     global_route -end_incremental
     if {[unrouted_nets] > 0} {
-      route_and_mend_antennas 12_hold $eco_antenna_rounds
+      route_and_mend_antennas 12_hold $eco_antenna_rounds $eco_nets $eco_cells
     }
     break
   }
@@ -110,7 +110,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   check_placement -report_file_name [report_file 12_hold_round$round placement]
   set rerouted [unroute_changed $snapshot]
   global_route -end_incremental -congestion_report_file [report_file 12_hold congestion]
-  set violations [route_and_mend_antennas 12_hold $eco_antenna_rounds]
+  set violations [route_and_mend_antennas 12_hold $eco_antenna_rounds $eco_nets $eco_cells]
   filler_placement $fill_cells
   global_connect
   puts "flow: repair round $round, [llength $changed] cells added, resized or moved, $fill_taken fill cells taken out, $rerouted nets routed again, $violations antenna nets"

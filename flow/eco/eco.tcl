@@ -132,11 +132,18 @@ proc is_register_master {master} {
 proc remove_dead_cells {} {
   set block [eco_block]
   set removed {}
+  # A net that a new pin is still to join is read
+  set pending [dict create]
+  if {[info exists ::eco_pending]} {
+    foreach entry $::eco_pending {
+      dict set pending [lindex $entry 2] 1
+    }
+  }
   set todo [dict keys $::eco_touched]
   while {[llength $todo] > 0} {
     set todo [lassign $todo net_name]
     set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $pending $net_name]} {
       continue
     }
     set loads 0
@@ -733,25 +740,246 @@ proc next_scan_stop {net scan_masters} {
   return {none ""}
 }
 
-# Route in detail, mending antennas with every cell held until the check is clean
-proc route_and_mend_antennas {stage rounds} {
+# Boxes of the named cells, each grown by a margin, in database units
+proc cell_boxes {names margin} {
+  set grow [dbu $margin]
+  set boxes {}
+  foreach name $names {
+    set inst [[eco_block] findInst $name]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+  }
+  return $boxes
+}
+
+# Boxes of the violations in a report of the router, in microns, grown by a margin, in database units.
+# A report that is missing, or a violation without its box, stops the flow.
+proc violation_boxes {report margin} {
+  if {![file exists $report]} {
+    error "flow: the router wrote no report of violations, $report"
+  }
+  set boxes {}
+  set kinds 0
+  set channel [open $report r]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr kinds
+    }
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [dbu [expr {$x0 - $margin}]] [dbu [expr {$y0 - $margin}]] [dbu [expr {$x1 + $margin}]] [dbu [expr {$y1 + $margin}]]]
+    }
+  }
+  close $channel
+  if {$kinds != [llength $boxes]} {
+    error "flow: $report lists $kinds violations and [llength $boxes] boxes"
+  }
+  return $boxes
+}
+
+# Boxes in a dictionary of square tiles
+proc box_tiles {boxes tile} {
+  set tiles [dict create]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+      for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+        dict lappend tiles "$tx,$ty" $area
+      }
+    }
+  }
+  return $tiles
+}
+
+# Whether a box overlaps any box in the tiles
+proc overlaps_tiles {tiles tile x0 y0 x1 y1} {
+  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+      if {![dict exists $tiles "$tx,$ty"]} {
+        continue
+      }
+      foreach area [dict get $tiles "$tx,$ty"] {
+        lassign $area a0 b0 a1 b1
+        if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Hold the wiring of every routed signal net that is not free, so that detailed routing routes the
+# free nets around it and moves no other wire. A held net's wire is taken off the net, kept as it
+# is, and stands in the net's place as special wiring of the same shapes, which the router does not
+# route again. Nets without wires are always free, and so is a net with wire in one of the areas:
+# each is a list of boxes and the layers that count there, all if none. New cells stand where fill
+# stood, under wires that the base routed over the fill, and the router may need room where it
+# left violations. Returns what release_held_nets puts back and the names of the nets that areas
+# freed.
+proc hold_other_nets {free areas} {
+  set tile [dbu 5.0]
+  set regions {}
+  foreach area $areas {
+    lassign $area boxes layers
+    lappend regions [list [box_tiles $boxes $tile] $layers]
+  }
+  set held {}
+  set freed {}
+  set shapes 0
+  set walker [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  foreach net [[eco_block] getNets] {
+    if {[$net isSpecial] || [dict exists $free [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set crossing 0
+    set boxes {}
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+        lappend boxes [list via $via $x $y]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        lappend boxes [list box [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      foreach region $regions {
+        lassign $region tiles layers
+        if {([llength $layers] == 0 || $layer in $layers) && \
+            [overlaps_tiles $tiles $tile [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          set crossing 1
+          break
+        }
+      }
+      if {$crossing} {
+        break
+      }
+    }
+    if {$crossing} {
+      lappend freed [$net getName]
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach entry $boxes {
+      if {[lindex $entry 0] eq "via"} {
+        lassign $entry kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $entry kind layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      }
+      incr shapes
+    }
+    odb::dbWire_detach $wire
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  odb::delete_dbWireShapeItr $walker
+  odb::delete_dbShape $shape
+  puts "flow: [llength $held] routed nets held as special wiring ($shapes shapes), [dict size $free] free, [llength $freed] more free in [llength $areas] areas"
+  return [list $held $freed]
+}
+
+# Give each held net its own wire back, unchanged
+proc release_held_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    odb::dbWire_attach $wire $net
+  }
+}
+
+# Route in detail, mending antennas with every cell held until the check is clean. Only the free
+# nets, nets without wires and nets whose wires cross the named cells are routed; every other wire
+# stays where it is. Where the router finds no way into a pin, the nets that cross the cells on
+# more layers and by a wider margin go free, in steps; where it leaves violations, the nets with
+# wire near them go free as well, within a margin that grows with each attempt, and it goes on
+# from its wires.
+proc route_and_mend_antennas {stage rounds free cells} {
+  set steps {{0.2 {Metal1}} {0.5 {Metal1 Metal2}} {1.5 {Metal1 Metal2 Metal3}}}
+  set report [report_file $stage drc]
   for {set round 1} {$round <= $rounds} {incr round} {
-    detailed_route -output_drc [report_file $stage drc] -droute_end_iter $::route_iterations
+    # Nets without wires now stay free in every attempt, once the router has given them wires
+    foreach net [[eco_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+        dict set free [$net getName] 1
+      }
+    }
+    set step 0
+    set near {}
+    set routed 0
+    set widen 0
+    for {set attempt 1} {$attempt <= $::eco_route_attempts} {incr attempt} {
+      lassign [lindex $steps $step] margin layers
+      set areas [list [list [cell_boxes $cells $margin] $layers]]
+      if {[llength $near] > 0} {
+        lappend areas [list $near {}]
+      }
+      lassign [hold_other_nets $free $areas] held freed
+      # and so do the nets that an attempt has freed
+      foreach name $freed {
+        dict set free $name 1
+      }
+      file delete -force $report
+      set failed [catch {detailed_route -output_drc $report -droute_end_iter $::route_iterations} message]
+      release_held_nets $held
+      if {$failed} {
+        if {$step + 1 >= [llength $steps]} {
+          error "flow: detailed routing of the ECO stopped ($message) with every step of freed nets"
+        }
+        incr step
+        puts "flow: detailed routing stopped ($message), nets crossing the new cells on more layers go free"
+        continue
+      }
+      incr widen
+      set margin [expr {$widen * $::eco_violation_margin}]
+      set boxes [violation_boxes $report $margin]
+      if {[llength $boxes] == 0} {
+        set routed 1
+        break
+      }
+      puts "flow: [llength $boxes] violations left, nets within $margin um of them go free"
+      lappend near {*}$boxes
+    }
+    if {!$routed} {
+      error "flow: detailed routing of the ECO left violations after $attempt attempts"
+    }
     set violations [check_antennas -report_file [report_file $stage antennas]]
     puts "flow: antenna round $round, $violations nets over the ratio"
     if {$violations == 0} {
       return 0
     }
-    set held {}
+    set locked {}
+    set present [dict create]
     foreach inst [[eco_block] getInsts] {
+      dict set present [$inst getName] 1
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend held $inst
+        lappend locked $inst
       }
     }
     repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
-    foreach inst $held {
+    foreach inst $locked {
       $inst setPlacementStatus PLACED
+    }
+    # The diodes stand where fill stood too
+    foreach inst [[eco_block] getInsts] {
+      if {![dict exists $present [$inst getName]]} {
+        lappend cells [$inst getName]
+      }
     }
   }
   return $violations

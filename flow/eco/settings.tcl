@@ -27,3 +27,8 @@ set eco_isolation 30.0
 # Repair of the ECO's cells on placement estimates, judged on extraction after each round
 set eco_repair_rounds 3
 set eco_setup_margin 0.3
+
+# Detailed routing holds every wire that the ECO does not touch; where it leaves violations, the
+# nets with wire within this distance of them, times the attempt, are routed again too
+set eco_violation_margin 4.0
+set eco_route_attempts 8
