@@ -226,25 +226,27 @@ which failed its ``clock-report`` and ``flat-timing`` checks; with the
 wiring held both pass (flat setup and hold met in func and shift at both
 corners).
 
-The worst path through the new logic of the ECO of ``ec37675``, timed on
-sign-off's slow parasitics in the layout flow's session (without sign-off's
-5% OCV), ran from the phase counter through the negation into
-``out_q[13]`` with 0.494 ns to spare:
+The worst path through the new logic, timed on sign-off's slow and fast
+parasitics of the held ECO in the layout flow's session (without sign-off's
+5% OCV), runs from the phase counter through the sample select and the
+negation into ``out_q[13]`` with 0.39 ns to spare (0.494 ns in the ECO of
+``ec37675``):
 
 .. code-block:: text
 
-   2.314 ^ u_divider.fast_count[0]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
-   4.743 v eco_buffer_97/X (sg13g2_buf_2)
-   5.152 ^ eco_cell_14/Y (sg13g2_a22oi_1)
-   7.790 v eco_cell_43/Y (sg13g2_xnor2_1)
-   8.146 ^ u_feeder.u_output.out_q[13]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
-   8.640   data required time
-   0.494   slack (MET)
+   2.29 ^ u_divider.fast_count[0]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+   4.76 v eco_buffer_97/X (sg13g2_buf_2)
+   5.19 ^ eco_cell_14/Y (sg13g2_a22oi_1)
+   7.86 v eco_cell_43/Y (sg13g2_xnor2_1)
+   8.21 ^ u_feeder.u_output.out_q[13]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+   8.60   data required time
+   0.39   slack (MET)
 
-From the new registers the least setup slack was 4.366 ns
-(``u_feeder.u_output.invert`` to ``out_q[9]``), and the least hold at the
-fast corner 0.320 ns (``u_regs.invert_q``). These two figures and the path
-were not timed again on the held ECO.
+The bit-1 read path into ``u_regs.access_rdata[1]`` has 8.72 ns. From the
+new registers the least setup slack is 4.41 ns (``u_feeder.u_output.invert``
+to ``out_q[9]``), and into them 1.50 ns (``u_feeder.u_output.invert/D``).
+The least hold at the fast corner into or out of the new registers is on
+their scan links, 0.16 ns into ``u_feeder.frame_invert/SCD``.
 
 Run times and what failed
 -------------------------
