@@ -767,7 +767,7 @@ proc violation_boxes {report margin} {
     if {[string match "violation type:*" [string trim $line]]} {
       incr kinds
     }
-    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    if {[regexp {bbox = \(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
       lappend boxes [list [dbu [expr {$x0 - $margin}]] [dbu [expr {$y0 - $margin}]] [dbu [expr {$x1 + $margin}]] [dbu [expr {$y1 + $margin}]]]
     }
   }
