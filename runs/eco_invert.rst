@@ -21,12 +21,13 @@ stages on ``build/top-taps6/final.odb``:
   every other cell and net held, routes what the repair touched in the same
   way, traces the scan chains and writes the final layout, netlist and SPEF.
 
-The figures below come from the ECO of commit ``b5c6dda`` on the 6-tap
-layout of commit ``ec37675`` (the base is unchanged since), judged by
-``make signoff-top-invert``: ``signoff run signoff/fca_top_invert.toml
---release`` and every own check of the ECO, in the working build. Where a
+The figures below come from the release run of commit ``7677177``
+(``runs/release_1_3.rst``): the ECO with held wiring (commit ``b5c6dda``,
+with the report reading of ``7677177``) on the 6-tap layout, which is the
+same as that of commit ``ec37675``. The same figures came from ``make
+signoff-top-invert`` in the working build of ``b5c6dda`` before it. Where a
 figure comes from the ECO of ``ec37675``, before the wiring was held, the
-text says so. The release runs of the ECO are in ``runs/release_1_3.rst``.
+text says so.
 
 Cones
 -----
@@ -171,9 +172,9 @@ changed 64 cells and the second step (132 nets) closed its route.
 Timing
 ------
 
-Sign-off's worst slack, in ns, on the kit's Liberty, from the release run
-of commit ``ec37675`` for the base and the earlier ECO, and from
-``make signoff-top-invert`` for the ECO with held wiring:
+Sign-off's worst slack figures, in ns, on the kit's Liberty (output ports
+included), from the release run of commit ``7677177`` for the base and the
+ECO with held wiring, and from that of ``ec37675`` for the earlier ECO:
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +188,9 @@ of commit ``ec37675`` for the base and the earlier ECO, and from
      - +0.048
      - +0.080
    * - func setup, fast
-     - +2.766
-     - +2.782
-     - +2.765
+     - +2.735
+     - +2.719
+     - +2.736
    * - func hold, slow
      - +0.226
      - +0.249
@@ -199,9 +200,9 @@ of commit ``ec37675`` for the base and the earlier ECO, and from
      - +0.043
      - +0.041
    * - shift setup, slow
-     - +17.783
-     - +17.793
-     - +17.777
+     - +16.285
+     - +16.234
+     - +16.187
    * - shift hold, fast
      - +0.032
      - +0.043
@@ -223,8 +224,8 @@ On the flow's own scaled extraction the base reads +0.139 ns of setup and
 +0.026 ns after repair; before repair its new logic was 0.835 ns short at
 ``out_q[13]``. The ECO of ``ec37675`` read -0.065 ns on the halfband path,
 which failed its ``clock-report`` and ``flat-timing`` checks; with the
-wiring held both pass (flat setup and hold met in func and shift at both
-corners).
+wiring held both pass (flat timing met in func and shift at both corners,
+worst setup +0.075 ns and worst hold +0.022 ns, at the fast corner).
 
 The worst path through the new logic, timed on sign-off's slow and fast
 parasitics of the held ECO in the layout flow's session (without sign-off's
@@ -252,9 +253,10 @@ Run times and what failed
 -------------------------
 
 With wiring held, ``make ECO=invert handoff power-sources`` took 2 min
-43 s with four router threads, and ``make signoff-top-invert`` (sign-off at
-the release bars, then every own check and the feeder bench's inversion
-scenario) 60 min. The ECO of ``ec37675`` took 5 min 4 s for the first.
+43 s with four router threads in the working build, and ``make
+signoff-top-invert`` (sign-off at the release bars, then every own check
+and the feeder bench's inversion scenario) 60 min. The ECO of ``ec37675``
+took 5 min 4 s for the first.
 
 * The structural cone comparison, above.
 * Overloading the phase-select inverter with new loads gave -3.45 ns, and
