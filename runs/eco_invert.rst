@@ -276,6 +276,11 @@ took 5 min 4 s for the first.
   violations); the margin now grows. A net that one attempt routed and the
   next held while still open failed extraction (RCX-0570, RCX-0577); such
   nets now stay free.
+* The stage reads the boxes of the router's violation report and stops
+  where a violation has none. It stopped the clean run of ``55fbb07`` on a
+  box written with spaces inside its brackets; such boxes are now read
+  (``7677177``), and a report with a violation but no readable box, or no
+  report, still stops it (tried on a hand-made report).
 * In the cut trial the sweep of dead cells took out the old multiplexer
   (33 cells) although the cut's pins were still to join its nets; nets
   that new pins are still to join now count as read.
