@@ -274,7 +274,8 @@ took 5 min 4 s for the first.
 * Held wiring: new cells without pin access (DRT-0073), and a route that
   did not close in six attempts with a fixed 3 um margin (122 to 54
   violations); the margin now grows. A net that one attempt routed and the
-  next held while still open failed extraction (RCX-0570, RCX-0577); such
+  next held while still open failed extraction, which keeps no parasitics
+  for a layout with an open net; such
   nets now stay free.
 * The stage reads the boxes of the router's violation report and stops
   where a violation has none. It stopped the clean run of ``55fbb07`` on a
