@@ -275,8 +275,7 @@ took 5 min 4 s for the first.
   did not close in six attempts with a fixed 3 um margin (122 to 54
   violations); the margin now grows. A net that one attempt routed and the
   next held while still open failed extraction, which keeps no parasitics
-  for a layout with an open net; such
-  nets now stay free.
+  for a layout with an open net; such nets now stay free.
 * The stage reads the boxes of the router's violation report and stops
   where a violation has none. It stopped the clean run of ``55fbb07`` on a
   box written with spaces inside its brackets; such boxes are now read
