@@ -42,13 +42,19 @@ ECO_NETLIST := $(BUILD)/synth/fca_top$(VARIANT)/synth.v
 $(ECO_BASE)/12_hold.odb $(ECO_BASE_NETLIST):
 	$(MAKE) ECO= TAPS=6 route-top
 
-# Edits from the synthesized netlists against the layout's own netlist
+# Edits from the synthesized netlists against the layout's own netlist. A gate-level cut in eco/
+# (NAME_cut.v with its bindings in NAME_cut.map) stands in for the cones of the endpoints that it
+# drives.
 ECO_LIBERTY := $(SLOW_LIBERTY) $(BUILD)/partition/fca_partition_slow.lib
+ECO_CUT := $(wildcard eco/$(ECO)*_cut.v)
+ECO_CUT_MAP := $(ECO_CUT:.v=.map)
 $(TOP_DIR)/eco_edits.tcl: $(ECO_BASE)/12_hold.odb $(ECO_BASE_NETLIST) $(ECO_NETLIST) scripts/eco_cones.py \
-    $(BUILD)/partition/fca_partition_slow.lib
+    $(BUILD)/partition/fca_partition_slow.lib $(ECO_CUT) $(ECO_CUT_MAP) $(if $(ECO_CUT),tests/eco/check_cut.py)
 	@mkdir -p $(@D)/reports
+	$(if $(ECO_CUT),$(MAKE) --no-print-directory eco-cut-check)
 	python3 scripts/eco_cones.py --base $(ECO_BASE_NETLIST) --eco $(ECO_NETLIST) --layout $(ECO_BASE)/final.v \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --edits $@.new --report $(@D)/reports/eco_cones.rpt
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) $(if $(ECO_CUT),--cut $(ECO_CUT) --cut-map $(ECO_CUT_MAP)) \
+	  --edits $@.new --report $(@D)/reports/eco_cones.rpt
 	@mv $@.new $@
 
 # ECO stages, run again when the hash of their inputs changes: $(call eco_stage,STAGE,INPUTS)
@@ -73,6 +79,12 @@ endef
 # final layout, as in the released top's flow, so that the views, hand-off and GDS follow from it.
 $(eval $(call eco_stage,12_eco,$(ECO_BASE)/12_hold.odb $(TOP_DIR)/eco_edits.tcl $(ECO_NETLIST)))
 $(eval $(call eco_stage,12_hold,$(TOP_DIR)/12_eco.odb))
+
+# The cut against the formulas in its header, on every value of its inputs
+.PHONY: eco-cut-check
+eco-cut-check:
+	@test -n "$(ECO_CUT)" || { echo "eco: no cut in eco/ for $(ECO)"; exit 1; }
+	python3 tests/eco/check_cut.py --cut $(ECO_CUT) --liberty $(firstword $(SLOW_LIBERTY))
 
 .PHONY: eco-edits eco-layout
 eco-edits: $(TOP_DIR)/eco_edits.tcl

@@ -498,6 +498,123 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
+def read_cut(options, functions, directions, eco, layout, eco_registers, layout_registers, eco_values,
+             layout_values, eco_ends, changed, new_net, layout_source, note):
+    """Cells, bindings and checks of a cut. Each cut input takes the layout's source of a register
+    pin (a D pin's driver, or a register's output, new or kept) or a gate pin of the layout (its
+    output, or the driver of an input); each cut output drives an input pin of a new register, or
+    of a kept one whose endpoint the patch changes, in place of its cone. The cut's outputs must
+    equal the patched netlist's on the shared random values."""
+    cut = Netlist(options.cut, directions)
+    bindings = {}
+    for number, line in enumerate(open(options.cut_map), 1):
+        fields = line.split("#")[0].split()
+        if not fields:
+            continue
+        if len(fields) != 3:
+            raise SystemExit("eco: %s:%d: want port, register and pin" % (options.cut_map, number))
+        port, register, pin = fields
+        if port not in cut.port_net or port in bindings:
+            raise SystemExit("eco: %s:%d: %s is no port of the cut, or bound twice" %
+                             (options.cut_map, number, port))
+        bindings[port] = (register, pin)
+    unbound = sorted(set(cut.port_net) - set(bindings))
+    if unbound:
+        raise SystemExit("eco: cut ports without a binding: %s" % " ".join(unbound))
+
+    sources, values, outputs, checks = {}, {}, {}, []
+    for port, (instance, pin) in sorted(bindings.items()):
+        net = cut.port_net[port]
+        kind = cut.ports[re.sub(r"\[\d+\]$", "", port)]
+        if kind == "input" and instance not in eco_registers:
+            # A gate of the layout: its output, or the driver of its input pin
+            if instance not in layout.instances or layout.is_sequential(instance) or \
+                    (instance, pin) not in layout.pin_net:
+                raise SystemExit("eco: cut input %s names %s/%s, which is no register of the patched "
+                                 "netlist nor a gate pin of the layout" % (port, instance, pin))
+            layout_net = layout.pin_net[(instance, pin)]
+            values[net] = layout_values.of(layout_net)
+            sources[net] = ("pin", instance, pin) if layout.direction(layout.master(instance), pin) == "output" \
+                else layout_source(layout_net)
+        elif kind == "input":
+            eco_name = eco_registers[instance]
+            if eco.direction(eco.master(eco_name), pin) == "output":
+                eco_net = eco.pin_net[(eco_name, pin)]
+                values[net] = eco_values.of(eco_net)
+                if instance in layout_registers:
+                    sources[net] = ("pin", layout_registers[instance], pin)
+                else:
+                    sources[net] = ("new", new_net(eco_net))
+            else:
+                if instance not in layout_registers:
+                    raise SystemExit("eco: cut input %s reads the pin of %s, which the layout lacks" %
+                                     (port, instance))
+                layout_net = layout.pin_net[(layout_registers[instance], pin)]
+                values[net] = layout_values.of(layout_net)
+                sources[net] = layout_source(layout_net)
+        else:
+            if instance not in eco_registers:
+                raise SystemExit("eco: cut output %s drives %s, which is no register of the patched netlist" %
+                                 (port, instance))
+            eco_name = eco_registers[instance]
+            key = (eco_name, pin)
+            if key not in changed and instance in layout_registers:
+                raise SystemExit("eco: cut output %s drives %s/%s, which the patch does not change" %
+                                 (port, instance, pin))
+            if key not in eco.pin_net:
+                raise SystemExit("eco: cut output %s drives %s/%s, which the patched netlist lacks" %
+                                 (port, instance, pin))
+            outputs[key] = net
+            checks.append((port, key, eco.pin_net[key]))
+
+    # Evaluate the cut on the same values as the two netlists
+    compiled = {}
+    todo = list(cut.instances)
+    while todo:
+        waiting = []
+        for name in todo:
+            master, _ = cut.instances[name]
+            ready = True
+            for pin in input_pins(cut, name):
+                if cut.pin_net[(name, pin)] not in values:
+                    ready = False
+            if not ready:
+                waiting.append(name)
+                continue
+            for pin in output_pins(cut, name):
+                function = functions.get(master, {}).get(pin)
+                if function is None:
+                    raise SystemExit("eco: no function for %s/%s" % (master, pin))
+                if (master, pin) not in compiled:
+                    compiled[(master, pin)] = compile_function(function)
+                inputs = {input_pin: values[cut.pin_net[(name, input_pin)]] for input_pin in input_pins(cut, name)}
+                values[cut.pin_net[(name, pin)]] = compiled[(master, pin)](inputs, MASK)
+        if len(waiting) == len(todo):
+            raise SystemExit("eco: the cut has a loop or an undriven net at %s" % " ".join(sorted(waiting)))
+        todo = waiting
+    differ = [port for port, key, eco_net in checks if values[cut.port_net[port]] != eco_values.of(eco_net)]
+    if differ:
+        raise SystemExit("eco: the cut differs from the patched netlist at %s" % " ".join(differ))
+    note("cut: %s, %d gates, %d endpoints in place of their cones, equal to the patched netlist on the "
+         "random values" % (options.cut, len(cut.instances), len(outputs)))
+
+    # Cells and their connections; the cut's own nets become new nets, named apart from the cells
+    # since a netlist can't give a net and an instance one name
+    def cut_net(net):
+        if net in sources:
+            return sources[net]
+        return ("new", "eco_cut_net_" + re.sub(r"\W", "_", net))
+    cells = []
+    for name in sorted(cut.instances):
+        master, _ = cut.instances[name]
+        pins = {}
+        for pin in expand_pins(cut, name):
+            direction = "output" if pin in output_pins(cut, name) else "input"
+            pins[pin] = (direction, cut_net(cut.pin_net[(name, pin)]))
+        cells.append(("eco_cut_" + name, master, pins))
+    return cells, {key: cut_net(net) for key, net in outputs.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="synthesized netlist of the released layout")
@@ -508,7 +625,12 @@ def main():
     parser.add_argument("--scan-ports", default=r"scan_out\[", help="output ports that scan stitching drives")
     parser.add_argument("--edits", required=True, help="Tcl edit script to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--cut", help="gate-level module that stands in for the cones of the endpoints that "
+                        "its map names, between nets that the layout already has")
+    parser.add_argument("--cut-map", help="port, register and pin of each binding of the cut")
     options = parser.parse_args()
+    if bool(options.cut) != bool(options.cut_map):
+        parser.error("--cut and --cut-map go together")
 
     functions = {}
     directions = read_directions(options.liberty, functions)
@@ -683,15 +805,30 @@ def main():
             stack.pop()
         return sources[net]
 
+    # A cut stands in for the patched netlist's cones of the endpoints that it drives
+    cut_cells, cut_outputs = [], {}
+    if options.cut:
+        cut_cells, cut_outputs = read_cut(options, functions, directions, eco, layout, eco_registers,
+                                          layout_registers, eco_values, layout_values, eco_ends,
+                                          set(changed), new_net, layout_source, note)
     for key in changed:
+        if key in cut_outputs:
+            continue
         source_of(eco_ends[key])
     for name in new_registers:
         for pin in input_pins(eco, name):
-            source_of(eco.pin_net[(name, pin)])
+            if (name, pin) not in cut_outputs:
+                source_of(eco.pin_net[(name, pin)])
     counts = defaultdict(int)
     for name in new_gates:
         counts[eco.master(name)] += 1
-    note("new cells: %d gates and %d registers" % (len(new_gates), len(new_registers)))
+    if options.cut:
+        note("new cells: %d gates of the patched netlist, %d of the cut and %d registers" %
+             (len(new_gates), len(cut_cells), len(new_registers)))
+        for name, master, pins in cut_cells:
+            counts[master] += 1
+    else:
+        note("new cells: %d gates and %d registers" % (len(new_gates), len(new_registers)))
     for master in sorted(counts):
         note("  %-20s %d" % (master, counts[master]))
 
@@ -716,20 +853,31 @@ def main():
         if name in new_registers:
             kind = "register"
         out.write("eco_create %s %s %s\n" % (master, tcl_name(cell_names[name]), kind))
+    for name, master, pins in cut_cells:
+        out.write("eco_create %s %s gate\n" % (master, tcl_name(name)))
     out.write("\n# Connect their outputs\n")
     for name in new_gates + new_registers:
         for pin in output_pins(eco, name):
             net = eco.pin_net[(name, pin)]
             if net in net_names:
                 out.write("eco_connect_new %s %s %s\n" % (tcl_name(cell_names[name]), pin, tcl_name(net_names[net])))
+    for name, master, pins in cut_cells:
+        for pin, (direction, source) in pins.items():
+            if direction == "output":
+                out.write("eco_connect_new %s %s %s\n" % (tcl_name(name), pin, tcl_name(source[1])))
     out.write("\n# Connect their inputs\n")
     for name in new_gates + new_registers:
         for pin in input_pins(eco, name):
-            out.write(connection(cell_names[name], pin, source_of(eco.pin_net[(name, pin)])) + "\n")
+            source = cut_outputs[(name, pin)] if (name, pin) in cut_outputs else source_of(eco.pin_net[(name, pin)])
+            out.write(connection(cell_names[name], pin, source) + "\n")
+    for name, master, pins in cut_cells:
+        for pin, (direction, source) in pins.items():
+            if direction != "output":
+                out.write(connection(name, pin, source) + "\n")
     out.write("\n# Move the changed endpoints\n")
     for key in changed:
         instance, pin = layout_end(key)
-        source = source_of(eco_ends[key])
+        source = cut_outputs[key] if key in cut_outputs else source_of(eco_ends[key])
         if instance == "":
             raise SystemExit("eco: output port %s changes, which this script does not edit" % pin)
         out.write("eco_disconnect %s %s\n" % (tcl_name(instance), pin))
