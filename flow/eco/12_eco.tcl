@@ -32,6 +32,7 @@ set start_cells [dict size $before]
 write_start_cells $before [report_file 12_eco start_cells]
 
 # Apply the edits, then sweep the logic that nothing reads any more
+limit_routes_over_macros {*}$eco_macro_route_adjustment
 global_route -start_incremental
 source $edits_file
 global_connect
@@ -46,6 +47,7 @@ close $report
 place_new_cells $eco_place_rounds $eco_endpoint_weight
 set fill_taken [clear_fill_around $::eco_new $fill_cells 20.0 [expr {3 * $row_height}]]
 place_changed_cells $::eco_new
+report_displacement [report_file 12_eco displacement]
 
 # Join the new pins to the nearest net of each signal, through buffers of their own where the
 # signal's nets are full or far, and the new flops to a chain

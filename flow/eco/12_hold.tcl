@@ -78,6 +78,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   }
   set snapshot [placement_snapshot]
   estimate_parasitics -placement
+  limit_routes_over_macros {*}$eco_macro_route_adjustment
   global_route -start_incremental
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp

@@ -263,9 +263,11 @@ proc nearest_signal_net {inst pin root} {
   } else {
     set candidates [buffered_nets $root]
   }
+  # A clock leaf keeps a place free for a new sink under the clock fanout limit
+  set limit [expr {$pin eq "CLK" ? $::clock_fanout : $::eco_fanout}]
   set best ""
   foreach net $candidates {
-    if {[load_count $net] >= $::eco_fanout && [llength $candidates] > 1} {
+    if {[load_count $net] >= $limit && [llength $candidates] > 1} {
       continue
     }
     set span [net_distance $net $x $y]
@@ -287,6 +289,7 @@ proc nearest_signal_net {inst pin root} {
 # returned to be placed.
 proc connect_pending {buffer_master isolation} {
   set block [eco_block]
+  set direct_reach [dbu $::eco_direct_reach]
   set groups [dict create]
   foreach entry $::eco_pending {
     lassign $entry name pin root_name
@@ -300,6 +303,33 @@ proc connect_pending {buffer_master isolation} {
     set room [dict create]
     foreach net $nets {
       dict set room [$net getName] [expr {$::eco_fanout - [load_count $net]}]
+    }
+    # A signal whose nets lost every load to the ECO (a changed register's old next state) has no
+    # timing of its own left to keep: its new pins join its driver's net directly
+    set existing 0
+    foreach net $nets {
+      incr existing [load_count $net]
+    }
+    if {$existing == 0 && [llength $nets] == 1} {
+      foreach item $pins {
+        lassign $item name pin
+        [[eco_inst $name] findITerm $pin] connect $root
+      }
+      eco_touch $root
+      puts [format "eco: %d loads join %s, which has no other load" [llength $pins] $root_name]
+      continue
+    }
+    # The signal's setup slack on the released layout, before the ECO's cells join it
+    set slack -1e30
+    set driver [net_driver $root]
+    if {$driver ne ""} {
+      set pins_found [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {[llength $pins_found] == 1} {
+        set value [get_property $pins_found slack_max]
+        if {[string is double -strict $value]} {
+          set slack $value
+        }
+      }
     }
     set left {}
     foreach item $pins {
@@ -324,9 +354,13 @@ proc connect_pending {buffer_master isolation} {
           set best_span $span
         }
       }
-      if {$best eq "" || $best_span > $reach} {
+      if {$best eq "" || ($best_span > $reach && !($slack >= $::eco_direct_slack && $best_span <= $direct_reach))} {
         lappend left [list $x $inst $pin]
         continue
+      }
+      if {$best_span > $reach} {
+        puts [format "eco: %s/%s joins %s directly, %.1f um away, slack %.3f ns" $name $pin [$best getName] \
+          [microns $best_span] $slack]
       }
       dict incr room [$best getName] -1
       [$inst findITerm $pin] connect $best
@@ -411,7 +445,9 @@ proc nearest_pin {net x y} {
 # Put each new cell where the cells that it connects to pull it, the ECO's own cells moving with each
 # round. The start cells on its own nets (the changed registers) pull hardest, so that each cone
 # gathers next to its endpoints, where the logic it replaces stood. A layout signal pulls from its
-# driver alone, and clocks and resets don't pull.
+# driver alone, and clocks and resets don't pull. A new register and its loads don't pull each
+# other: it goes where its inputs pull it, since its output has a whole cycle to reach its loads
+# and its input may come late.
 proc place_new_cells {rounds endpoint_weight} {
   set block [eco_block]
   set position [dict create]
@@ -438,14 +474,15 @@ proc place_new_cells {rounds endpoint_weight} {
         }
       }
     }
+    set register [expr {$name in $::eco_registers}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ($register && [$iterm isOutputSignal])} {
         continue
       }
       foreach other [$net getITerms] {
         set other_name [[$other getInst] getName]
-        if {$other_name eq $name} {
+        if {$other_name eq $name || ([$other isOutputSignal] && $other_name in $::eco_registers)} {
           continue
         }
         lappend neighbours [list $other_name [expr {[dict exists $is_new $other_name] ? 2 : $endpoint_weight}]]
@@ -458,11 +495,23 @@ proc place_new_cells {rounds endpoint_weight} {
   }
   set core [$block getCoreArea]
   set center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   for {set round 0} {$round <= $rounds} {incr round} {
     foreach name $::eco_new {
       set sum_x 0.0
       set sum_y 0.0
       set total 0.0
+      set pulls {}
       foreach link [dict get $links $name] {
         lassign $link other weight
         if {[string match bterm:* $other]} {
@@ -477,9 +526,11 @@ proc place_new_cells {rounds endpoint_weight} {
         set sum_x [expr {$sum_x + $weight * $x}]
         set sum_y [expr {$sum_y + $weight * $y}]
         set total [expr {$total + $weight}]
+        lappend pulls [list $x $y $weight]
       }
       if {$total > 0} {
-        dict set position $name [list [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}]]
+        dict set position $name [outside_macros $macros [expr {round($sum_x / $total)}] \
+          [expr {round($sum_y / $total)}] [dbu $::eco_macro_clearance] $pulls]
       } elseif {$round == $rounds} {
         dict set position $name $center
       }
@@ -491,6 +542,74 @@ proc place_new_cells {rounds endpoint_weight} {
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     $inst setPlacementStatus PLACED
   }
+  set ::eco_wanted $position
+}
+
+# A point inside a macro, a partition or a placement blockage (their halos) moves clear of it, to
+# the side where its pulls, weighted, reach it with the least wire: cells pulled there would
+# otherwise be legalized wherever rows have room, and cells of one cone would split across it
+proc outside_macros {macros x y clearance pulls} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set inside 0
+    foreach box $macros {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+        set inside 1
+        set best ""
+        foreach point [list [list [expr {$x0 - $clearance}] $y] [list [expr {$x1 + $clearance}] $y] \
+                           [list $x [expr {$y0 - $clearance}]] [list $x [expr {$y1 + $clearance}]]] {
+          lassign $point px py
+          set cost 0.0
+          foreach pull $pulls {
+            lassign $pull qx qy weight
+            set cost [expr {$cost + $weight * (abs($px - $qx) + abs($py - $qy))}]
+          }
+          if {$best eq "" || $cost < $best_cost} {
+            set best $point
+            set best_cost $cost
+          }
+        }
+        lassign $best x y
+      }
+    }
+    if {!$inside} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+# Vertical wires over an SRAM have only TopMetal1, whose tracks the held wiring and the grid fill:
+# global routing gives the ECO's nets little of it there, so that they cross between or round the
+# macros on the lower layers
+proc limit_routes_over_macros {layer adjustment} {
+  foreach inst [[eco_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $::partition_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] \
+      [microns [$box xMax]] [microns [$box yMax]]] -layer $layer -adjustment $adjustment
+  }
+}
+
+# How far legalization put each new cell from where its neighbours pulled it
+proc report_displacement {file} {
+  set channel [open $file w]
+  set total 0.0
+  set worst 0.0
+  foreach name [dict keys $::eco_wanted] {
+    lassign [dict get $::eco_wanted $name] x y
+    lassign [inst_center [eco_inst $name]] px py
+    set span [microns [expr {abs($px - $x) + abs($py - $y)}]]
+    set total [expr {$total + $span}]
+    set worst [expr {max($worst, $span)}]
+    puts $channel [format "%8.1f %s wanted %.1f %.1f placed %.1f %.1f" $span $name [microns $x] [microns $y] \
+      [microns $px] [microns $py]]
+  }
+  close $channel
+  puts [format "flow: new cells %.1f um from where they were pulled in all, %.1f at most" $total $worst]
 }
 
 # Put each new flop into the scan chain of its clock root, ahead of the nearest flop of that chain,
@@ -559,23 +678,59 @@ proc unroute_touched {} {
 proc clear_fill_around {names fill_masters half_width half_height} {
   set window_x [dbu $half_width]
   set window_y [dbu $half_height]
-  set boxes {}
-  foreach name $names {
-    lassign [inst_center [eco_inst $name]] x y
-    lappend boxes [list [expr {$x - $window_x}] [expr {$y - $window_y}] [expr {$x + $window_x}] [expr {$y + $window_y}]]
-  }
-  set taken 0
+  set tile [expr {4 * $window_x}]
+
+  # Fill cells by tile
+  set tiles [dict create]
   foreach inst [[eco_block] getInsts] {
     if {[[$inst getMaster] getName] ni $fill_masters} {
       continue
     }
     set box [$inst getBBox]
-    foreach window $boxes {
-      lassign $window x_min y_min x_max y_max
-      if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
-        odb::dbInst_destroy $inst
-        incr taken
+    dict lappend tiles [list [expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]] \
+      [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Each window grows until its fill gives the cell room four times over, up to eight times each way
+  set taken 0
+  set gone [dict create]
+  foreach name $names {
+    set inst [eco_inst $name]
+    lassign [inst_center $inst] x y
+    set need [expr {4.0 * [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    for {set scale 1} {$scale <= 8} {set scale [expr {2 * $scale}]} {
+      set x_min [expr {$x - $scale * $window_x}]
+      set x_max [expr {$x + $scale * $window_x}]
+      set y_min [expr {$y - $scale * $window_y}]
+      set y_max [expr {$y + $scale * $window_y}]
+      set found {}
+      set area 0.0
+      for {set tx [expr {$x_min / $tile - 1}]} {$tx <= $x_max / $tile} {incr tx} {
+        for {set ty [expr {$y_min / $tile - 1}]} {$ty <= $y_max / $tile} {incr ty} {
+          if {![dict exists $tiles [list $tx $ty]]} {
+            continue
+          }
+          foreach item [dict get $tiles [list $tx $ty]] {
+            lassign $item fill fx0 fy0 fx1 fy1
+            if {$fx1 > $x_min && $fx0 < $x_max && $fy1 > $y_min && $fy0 < $y_max} {
+              lappend found $item
+              if {![dict exists $gone $fill]} {
+                set area [expr {$area + double($fx1 - $fx0) * ($fy1 - $fy0)}]
+              }
+            }
+          }
+        }
+      }
+      if {$area >= $need} {
         break
+      }
+    }
+    foreach item $found {
+      set fill [lindex $item 0]
+      if {![dict exists $gone $fill]} {
+        dict set gone $fill 1
+        odb::dbInst_destroy $fill
+        incr taken
       }
     }
   }
@@ -947,6 +1102,9 @@ proc route_and_mend_antennas {stage rounds free cells} {
       incr widen
       set margin [expr {$widen * $::eco_violation_margin}]
       set boxes [violation_boxes $report $margin]
+      if {[llength $boxes] > 0} {
+        file copy -force $report [report_file $stage drc_round${round}_attempt$attempt]
+      }
       if {[llength $boxes] == 0} {
         set routed 1
         break
