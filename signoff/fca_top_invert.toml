@@ -25,23 +25,16 @@ output_ns = [0.0, 2.962]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Held from the released 6-tap layout. The patch takes out two groups of the release's cells and
-# adds three clock-tree sinks:
-#   the next-sample multiplexer of out_q (_50418_ to _50445_), replaced by the negation and select
-#   the CONTROL and STATUS read multiplexer of bit 1 into u_regs.access_rdata[1] (_26351_, _26399_,
-#   _26400_ and the buffers rebuffer3252 and rebuffer5626 on its inputs), replaced to read INVERT_Q
-#   the new registers u_regs.invert_q, u_feeder.frame_invert and u_feeder.u_output.invert, each on
-#   a leaf of its clock's tree
+# Held from the released 6-tap layout. The ECO takes out none of the release's cells: its cut
+# (eco/invert_q_cut.v) reads the released next state of out_q and the released read data's bit 1.
+# It adds three clock-tree sinks, the new registers u_regs.invert_q, u_feeder.frame_invert and
+# u_feeder.u_output.invert, each on a leaf of its clock's tree.
 [frozen]
 start = "build/top-taps6/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_50418_", "_50419_", "_50420_", "_50421_", "_50422_", "_50423_", "_50424_", "_50425_",
-          "_50426_", "_50427_", "_50428_", "_50429_", "_50430_", "_50431_", "_50432_", "_50433_",
-          "_50434_", "_50435_", "_50436_", "_50437_", "_50438_", "_50439_", "_50440_", "_50441_",
-          "_50442_", "_50443_", "_50444_", "_50445_", "_26351_", "_26399_", "_26400_",
-          "rebuffer3252", "rebuffer5626", "u_regs.invert_q$_DFFE_PP0P_",
-          "u_feeder.frame_invert$_DFFE_PP0P_", "u_feeder.u_output.invert$_DFFE_PP0P_"]
-reason = "an all-layer ECO on the released 6-tap layout: it takes out only the out_q next-sample multiplexer and the bit-1 register read multiplexer that the patch changes, adds the three INVERT_Q registers as clock-tree sinks, and keeps every other placed cell, pin and clock-tree cell of the release"
+except = ["u_regs.invert_q$_DFFE_PP0P_", "u_feeder.frame_invert$_DFFE_PP0P_",
+          "u_feeder.u_output.invert$_DFFE_PP0P_"]
+reason = "an all-layer ECO on the released 6-tap layout: it adds the three INVERT_Q registers as clock-tree sinks and keeps every placed cell, pin and clock-tree cell of the release"
 
 # Footprint of the ECO, set from the resynthesized netlist before the first ECO run. Synthesis of
 # the patched RTL at 6 taps gives 56 more cells that feed only the changed outputs (out_q, the
