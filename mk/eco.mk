@@ -86,6 +86,15 @@ eco-cut-check:
 	@test -n "$(ECO_CUT)" || { echo "eco: no cut in eco/ for $(ECO)"; exit 1; }
 	python3 tests/eco/check_cut.py --cut $(ECO_CUT) --liberty $(firstword $(SLOW_LIBERTY))
 
+# Worst paths through the ECO's new cells on sign-off's parasitics, after a sign-off run
+.PHONY: eco-paths
+eco-paths: $(TOP_DIR)/12_hold.odb
+	@test -f $(BUILD)/signoff/fca_top-invert/parasitics/slow_1p08V_125C.spef || \
+	  { echo "eco: run sign-off on the ECO first"; exit 1; }
+	$(ECO_ENV) FLOW_SIGNOFF_PARASITICS=$(BUILD)/signoff/fca_top-invert/parasitics $(PNR_RUN) flow/eco/eco_paths.tcl \
+	  > $(TOP_DIR)/logs/eco_paths.log 2>&1 || { tail -5 $(TOP_DIR)/logs/eco_paths.log; exit 1; }
+	@grep '^flow:' $(TOP_DIR)/logs/eco_paths.log
+
 .PHONY: eco-edits eco-layout
 eco-edits: $(TOP_DIR)/eco_edits.tcl
 eco-layout: $(TOP_DIR)/12_hold.odb
