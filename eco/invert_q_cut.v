@@ -23,8 +23,9 @@
 // No net drives more than seven loads, under the kit's fanout limit of eight: sat and the flag
 // are doubled for the low and the high bits.
 // p[4], with seven loads, is the stronger OR. The registers of bits 9 and 13 stand beyond an SRAM
-// from the released next state, so their last gate is an XOR and an inverter that drives the wire
-// round it. The cells stand between each out_q register's released D net and its pin; the patched
+// from the released next state, so their last gate is an XOR and an inverter, which placement
+// puts on the two sides of the SRAM: the XOR drives the wire round it, and the inverter the
+// register's pin. The cells stand between each out_q register's released D net and its pin; the patched
 // netlist's own cone builds the sample select again. tests/eco/check_cut.py compares them with
 // the formula above on all 32,768 input values.
 //
