@@ -61,3 +61,11 @@ release_1_3_ec37675,fca_partition,ec37675,signoff,+0.397,0.000,+0.071,0,0,609402
 release_1_3_ec37675,fca_top,ec37675,signoff,+0.344,0.000,+0.064,0,0,5446801,runs/release_1_3.rst
 release_1_3_ec37675,fca_top-taps6,ec37675,signoff,+0.222,0.000,+0.032,1,0,5598506,runs/release_1_3.rst
 release_1_3_ec37675,fca_top-invert,ec37675,signoff,+0.080,0.000,+0.041,,0,5598506,runs/release_1_3.rst
+release_1_3_7677177,fca_partition,7677177,signoff,+0.397,0.000,+0.071,0,0,609402,runs/release_1_3.rst
+release_1_3_7677177,fca_top,7677177,signoff,+0.344,0.000,+0.064,0,0,5446801,runs/release_1_3.rst
+release_1_3_7677177,fca_top-taps6,7677177,signoff,+0.222,0.000,+0.032,1,0,5598512,runs/release_1_3.rst
+release_1_3_7677177,fca_top-invert,7677177,signoff,+0.048,0.000,+0.043,,0,5599796,runs/release_1_3.rst
+release_1_3_82d7a32,fca_partition,82d7a32,signoff,+0.397,0.000,+0.071,0,0,609402,runs/release_1_3.rst
+release_1_3_82d7a32,fca_top,82d7a32,signoff,+0.344,0.000,+0.064,0,0,5446801,runs/release_1_3.rst
+release_1_3_82d7a32,fca_top-taps6,82d7a32,signoff,+0.222,0.000,+0.032,1,0,5598512,runs/release_1_3.rst
+release_1_3_82d7a32,fca_top-invert,82d7a32,signoff,+0.222,0.000,+0.028,,0,5599482,runs/release_1_3.rst
