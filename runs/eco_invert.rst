@@ -10,27 +10,26 @@ The base's RTL and scripts are unchanged. ``make ECO=invert`` applies
 synthesizes the patched RTL with the same script at 6 taps, and runs two
 stages on ``build/top-taps6/final.odb``:
 
-* ``flow/eco/12_eco.tcl`` brings in the changed registers' fan-in cones,
-  sweeps the cells that nothing reads any more, places the new cells in
-  free sites near their loads with every start cell locked, puts each new
-  register on the nearest leaf of its clock and ahead of the nearest flop of
-  a chain with the same clock root, and routes the touched nets again with
-  antenna repair and fill. Detailed routing holds the wiring of every other
-  net (Held wiring, below).
+* ``flow/eco/12_eco.tcl`` brings in the cut of ``eco/invert_q_cut.v`` in
+  place of the cones of the endpoints that it drives, and the patched
+  netlist's cones of the other changed registers (Cones and cut, below),
+  places the new cells in free sites near what they connect to with every
+  start cell locked, puts each new register on the nearest leaf of its
+  clock and ahead of the nearest flop of a chain with the same clock root,
+  and routes the touched nets again with antenna repair and fill. Detailed
+  routing holds the wiring of every other net (Held wiring, below).
 * ``flow/eco/12_hold.tcl`` repairs timing on the ECO's own cells and nets,
   every other cell and net held, routes what the repair touched in the same
   way, traces the scan chains and writes the final layout, netlist and SPEF.
 
-The figures below come from the release run of commit ``7677177``
-(``runs/release_1_3.rst``): the ECO with held wiring (commit ``b5c6dda``,
-with the report reading of ``7677177``) on the 6-tap layout, which is the
-same as that of commit ``ec37675``. The same figures came from ``make
-signoff-top-invert`` in the working build of ``b5c6dda`` before it. Where a
-figure comes from the ECO of ``ec37675``, before the wiring was held, the
-text says so.
+The figures below come from the ECO of commit ``82d7a32`` (the cut, commit
+``63a99ca``, and its placement and routing, ``4105203``) on the 6-tap
+layout, which is the same as that of the release runs of ``ec37675`` and
+``7677177``. Where a figure comes from one of the earlier ECOs, or from a
+trial on the way, the text says so.
 
-Cones
------
+Cones and cut
+-------------
 
 Flat synthesis draws its cells afresh on any change of the text: 21,415 of
 the patched netlist's 24,196 gates have no structural twin in the 6-tap
@@ -53,26 +52,64 @@ the random values until that rule came in.
      new register u_feeder.frame_invert$_DFFE_PP0P_ (sg13g2_dfrbpq_1)
      new register u_feeder.u_output.invert$_DFFE_PP0P_ (sg13g2_dfrbpq_1)
      new register u_regs.invert_q$_DFFE_PP0P_ (sg13g2_dfrbpq_1)
-   new cells: 93 gates and 3 registers
 
-The base netlist against the layout's own netlist gives 0 of 16,660
-endpoints changed, and a copy with one gate swapped gave 6. The matching
-rests on random values; sign-off's ``equiv`` check, which proves the final
-netlist against the resynthesized one, and ``make ECO=invert
-equiv-final-top``, which proves it against the patched RTL (2,371 points,
-equivalent), stand behind it.
+The patched netlist's cones of these endpoints hold 93 gates besides the
+three registers: synthesis builds the sample select of ``out_q`` again from
+the halfband's registers (80 gates), and the read multiplexer of bit 1
+again from its sources. Brought in whole, as the earlier ECOs did, they
+took out 33 released cells and needed 40 buffers to reach distant signals.
+
+The released layout already computes the old next state at each changed
+register's D pin, and the change is a function of that next state and of
+the new registers: ``out_q``'s new next state is the old one negated with
+saturation where the frame's flag is set (the negation of 0 is 0), the read
+data's bit 1 is the old one ORed with INVERT_Q on a local read of CONTROL,
+and INVERT_Q loads write data bit 1 through ``coef_loaded``'s write enable.
+``eco/invert_q_cut.v`` gives these as 52 gates of the kit, written by hand,
+and ``eco/invert_q_cut.map`` binds its ports to the released layout's D
+nets, three gates of its CONTROL write decode (``_26312_`` and ``_26359_``, the
+local-access and address terms, and ``_50500_``, the write enable) and the
+new registers. The negation flips every bit above the lowest set bit, from
+prefix ORs two or three gates deep, with the saturation term and the flag
+doubled so that no net drives more than seven loads. The registers of bits
+9 and 13 stand below an SRAM whose other side holds their released next
+state, so their last gate is an XOR and an inverter, which placement puts
+on the two sides of the SRAM: the XOR drives the wire round it, the
+inverter the register's pin.
+
+``scripts/eco_cones.py --cut`` brings the cut in place of the patched
+netlist's cones of the 16 pins that it drives, and the patched netlist's
+cones of the two frame registers (10 gates). It evaluates the cut on the
+same random values and stops where an output differs from the patched
+netlist's; a binding to a neighbouring gate of the write decode and one to
+the write decode's own inverse were each seen to stop it. The random values
+do not reach the saturation of -8192: a cut with one saturation input
+moved passed them. ``tests/eco/check_cut.py`` therefore compares the cut
+with its formulas on all 32,768 values of the negation's inputs and all 64
+of the others (``make ECO=invert eco-cut-check``, run before the edits are
+written and in CI); that cut failed it at ``old_d`` 0x2000, and CI plants
+another. Sign-off's ``equiv`` check proves the ECO's final netlist equal to
+the resynthesized one, and ``make ECO=invert equiv-final-top`` proves it
+equal to the patched RTL.
+
+.. code-block:: text
+
+   cut: eco/invert_q_cut.v, 52 gates, 16 endpoints in place of their cones
+   new cells: 10 gates of the patched netlist, 52 of the cut and 3 registers
 
 Footprint
 ---------
 
-From sign-off's ``frozen`` check against ``build/top-taps6/final.def``:
+From sign-off's ``frozen`` check against ``build/top-taps6/final.def`` in
+the release run of ``82d7a32``, with the DEF files' comparison for the
+split:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ECO, wiring held
-     - ECO of ``ec37675``
+     - ECO with the cut
+     - ECO with wiring held (``7677177``)
      - Goal
    * - cells moved
      - 0
@@ -83,28 +120,32 @@ From sign-off's ``frozen`` check against ``build/top-taps6/final.def``:
      - 0
      -
    * - cells removed
+     - 0
      - 33 (the out_q next-sample multiplexer and the bit-1 read multiplexer)
-     - 33
      -
    * - cells added
-     - 158: 91 logic cells, 3 registers, 40 buffers that join new loads to
-       distant signals, 24 cells of timing and slew repair
-     - 158, the same split
+     - 76: 52 of the cut, 10 of the patched netlist's frame registers'
+       cones, 3 registers, 7 buffers that join new loads to distant
+       signals, 4 of timing and fanout repair
+     - 158: 91 logic cells, 3 registers, 40 buffers, 24 repair cells
      - at most 80
    * - nets routed again
+     - 136: 76 nets of the added cells, 40 existing nets that gain or lose a
+       pin, 20 neighbours
      - 435
-     - 719
      - at most 200
 
 The goals were set from the resynthesized netlist's difference before the
-first ECO run and stay as set; both are missed and stand in
-``signoff/pending``. The bound on cells counted the cone's 56 net new cells,
-where the figure counts every cell added, and the patched netlist's cone
-alone is 93 gates and 3 registers. A comparison of the DEF files gives 158
-nets of the added cells and 78 existing nets that gain or lose a pin, which
-exceed the bound on nets even with no neighbour moved.
+first ECO run and stay as set. Both are met with the cut, and the rows that
+listed them as missed have left ``signoff/pending``.
 
-Five attempts were made at the footprint.
+Two of the four repair cells are fanout buffers on scan enable nets: a new
+register joins the enable net of the flop that it precedes in its chain,
+and the stage does not look for a net of the enable's tree with room. The
+other two buffer the output of ``u_feeder.u_output.invert`` and the XOR of
+bit 9.
+
+Six attempts were made at the footprint.
 
 1. The first ECO, on release 1.2's 6-tap layout, added 183 cells (55
    buffers from a blanket rule that isolated every new load over 30 um from
@@ -121,24 +162,87 @@ Five attempts were made at the footprint.
    Detailed routing ripped up about 300 untouched neighbours of the changed
    nets, and on the flow's extraction the halfband path ``partial_low[26]``
    beside them fell to -0.065 ns.
-4. Held wiring (kept, commit ``b5c6dda``): 158 cells, 435 nets, described
-   below.
-5. A layout cut, not kept. The patched RTL's next state of ``out_q`` equals
-   the released layout's own next state, negated with saturation where the
-   frame's flag is set (the negation of 0 is 0). A 14-bit cut between the
-   released D net of each ``out_q`` register and its pin, synthesized alone
-   with the synthesis tool at a 2.0 ns budget, has 50 gates, against the 80
-   that the patched netlist's ``out_q`` cone brings, and the old multiplexer
-   stays. The cut's values equalled the patched netlist's at every
-   endpoint on the cone script's 4,096 random patterns; no proof was run.
-   The layout added 103 cells (50 of the cut, 20 other cone gates, 3
-   registers, 10 buffers, 20 repair cells), removed 5 and routed 234 nets
-   again by the DEF comparison, but the cut's path missed setup by
-   0.118 ns on the flow's extraction after repair: the released D nets have
-   2.58 ns of slack at the slow corner, and the cut took more than that
-   once placed. A faster cut (64 gates at 1.2 ns) would bring the count
-   to at least 87 before any buffer, over the goal. This trial ran in the
-   working build only; its files are not committed.
+4. Held wiring (commit ``b5c6dda``, release run of ``7677177``): 158 cells,
+   435 nets, described below.
+5. A synthesized cut, not kept: the negation alone, synthesized with the
+   synthesis tool at a 2.0 ns budget (50 gates), between the released D net
+   of each ``out_q`` register and its pin, beside the patched netlist's
+   other cones. It added 103 cells (50 of the cut, 20 other cone gates, 3
+   registers, 10 buffers, 20 repair cells) and routed 234 nets again by the
+   DEF comparison, but missed setup by 0.118 ns on the flow's extraction
+   after repair. Its files were not committed.
+6. The hand-written cut (kept, commits ``63a99ca`` and ``4105203``): 76
+   cells, 136 nets, setup met. The trials on the way, each a whole ECO in
+   the working build, counted by the DEF comparison and timed on the flow's
+   extraction after repair:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Trial
+        - Cells added
+        - Nets routed again
+        - Setup, ns
+      * - negation cut (44 gates), other cones from the patched netlist
+        - 98
+        - 178
+        - +0.138
+      * - read and INVERT_Q cut too; a released next state's new loads
+          join its net directly
+        - 89
+        - 219
+        - -0.294
+      * - new cells kept clear of blockages
+        - 84
+        - 321
+        - +0.071
+      * - fanout limits in the cut, direct joins with slack, crossing
+          sides chosen by wire
+        - routing left 57 to 73 violations
+        -
+        -
+      * - the same with twelve routing attempts
+        - 74
+        - 303
+        - -0.289
+      * - TopMetal1 over the SRAMs kept from the ECO's nets
+        - 74
+        - 130
+        - -0.425
+      * - XOR and inverter for bits 9 and 13, the stronger OR for
+          ``p[4]``
+        - 76
+        - 136
+        - +0.139
+
+   The worst paths of the failing trials ran into ``out_q[13]``: the last
+   gate of bits 9 and 13, legalized beyond the SRAM from its register,
+   drove the wire round it (0.10 pF, 1.23 ns from an XNOR). In the first
+   trials legalization put cells up to 747 um from where they were pulled,
+   since their pulls met inside a macro's halo; the routes that failed left
+   their violations on TopMetal1 and Metal5 over the SRAM between the
+   register block and the IFFT, where the new nets crossed among held
+   wires and the grid.
+
+Placement
+---------
+
+Each new cell starts where the cells that it connects to pull it, a changed
+register with eight times a signal driver's weight. A new register and its
+loads don't pull each other: it goes where its inputs pull it, since its
+output has a whole cycle to reach them. Where the pulls meet inside a
+macro, a partition or a placement blockage, the cell moves clear of it to
+the side that its pulls reach with the least wire; fill is taken out in a
+window round each cell that grows until it gives the cell room. The
+released layout's next-state nets of ``out_q``, which lose their only load
+to the cut, take the cut's pins directly. Other signals take new loads
+directly where they lie within 100 um and the signal's driver has 1.5 ns of
+setup slack, and otherwise through a buffer beside their nearest pin; a
+clock leaf takes a new sink where it has its one free place. In the kept
+ECO the new cells stand 619 um in all from where they were pulled, at most
+119 um (``eco_cut_out9``, which legalization put beyond the SRAM from its
+register since the rows by the SRAM's pin face have no free site clear of
+the wiring).
 
 Held wiring
 -----------
@@ -146,117 +250,132 @@ Held wiring
 Detailed routing on the routed base moves any sound wire that stands in
 its way: with ``dont_touch`` on every other net, 146 held nets still
 changed in the repair stage of ``ec37675``. ``route_and_mend_antennas``
-(``flow/eco/eco.tcl``) now takes each other routed net's wire off the net,
-keeps it unchanged, and gives the net special wiring of the same shapes,
-which the router treats as fixed and does not route; after the route each
-net gets its own wire back. A trial on the ECO layout of ``ec37675``, with
-its 226 touched nets unrouted and the other 39,397 held (588,000 shapes,
-half a second to hold), routed them in 9 s and left every held net's DEF
-text unchanged.
+(``flow/eco/eco.tcl``) therefore takes each other routed net's wire off the
+net, keeps it unchanged, and gives the net special wiring of the same
+shapes, which the router treats as fixed and does not route; after the
+route each net gets its own wire back. A trial on the ECO layout of
+``ec37675``, with its 226 touched nets unrouted and the other 39,397 held
+(588,000 shapes, half a second to hold), routed them in 9 s and left every
+held net's DEF text unchanged.
 
-On the placed ECO, with every other wire held, 30 pins of new cells had no
-way in (DRT-0073): the base routed Metal1 and Metal2 over the fill cells
-where the new cells now stand. The router therefore routes, besides the
-touched nets and nets without wires, every net with wire over a new cell:
-first on Metal1 within 0.2 um, then on Metal1 and Metal2 within 0.5 um, then
-up to Metal3 within 1.5 um, each step taken when the one before leaves a pin
-without access. Where a route leaves violations, the nets with wire within
-4 um of them, 8 um on the next attempt and so on, go free too, and the
-router goes on from its wires; a net that an attempt freed or routed stays
-free. In ``12_eco`` the second step freed 127 nets and left 121 violations
-(TopMetal1 and Metal5 shorts over the filter's first state memory, where
-the new buffers' long nets cross), 104 more nets within 4 um left 63, and
-82 more within 8 um closed the route. In ``12_hold`` the repair round
-changed 64 cells and the second step (132 nets) closed its route.
+Where held wiring covers a new cell's pins (DRT-0073), the router also
+routes every net with wire over a new cell: first on Metal1 within 0.2 um,
+then on Metal1 and Metal2 within 0.5 um, then up to Metal3 within 1.5 um.
+Where a route leaves violations, the nets with wire within 4 um of them,
+8 um on the next attempt and so on, go free too; a net that an attempt
+freed or routed stays free.
+
+A wire that crosses an SRAM vertically has only TopMetal1 over it, whose
+tracks the held wiring and the grid's straps fill. The ECO's trials that
+crossed the SRAM between the register block and the IFFT there left 57 to
+73 violations after eight attempts, and one that closed in twelve had freed
+and moved 189 neighbours. Global routing now keeps 90% of TopMetal1 over
+each SRAM from the ECO's nets (``limit_routes_over_macros``). In ``12_eco``
+of the kept ECO
+the first attempt stopped on 20 pins without access, and the 80 nets with
+Metal1 over the new cells went free and closed the route with no violation;
+in ``12_hold`` the same step freed 81.
 
 Timing
 ------
 
 Sign-off's worst slack figures, in ns, on the kit's Liberty (output ports
-included), from the release run of commit ``7677177`` for the base and the
-ECO with held wiring, and from that of ``ec37675`` for the earlier ECO:
+included), from the release run of commit ``82d7a32`` for the base and the
+ECO with the cut, and from that of ``7677177`` for the ECO with wiring held:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, check, corner
      - 6-tap base
-     - ECO, wiring held
-     - ECO of ``ec37675``
+     - ECO with the cut
+     - ECO with wiring held
    * - func setup, slow
      - +0.222
+     - +0.222
      - +0.048
-     - +0.080
    * - func setup, fast
      - +2.735
+     - +2.742
      - +2.719
-     - +2.736
    * - func hold, slow
      - +0.226
+     - +0.217
      - +0.249
-     - +0.262
    * - func hold, fast
      - +0.032
+     - +0.028
      - +0.043
-     - +0.041
    * - shift setup, slow
      - +16.285
+     - +16.284
      - +16.234
-     - +16.187
    * - shift hold, fast
      - +0.032
+     - +0.028
      - +0.043
-     - +0.041
 
-The base's worst setup path is the halfband's ``pair[6][2]`` to
-``partial_low[27]``. The held ECO's runs from the IFFT's ``index[1]`` to
-the filter's ``out_sample[3]``. The new logic joins the filter's own
-decode of the IFFT index: the load of its gate ``_27005_`` rose from 0.06
-to 0.15 pF, which costs 0.41 ns on the flow's extraction, and ``_37650_``
-gained a load. The ECO of ``ec37675`` lost 0.142 ns on the halfband's
-``pair[0][8]`` to ``partial_low[26]`` to neighbouring wires that detailed
-routing moved; with the wiring held that path keeps its slack. The worst
-hold paths run from ``u_reg_bridge.access_wdata`` into the coefficient
-memory's data inputs.
+The ECO's worst setup path is the base's own, the halfband's ``pair[6][2]``
+to ``partial_low[27]``: the cut reads the released next state of ``out_q``
+and leaves the filter's index decode, which the earlier ECO loaded, as it
+was. The worst hold paths run from ``u_reg_bridge.access_wdata`` into the
+coefficient memory's data inputs, as in the base.
 
-On the flow's own scaled extraction the base reads +0.139 ns of setup and
-+0.036 ns of hold. The held ECO reads +0.075 ns (``out_sample[3]``) and
-+0.026 ns after repair; before repair its new logic was 0.835 ns short at
-``out_q[13]``. The ECO of ``ec37675`` read -0.065 ns on the halfband path,
-which failed its ``clock-report`` and ``flat-timing`` checks; with the
-wiring held both pass (flat timing met in func and shift at both corners,
-worst setup +0.075 ns and worst hold +0.022 ns, at the fast corner).
+On the flow's own scaled extraction the base and the ECO both read
++0.139 ns of setup; the ECO reads +0.033 ns of hold (the base +0.036 ns).
+Before the repair stage the new logic was 0.187 ns short at ``out_q[9]``;
+the repair buffered the XOR of bit 9 and the inversion flag.
 
-The worst path through the new logic, timed on sign-off's slow and fast
-parasitics of the held ECO in the layout flow's session (without sign-off's
-5% OCV), runs from the phase counter through the sample select and the
-negation into ``out_q[13]`` with 0.39 ns to spare (0.494 ns in the ECO of
-``ec37675``):
+The worst paths through the ECO's added cells, timed on sign-off's slow
+and fast parasitics of the ECO in the layout flow's session, without
+sign-off's 5% OCV (``flow/eco/eco_paths.tcl`` of commit ``106d44d``, which
+``make ECO=invert eco-paths`` runs, on the build of the release run of
+``82d7a32``):
 
 .. code-block:: text
 
-   2.29 ^ u_divider.fast_count[0]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
-   4.76 v eco_buffer_97/X (sg13g2_buf_2)
-   5.19 ^ eco_cell_14/Y (sg13g2_a22oi_1)
-   7.86 v eco_cell_43/Y (sg13g2_xnor2_1)
-   8.21 ^ u_feeder.u_output.out_q[13]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
-   8.60   data required time
-   0.39   slack (MET)
+   setup, slow corner
+     u_divider.fast_count[0] -> out_q[13]          +0.259
+     u_divider.fast_count[0] -> out_q[9]           +0.563
+     u_divider.fast_count[0] -> out_q[2]           +0.874
+     u_feeder.u_ifft.index[2] -> frame_invert      +9.347
+     u_reg_bridge.access_addr[9] -> access_rdata[1] +9.941
+     u_reg_bridge.access_addr[0] -> invert_q       +10.058
+   hold, fast corner
+     frame_invert -> u_feeder.u_filter.held_index[5] (scan link)  +0.246
+     u_feeder.u_output.invert -> product[1][3] (scan link)        +0.250
+     frame_invert -> u_feeder.u_output.invert                     +0.288
 
-The bit-1 read path into ``u_regs.access_rdata[1]`` has 8.72 ns. From the
-new registers the least setup slack is 4.41 ns (``u_feeder.u_output.invert``
-to ``out_q[9]``), and into them 1.50 ns (``u_feeder.u_output.invert/D``).
-The least hold at the fast corner into or out of the new registers is on
-their scan links, 0.16 ns into ``u_feeder.frame_invert/SCD``.
+The path into ``out_q[13]`` runs from the phase counter through the
+released sample select (``_50418_``, ``_50419_``) and the cut's prefix ORs
+``p[4]`` and ``p[13]``, ``keep[13]``, its XOR and its inverter:
+
+.. code-block:: text
+
+   2.320 ^ u_divider.fast_count[0]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+   5.976 v _50419_/Y (sg13g2_inv_1)
+   6.551 v eco_cut_p4/X (sg13g2_or4_2)
+   7.058 v eco_cut_p13/X (sg13g2_or4_1)
+   7.540 ^ eco_cut_keep13/Y (sg13g2_o21ai_1)
+   8.235 ^ eco_cut_out13/X (sg13g2_xor2_1)
+   8.429 v eco_cut_drive13/Y (sg13g2_inv_1)
+   8.688   data required time
+   0.259   slack (MET)
+
+The XOR of bit 13 stands above the SRAM and drives the wire round it
+(0.045 pF); its inverter stands by the register, and the repair stage took
+it from the cut's ``inv_4`` down to ``inv_1`` (that of bit 9 to
+``inv_2``).
 
 Run times and what failed
 -------------------------
 
-With wiring held, ``make ECO=invert handoff power-sources`` took 2 min
-43 s with four router threads in the working build, and ``make
-signoff-top-invert`` (sign-off at the release bars, then every own check
-and the feeder bench's inversion scenario) 60 min. The ECO of ``ec37675``
-took 5 min 4 s for the first.
+In the working build of ``82d7a32``, ``make ECO=invert handoff
+power-sources`` took 3 min 01 s with four router threads, the two ECO
+stages about one of them, and sign-off of the ECO at the release bars
+(``signoff run signoff/fca_top_invert.toml --release``) 24 min 35 s:
+SIGNOFF PASS, 33 checks. Each trial of the cut was one ``make ECO=invert
+eco-layout``, a few minutes each.
 
 * The structural cone comparison, above.
 * Overloading the phase-select inverter with new loads gave -3.45 ns, and
@@ -281,9 +400,18 @@ took 5 min 4 s for the first.
   box written with spaces inside its brackets; such boxes are now read
   (``7677177``), and a report with a violation but no readable box, or no
   report, still stops it (tried on a hand-made report).
-* In the cut trial the sweep of dead cells took out the old multiplexer
-  (33 cells) although the cut's pins were still to join its nets; nets
-  that new pins are still to join now count as read.
+* In the synthesized cut trial the sweep of dead cells took out the old
+  multiplexer (33 cells) although the cut's pins were still to join its
+  nets; nets that new pins are still to join now count as read.
+* The first cut gave a cell and a net of its own the same name
+  (``eco_cut_g47``), which sign-off's netlist reader refused; the cut's
+  nets now carry ``eco_cut_net_``.
+* With new loads kept below seven on every net, the clock leaves, which
+  hold seven sinks and one free place, were passed over and two new
+  registers were hung 593 and 820 um from their leaf; a clock pin now takes
+  the clock's own fanout limit. That trial was stopped.
+* Legalization, the crossing of the SRAM and the drive of bits 9 and 13:
+  the trials in Footprint, above.
 
 The ECO's own checks, its hand-off views of both modes and its abstract
 against the 6-tap top's run in ``make signoff`` (``runs/release_1_3.rst``).
