@@ -31,19 +31,19 @@ fca_top,wire_length_um,1.78071e+06
 fca_top-invert,bench_cycles,31558
 fca_top-invert,bench_frame_latency_cycles,162
 fca_top-invert,bench_output_samples_per_cycle,1
-fca_top-invert,cell_area_um2,634880
+fca_top-invert,cell_area_um2,634566
 fca_top-invert,core_area_um2,9.94873e+06
 fca_top-invert,die_area_um2,1.00056e+07
 fca_top-invert,excepted_endpoints,190
 fca_top-invert,exceptions,11
-fca_top-invert,hold_slack_ns,0.041308
+fca_top-invert,hold_slack_ns,0.027791
 fca_top-invert,max_delays_ns,22.221
 fca_top-invert,period_ns,7.407
-fca_top-invert,power_mw,95.3858
-fca_top-invert,setup_slack_ns,0.080098
+fca_top-invert,power_mw,95.5524
+fca_top-invert,setup_slack_ns,0.22203
 fca_top-invert,synth_cells,29672
 fca_top-invert,timed_endpoints,30532
-fca_top-invert,wire_length_um,2.13195e+06
+fca_top-invert,wire_length_um,2.11664e+06
 fca_top-taps6,bench_cycles,31558
 fca_top-taps6,bench_frame_latency_cycles,162
 fca_top-taps6,bench_output_samples_per_cycle,1
