@@ -45,7 +45,7 @@ proc read_constraints {} {
     }
     follow_virtual_clocks
   }
-  source $::rc_file
+  set_layer_parasitics
 
   # Hold data edges to the level's own slew limit in the layout, tighter than the library's
   if {[info exists ::data_max_transition]} {
@@ -74,6 +74,52 @@ proc follow_virtual_clocks {} {
   }
 }
 
+# Take the platform's wire RC, and give every cut layer the kit's own resistance. The platform's
+# script sets each via a tenth of it (Via1 to Via4 2 ohm against 20), and extraction reads the
+# database's value, so the extracted nets carried about half of sign-off's resistance.
+proc set_layer_parasitics {} {
+  source $::rc_file
+  foreach {layer ohms} [kit_cut_resistance] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    set held [[[ord::get_db_tech] findLayer $layer] getResistance]
+    if {abs($held - $ohms) > 1e-6 * $ohms} {
+      error "flow: $layer holds $held ohm, not the kit's $ohms"
+    }
+  }
+}
+
+# Cut layers of the kit's technology LEF with their resistance in ohm
+proc kit_cut_resistance {} {
+  if {[info exists ::kit_cuts]} {
+    return $::kit_cuts
+  }
+  set file [open $::tech_lef r]
+  set lines [split [read $file] "\n"]
+  close $file
+  set layer ""
+  set type ""
+  set ::kit_cuts {}
+  foreach line $lines {
+    regsub {#.*} $line {} line
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {$layer eq ""} {
+      continue
+    } elseif {[regexp {^\s*TYPE\s+(\w+)} $line -> type]} {
+      continue
+    } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
+      dict set ::kit_cuts $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  if {[dict size $::kit_cuts] == 0} {
+    error "flow: no cut layer with a resistance in $::tech_lef"
+  }
+  return $::kit_cuts
+}
+
 # Needs the tracks that the floorplan lays
 proc set_layers {} {
   set_routing_layers -signal $::signal_layers
@@ -90,7 +136,7 @@ proc load_design {{stage ""}} {
     read_db $::results_dir/$stage.odb
   }
   if {$stage ne ""} {
-    source $::rc_file
+    set_layer_parasitics
     set_layers
   }
 
@@ -129,6 +175,54 @@ proc instances_of {pattern} {
     }
   }
   return [lsort -command compare_inst_names $found]
+}
+
+# The registers whose names match one of the patterns, and the logic cells in the fan-in of their
+# data pins back to any register, macro or port
+proc fanin_cells {patterns} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set members [$inst getName] $inst
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK RESET_B SCE SCD} && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+        break
+      }
+    }
+  }
+
+  # Walk back through the drivers, stopping at sequential cells (those with a Q or GCLK output)
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [dict exists $members [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[lsearch -regexp [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}] {^(Q|Q_N|GCLK)$}] >= 0} {
+        continue
+      }
+      dict set members [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $members]
 }
 
 proc compare_inst_names {a b} {

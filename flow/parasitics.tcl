@@ -1,12 +1,14 @@
 # Extracted parasitics by corner
 
-# Scale the extracted capacitance by level and corner. Sign-off extracts each level again and
-# scales its slow and fast files by 1.12 and 0.88. Each level's factors come from its own worst
-# paths on both extractions (make extraction-compare), so that setup and hold read a little worse
-# here than at sign-off.
+# Scale the extracted capacitance by level and corner. Sign-off extracts each level again with the
+# kit's via resistance, as the flow now does, and scales its slow and fast files by 1.12 and 0.88.
+# The router's extractor gives 3 to 6% more capacitance than sign-off's, most of it as coupling, so
+# the fast corner takes 0.86, at which the partition's quarter registers' mean clock arrival and
+# the median of the 20 worst hold paths of both levels match sign-off's (make extraction-compare,
+# make spef-compare).
 set extraction_scale {
-  fca_top {slow 1.12 typ 1.0 fast 0.84}
-  fca_partition {slow 1.12 typ 1.0 fast 0.78}
+  fca_top {slow 1.12 typ 1.0 fast 0.86}
+  fca_partition {slow 1.12 typ 1.0 fast 0.86}
 }
 
 # Write a copy of a level's SPEF with its capacitance unit scaled for a corner, and return its name

@@ -111,9 +111,24 @@ proc path_nets {path_end} {
   return $nets
 }
 
+# Give every net that a path passes through, with the top's net behind each partition port
+proc path_net_names {path_end} {
+  set names {}
+  foreach pin [[$path_end path] pins] {
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    lappend names [get_full_name $net] [get_full_name [$net highest_connected_net]]
+  }
+  return $names
+}
+
 # Take the worst paths and their nets on the flow's parasitics
 set paths {}
+set path_names {}
 foreach path_end [worst_paths $delay $path_count] {
+  lappend path_names {*}[path_net_names $path_end]
   set start [get_full_name [get_property $path_end startpoint]]
   set end [get_full_name [get_property $path_end endpoint]]
   set nets {}
@@ -140,7 +155,17 @@ proc path_slack {start end} {
   }
   return [get_property $path_end slack]
 }
-read_spef $compare_spef
+# Read the partitions' side of the port nets again after each top file, which replaces them
+proc read_level_spef {spef} {
+  read_spef $spef
+  if {$::level eq "fca_top"} {
+    foreach partition $::partitions {
+      read_spef -path $partition $::partition_scaled
+    }
+  }
+}
+
+read_level_spef $compare_spef
 read_level_constraints
 puts "timing: $level parasitics from $compare_spef"
 report_arrival "sign-off's parasitics"
@@ -154,7 +179,7 @@ foreach path $paths {
     dict set signoff_caps $net [[get_nets $net] capacitance $scene $delay]
   }
 }
-read_spef $flow_spef
+read_level_spef $flow_spef
 read_level_constraints
 puts "timing: $level parasitics from $flow_spef, unscaled"
 report_arrival "the flow's parasitics, unscaled"
@@ -179,3 +204,27 @@ foreach path $paths {
 }
 close $report
 puts "timing: table in $report_file"
+
+# Write the nets of these paths for the SPEF comparison, the partitions' own apart at the top
+set level_names {}
+set partition_names {}
+foreach name [lsort -unique $path_names] {
+  if {$level eq "fca_top" && [lindex [split $name /] 0] in $partitions} {
+    lappend partition_names $name
+  } else {
+    lappend level_names $name
+  }
+}
+set nets_base $output_dir/extraction_$::env(SIGNOFF_MODE)_${corner}_$check
+set nets_files [list ${nets_base}_nets.txt $level_names]
+if {$level eq "fca_top"} {
+  lappend nets_files ${nets_base}_partition_nets.txt $partition_names
+}
+foreach {nets_file names} $nets_files {
+  set listing [open $nets_file w]
+  foreach name $names {
+    puts $listing $name
+  }
+  close $listing
+  puts "timing: [llength $names] nets of the paths in $nets_file"
+}
