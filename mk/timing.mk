@@ -70,8 +70,42 @@ define timing_run
 	done; done; exit $$status
 endef
 
-flat-timing: $(TIMING_INPUTS)
+flat-timing: $(TIMING_INPUTS) scripts/timing_table.tcl
 	$(call timing_run,scripts/flat_timing.tcl,flat,$(TIMING_MODES))
+
+# Flat timing on sign-off's own extraction of each level, read as sign-off wrote it. It takes both
+# levels' final databases and sign-off folders as they stand, so it never starts a layout flow, and
+# fails where a sign-off file is missing or older than its level's database.
+TIMING_SIGNOFF_DIR ?= $(TIMING_DIR)/signoff
+TIMING_SIGNOFF_PARTITION ?= $(BUILD)/signoff/fca_partition
+TIMING_SIGNOFF_TOP ?= $(BUILD)/signoff/fca_top$(VARIANT)
+SIGNOFF_PARTITION_DB := $(BUILD)/partition/final.odb
+SIGNOFF_TOP_DB := $(TOP_DIR)/final.odb
+SIGNOFF_PARTITION_NETLIST = $(TIMING_SIGNOFF_DIR)/fca_partition_final.v
+SIGNOFF_TOP_NETLIST = $(TIMING_SIGNOFF_DIR)/fca_top_final.v
+$(SIGNOFF_PARTITION_NETLIST): $(SIGNOFF_PARTITION_DB)
+	$(call timing_netlist,$(SIGNOFF_PARTITION_DB))
+$(SIGNOFF_TOP_NETLIST): $(SIGNOFF_TOP_DB)
+	$(call timing_netlist,$(SIGNOFF_TOP_DB))
+
+.PHONY: flat-timing-signoff
+flat-timing-signoff: TIMING_RUN_DIR = $(TIMING_SIGNOFF_DIR)$(if $(TIMING_BREAK_CLOCK),/break_$(TIMING_BREAK_CLOCK)_$(TIMING_BREAK_CELLS))
+flat-timing-signoff: $(SIGNOFF_PARTITION_NETLIST) $(SIGNOFF_TOP_NETLIST) constraints/fca_top.sdc scripts/flat_timing.tcl \
+    scripts/timing_table.tcl flow/parasitics.tcl
+	$(call timing_run,scripts/flat_timing.tcl,flat,$(TIMING_MODES),TIMING_PARASITICS=signoff \
+	  TIMING_PARTITION_NETLIST=$(SIGNOFF_PARTITION_NETLIST) TIMING_TOP_NETLIST=$(SIGNOFF_TOP_NETLIST) TIMING_TOP_TREE=1 \
+	  TIMING_SIGNOFF_PARTITION=$(TIMING_SIGNOFF_PARTITION) TIMING_SIGNOFF_TOP=$(TIMING_SIGNOFF_TOP) \
+	  TIMING_PARTITION_DB=$(SIGNOFF_PARTITION_DB) TIMING_TOP_DB=$(SIGNOFF_TOP_DB))
+
+# The top on the partition's timing views of each mode and corner and its own SPEF scaled by
+# corner, with the same table as flat timing
+VIEW_TIMING_DIR ?= $(TIMING_DIR)/views
+VIEW_TIMING_VIEWS = $(if $(filter 1,$(TIMING_AS_BUILT)),timing-as-built,$(PARTITION_VIEWS) $(PARTITION_SHIFT_VIEWS))
+.PHONY: view-timing
+view-timing: TIMING_RUN_DIR = $(VIEW_TIMING_DIR)
+view-timing: $(TIMING_TOP_NETLIST) $(VIEW_TIMING_VIEWS) constraints/fca_top.sdc scripts/view_timing.tcl \
+    scripts/timing_table.tcl flow/parasitics.tcl
+	$(call timing_run,scripts/view_timing.tcl,views,$(TIMING_MODES),TIMING_VIEW_DIR=$(BUILD)/partition)
 
 # Insertion, skew and worst slack in each mode. In shift the dividers are bypassed, and the
 # same caps and skew limits apply to clk_fast at the top's and the partitions' sinks.
@@ -107,7 +141,53 @@ COMPARE_INPUTS = $(if $(COMPARE_PARTITION),$(TIMING_PARTITION_NETLIST) constrain
 COMPARE_ENV = COMPARE_LEVEL=$(COMPARE_LEVEL) COMPARE_RUN=$(COMPARE_RUN) COMPARE_PATHS=$(COMPARE_PATHS) COMPARE_DELAY=$(COMPARE_DELAY)
 .PHONY: extraction-compare
 extraction-compare: $(COMPARE_INPUTS) scripts/extraction_compare.tcl
-	$(call timing_run,scripts/extraction_compare.tcl,extraction$(if $(COMPARE_PARTITION),_partition),func,$(COMPARE_ENV))
+	$(call timing_run,scripts/extraction_compare.tcl,extraction$(if $(COMPARE_PARTITION),_partition)$(if $(filter min,$(COMPARE_DELAY)),_hold),func,$(COMPARE_ENV))
+
+# The flow's SPEF against sign-off's by net group (clock nets, the nets of extraction-compare's
+# setup and hold paths, every net), with the resistance that each cut layer explains:
+# make spef-compare COMPARE_LEVEL=fca_partition|fca_top. Each corner compares sign-off's SPEF of
+# that corner with the flow's scaled by its level's factor in flow/parasitics.tcl, as the timing
+# sessions read them. The path nets come from extraction-compare, run for each missing list.
+COMPARE_DIR = $(TIMING_RUN_DIR)$(if $(COMPARE_PARTITION),/fca_partition)
+COMPARE_DB = $(if $(COMPARE_PARTITION),$(TIMING_PARTITION_DB),$(TIMING_TOP_DB))
+COMPARE_SPEF = $(if $(COMPARE_PARTITION),$(TIMING_PARTITION_SPEF),$(TIMING_TOP_SPEF))
+COMPARE_TECH_LEF ?= $(PNR_PLATFORM)/lef/sg13g2_tech.lef
+COMPARE_CUTS = $(COMPARE_DIR)/cut_resistance_$(COMPARE_LEVEL).txt
+COMPARE_NETS = $(foreach corner,$(TIMING_CORNERS),$(foreach check,setup hold,$(COMPARE_DIR)/extraction_func_$(corner)_$(check)_nets.txt))
+SPEF_COMPARE_TABLE = $(TIMING_REPORTS)/spef_compare_$(COMPARE_LEVEL).txt
+
+$(COMPARE_DIR)/extraction_func_%_setup_nets.txt: scripts/extraction_compare.tcl $(COMPARE_SPEF)
+	$(MAKE) --no-print-directory extraction-compare TIMING_CORNERS=$* COMPARE_DELAY=max
+
+$(COMPARE_DIR)/extraction_func_%_hold_nets.txt: scripts/extraction_compare.tcl $(COMPARE_SPEF)
+	$(MAKE) --no-print-directory extraction-compare TIMING_CORNERS=$* COMPARE_DELAY=min
+
+$(COMPARE_CUTS): $(call TIMING_DATABASE,$(COMPARE_DB)) scripts/cut_resistance.tcl
+	@mkdir -p $(@D)
+	@CUT_DATABASE=$(COMPARE_DB) CUT_TABLE=$@ $(PNR_RUN) scripts/cut_resistance.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
+	@grep -h '^timing:' $(basename $@).log
+
+.PHONY: spef-compare
+spef-compare: $(COMPARE_NETS) $(COMPARE_CUTS) scripts/spef_compare.py flow/parasitics.tcl
+	@mkdir -p $(TIMING_REPORTS)
+	@rm -f $(SPEF_COMPARE_TABLE)
+	@status=0; for corner in $(TIMING_CORNERS); do \
+	  signoff_spef=$$(ls $(COMPARE_RUN)/parasitics/$${corner}_*.spef 2>/dev/null | head -1); \
+	  [ -n "$$signoff_spef" ] || { echo "timing: FAIL, no $$corner SPEF in $(COMPARE_RUN)/parasitics"; status=1; continue; }; \
+	  scale=$$(printf 'source flow/parasitics.tcl\nputs [dict get $$extraction_scale $(COMPARE_LEVEL) %s]\n' $$corner | tclsh /dev/stdin 2>/dev/null) \
+	    || { echo "timing: FAIL, no $(COMPARE_LEVEL) factor at the $$corner corner in flow/parasitics.tcl"; status=1; continue; }; \
+	  python3 scripts/spef_compare.py --title "$(COMPARE_LEVEL), $$corner corner, flow capacitance times $$scale (flow/parasitics.tcl)" \
+	    --flow $(COMPARE_SPEF) --signoff $$signoff_spef --flow-scale $$scale --def $(patsubst %.odb,%.def,$(COMPARE_DB)) \
+	    --tech-lef $(COMPARE_TECH_LEF) --flow-cuts $(COMPARE_CUTS) \
+	    --nets setup=$(COMPARE_DIR)/extraction_func_$${corner}_setup_nets.txt \
+	    --nets hold=$(COMPARE_DIR)/extraction_func_$${corner}_hold_nets.txt > $(SPEF_COMPARE_TABLE).$$corner \
+	    || { status=1; continue; }; \
+	  { cat $(SPEF_COMPARE_TABLE).$$corner; echo; } | tee -a $(SPEF_COMPARE_TABLE); rm -f $(SPEF_COMPARE_TABLE).$$corner; \
+	done; \
+	if [ $$status = 0 ]; then echo "timing: table in $(SPEF_COMPARE_TABLE)"; \
+	else rm -f $(SPEF_COMPARE_TABLE) $(SPEF_COMPARE_TABLE).*; echo "timing: FAIL, SPEF comparison of $(COMPARE_LEVEL) not complete"; fi; \
+	exit $$status
 
 # Worst path of the filter state loop at a stage of the top's layout (8_place or final)
 STATE_LOOP_STAGE ?= final

@@ -55,21 +55,145 @@ if {[llength $partitions] != 4} {
 }
 puts "timing: linked fca_top with [llength [get_cells -hierarchical *]] instances, partitions $partitions"
 
-# Annotate each copy and the top with their extracted parasitics, each scaled for the corner by its
-# own level's factor, as each level's flow and timing views read them. The partition's copy goes in
-# a folder of its own, since both files are called final.spef.
+# Annotate each copy and the top with their extracted parasitics: the flow's files (flow), or
+# sign-off's own extraction of each level (signoff)
 source flow/parasitics.tcl
-set partition_spef [setting TIMING_PARTITION_SPEF]
-file mkdir $output_dir/fca_partition
-set partition_scaled [scaled_spef $partition_spef fca_partition $corner $output_dir/fca_partition]
-foreach partition $partitions {
-  read_spef -path $partition $partition_scaled
-}
-if {$top_spef ne ""} {
-  read_spef [scaled_spef $top_spef fca_top $corner $output_dir]
-  puts "timing: parasitics from $partition_spef in each partition, $top_spef at the top"
+set parasitics [setting TIMING_PARASITICS flow]
+if {$parasitics eq "flow"} {
+  # Scale each level's file for the corner by its own level's factor, as each level's flow and
+  # timing views read them. The partition's copy goes in a folder of its own, since both files are
+  # called final.spef.
+  # Read the top first. A read at the top replaces a net's parasitics, and read last it dropped the
+  # partitions' side of every port net.
+  set partition_spef [setting TIMING_PARTITION_SPEF]
+  if {$top_spef ne ""} {
+    read_spef [scaled_spef $top_spef fca_top $corner $output_dir]
+  }
+  file mkdir $output_dir/fca_partition
+  set partition_scaled [scaled_spef $partition_spef fca_partition $corner $output_dir/fca_partition]
+  foreach partition $partitions {
+    read_spef -path $partition $partition_scaled
+  }
+  if {$top_spef ne ""} {
+    puts "timing: parasitics from $top_spef at the top, $partition_spef in each partition"
+  } else {
+    puts "timing: parasitics from $partition_spef in each partition, none at the top"
+  }
+} elseif {$parasitics eq "signoff"} {
+  # Take each level's file of the corner from its sign-off run, which must be newer than the
+  # level's database
+  set signoff_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+  set partition_spef [setting TIMING_SIGNOFF_PARTITION]/parasitics/$signoff_name
+  set top_spef [setting TIMING_SIGNOFF_TOP]/parasitics/$signoff_name
+  foreach {spef database} [list $partition_spef [setting TIMING_PARTITION_DB] $top_spef [setting TIMING_TOP_DB]] {
+    if {![file exists $spef]} {
+      puts "timing: FAIL, no sign-off parasitics $spef"
+      exit 1
+    }
+    if {[file mtime $spef] < [file mtime $database]} {
+      puts "timing: FAIL, $spef is older than $database"
+      exit 1
+    }
+  }
+
+  # Read a file as sign-off wrote it, with sign-off's corner factor already in its *C_UNIT, and
+  # with the path divider of its *DIVIDER line, as sign-off reads it
+  proc read_signoff_spef {spef options} {
+    set channel [open $spef r]
+    set header [read $channel 4096]
+    close $channel
+    if {![regexp -line {^\*DIVIDER\s+(\S)\s*$} $header -> divider] || \
+        ![regexp -line {^\*C_UNIT\s+(\S+\s+\S+)\s*$} $header -> unit]} {
+      puts "timing: FAIL, $spef has no DIVIDER or C_UNIT line"
+      exit 1
+    }
+    sta::set_path_divider $divider
+    read_spef {*}$options $spef
+    sta::set_path_divider /
+    set level [expr {[llength $options] ? [lindex $options end] : "top"}]
+    puts "timing: $level from $spef, C_UNIT $unit, divider $divider"
+  }
+
+  # Read the top first. A read at the top replaces a net's parasitics, while a read with -path adds
+  # each partition's side of a port net to the top's side.
+  read_signoff_spef $top_spef {}
+  foreach partition $partitions {
+    read_signoff_spef $partition_spef [list -path $partition]
+  }
+
+  # Count the nets with loads that are left without parasitics, or reach some loads without them,
+  # by the level that holds the missing part. Drivers without loads, such as the memories' unused
+  # read ports, have no parasitics and are left out.
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set levels [concat top $partitions]
+  set missing [dict create]
+  foreach level $levels {
+    dict set missing $level {}
+  }
+  proc level_of {name} {
+    set first [lindex [split $name /] 0]
+    return [expr {$first in $::partitions ? $first : "top"}]
+  }
+  proc load_count {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      puts "timing: FAIL, no pin $name of the annotation report"
+      exit 1
+    }
+    set count 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      if {[[$connected next] is_load]} {
+        incr count
+      }
+    }
+    $connected finish
+    return $count
+  }
+  set section ""
+  set counted [dict create]
+  set listed [dict create]
+  set driver ""
+  foreach line [split [string trimright $text \n] \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      dict set counted $kind $count
+      dict set listed $kind 0
+      set section $kind
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      dict incr listed $section
+      if {[load_count $name] > 0} {
+        dict lappend missing [level_of $name] $name
+      }
+    } elseif {$section eq "partially unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      dict incr listed $section
+      set driver $name
+    } elseif {$section eq "partially unannotated" && $driver ne "" && [regexp {^  (\S+)$} $line -> name]} {
+      set level [level_of $name]
+      if {$driver ni [dict get $missing $level]} {
+        dict lappend missing $level $driver
+      }
+    } else {
+      puts "timing: FAIL, unparsed line of the annotation report: $line"
+      exit 1
+    }
+  }
+  if {[dict size $counted] != 2 || $counted ne $listed} {
+    puts "timing: FAIL, the annotation report lists {$listed} drivers where it counts {$counted}"
+    exit 1
+  }
+  set unannotated {}
+  foreach level $levels {
+    set nets [dict get $missing $level]
+    lappend unannotated {*}$nets
+    puts "timing: $level, [llength $nets] nets with loads not fully annotated[expr {[llength $nets] ? ", such as [join [lrange $nets 0 2] {, }]" : ""}]"
+  }
+  if {[llength $unannotated] > 0} {
+    puts "timing: FAIL, [llength [lsort -unique $unannotated]] nets with loads not fully annotated from sign-off's parasitics"
+    exit 1
+  }
+  puts "timing: parasitics from $partition_spef in each partition, $top_spef at the top, every net with loads annotated"
 } else {
-  puts "timing: parasitics from $partition_spef in each partition, none at the top"
+  error "timing: unknown parasitics $parasitics"
 }
 
 # Delay one partition's clock by a chain of delay cells, for the bad-input runs only. Its
@@ -126,86 +250,28 @@ if {[info exists load_only]} {
   return
 }
 
-# Worst slack of each launch and capture clock pair, and of every path
-proc worst_paths {delay arguments} {
-  set found [dict create]
-  foreach path_end [find_timing_paths -path_delay $delay {*}$arguments -group_path_count 1 -endpoint_path_count 1] {
-    set role [$path_end check_role]
-    if {[string match *recovery* $role]} {
-      set check recovery
-    } elseif {[string match *removal* $role]} {
-      set check removal
-    } elseif {$delay eq "max"} {
-      set check setup
-    } else {
-      set check hold
-    }
-    set slack [get_property $path_end slack]
-    if {![dict exists $found $check] || $slack < [lindex [dict get $found $check] 0]} {
-      dict set found $check [list $slack [get_full_name [get_property $path_end startpoint]] \
-        [get_full_name [get_property $path_end endpoint]]]
+# Paths into a partition pass one of its input pins, the clock aside, and end inside it. Paths out
+# pass one of its output pins.
+set into_pins {}
+set out_pins {}
+foreach partition $partitions {
+  foreach pin [get_pins -filter "direction == input" $partition/*] {
+    if {[get_full_name $pin] ne "$partition/clk"} {
+      lappend into_pins $pin
     }
   }
-  return $found
+  lappend out_pins {*}[get_pins -filter "direction == output" $partition/*]
 }
-
-set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-set rows {}
-foreach launch $clocks {
-  foreach capture $clocks {
-    foreach delay {max min} {
-      dict for {check worst} [worst_paths $delay [list -from [get_clocks $launch] -to [get_clocks $capture]]] {
-        lappend rows [list $check $launch $capture {*}$worst]
-      }
-    }
-  }
-}
-foreach delay {max min} {
-  dict for {check worst} [worst_paths $delay {}] {
-    lappend rows [list $check every every {*}$worst]
-  }
-}
+set into_option -through
+set into_inside 1
 
 # Report and judge every row
-set report_file $output_dir/flat_$::env(SIGNOFF_MODE)_$corner.rpt
-set report [open $report_file w]
+set table_name flat
 set basis [expr {$top_tree ? "propagated clocks" : "ideal top clocks"}]
-set basis "$basis, [expr {$top_spef ne "" ? "top parasitics" : "no top parasitics"}]"
-puts $report "flat timing, corner $corner, mode $::env(SIGNOFF_MODE), $basis"
-puts $report [format "%-8s %-12s %-12s %9s  %s" check launch capture slack "worst path"]
-set misses 0
-foreach row [lsort -index 3 -real $rows] {
-  lassign $row check launch capture slack start end
-  set state [expr {$slack < 0 ? "MISS" : "met"}]
-  if {$slack < 0} {
-    incr misses
-  }
-  set line [format "%-8s %-12s %-12s %9.3f  %-4s %s -> %s" $check $launch $capture $slack $state $start $end]
-  puts $report $line
-  puts "timing: $line"
+if {$parasitics eq "signoff"} {
+  set basis "$basis, sign-off parasitics"
+} else {
+  set basis "$basis, [expr {$top_spef ne "" ? "top parasitics" : "no top parasitics"}]"
 }
-close $report
-
-# Write the worst path of every pair that misses
-set paths_file $output_dir/flat_$::env(SIGNOFF_MODE)_${corner}_paths.rpt
-set paths [open $paths_file w]
-close $paths
-foreach row $rows {
-  lassign $row check launch capture slack
-  if {$slack < 0 && $launch ne "every"} {
-    set delay [expr {$check in {setup recovery} ? "max" : "min"}]
-    report_checks -path_delay $delay -from [get_clocks $launch] -to [get_clocks $capture] \
-      -format full_clock_expanded -digits 3 -fields {slew cap fanout} >> $paths_file
-  }
-}
-puts "timing: table in $report_file, failing paths in $paths_file"
-
-if {$misses > 0} {
-  puts "timing: FAIL, $misses of [llength $rows] checks miss at the $corner corner"
-  exit 1
-}
-if {[llength $estimate] > 0} {
-  puts "timing: ESTIMATE, [llength $rows] checks met at the $corner corner on [join $estimate { and }], which is no pass"
-  exit 1
-}
-puts "timing: PASS, [llength $rows] checks met at the $corner corner"
+set title "flat timing, corner $corner, mode $::env(SIGNOFF_MODE), $basis"
+source [file join [file dirname [info script]] timing_table.tcl]

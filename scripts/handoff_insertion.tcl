@@ -17,7 +17,7 @@ set output [setting HANDOFF_OUTPUT]
 puts "handoff: insertion delay in $mode at the $sdc_corner corner"
 
 # Read the kit's cells and memories, the partition's view of the mode and corner and the top's
-# netlist, parasitics and constraints
+# netlist, parasitics scaled for the corner and constraints
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $sdc_corner]
 set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $sdc_corner]
@@ -29,7 +29,9 @@ set partition_view $folder/fca_partition/fca_partition_[dict get {func {} shift 
 read_liberty $partition_view
 read_verilog $folder/fca_top/fca_top.v
 link_design fca_top
-read_spef $folder/fca_top/fca_top.spef
+source flow/parasitics.tcl
+read_scaled_spef $folder/fca_top/fca_top.spef fca_top $sdc_corner
+puts "handoff: fca_top.spef with its capacitance scaled for the $sdc_corner corner"
 read_sdc $folder/fca_top/fca_top_$mode.sdc
 
 # Take the partition's own tree from the clock-tree paths of its view, interpolated at the slew

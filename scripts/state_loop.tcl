@@ -6,8 +6,12 @@
 
 source flow/common.tcl
 source flow/top/settings.tcl
+source flow/parasitics.tcl
 
+# Time the slow corner alone, with the extraction scaled for it
 set stage [flow_env STATE_LOOP_STAGE final]
+set corner [flow_env STATE_LOOP_CORNER slow]
+set timing_corners [list $corner]
 set output [flow_env STATE_LOOP_REPORT $results_dir/reports/state_loop_$stage.rpt]
 if {$stage ne "8_place"} {
   set clock_tree_built 1
@@ -16,7 +20,7 @@ load_design $stage
 if {$stage eq "8_place"} {
   estimate_parasitics -placement
 } else {
-  read_spef $results_dir/$stage.spef
+  read_scaled_spef $results_dir/$stage.spef fca_top $corner
 }
 
 # State memories by name
@@ -35,8 +39,8 @@ if {[llength $loop] == 0 || [llength $fast] == 0} {
 }
 set loop_slack [sta::time_sta_ui [[lindex $loop 0] slack]]
 set fast_slack [sta::time_sta_ui [[lindex $fast 0] slack]]
-set line [format "state_loop: %s: %d memories, %d write data pins, loop slack %.3f ns to %s, worst clk_fast slack %.3f ns to %s" \
-  $stage [llength $read_macros] [llength $write_pins] $loop_slack [get_full_name [[lindex $loop 0] pin]] \
+set line [format "state_loop: %s at the %s corner: %d memories, %d write data pins, loop slack %.3f ns to %s, worst clk_fast slack %.3f ns to %s" \
+  $stage $corner [llength $read_macros] [llength $write_pins] $loop_slack [get_full_name [[lindex $loop 0] pin]] \
   $fast_slack [get_full_name [[lindex $fast 0] pin]]]
 puts $line
 puts $channel $line
