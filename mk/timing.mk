@@ -197,3 +197,20 @@ state-loop: scripts/state_loop.tcl $(TOP_DIR)/$(if $(filter final,$(STATE_LOOP_S
 	  $(PNR_RUN) scripts/state_loop.tcl > $(TOP_DIR)/logs/state_loop_$(STATE_LOOP_STAGE).log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/state_loop_$(STATE_LOOP_STAGE).log; exit 1; }
 	@grep -h '^state_loop:' $(TOP_DIR)/logs/state_loop_$(STATE_LOOP_STAGE).log
+
+# Worst setup paths into a group of registers at a stage of the top's layout, with their cells'
+# places and the macros between them: make path-anatomy [ANATOMY_TO=PATTERN ANATOMY_STAGE=8_place]
+ANATOMY_TO ?= *u_halfband.partial*
+ANATOMY_STAGE ?= final
+ANATOMY_PATHS ?= 5
+.PHONY: path-anatomy
+path-anatomy: scripts/path_anatomy.tcl
+	@test -s $(TOP_DIR)/$(if $(filter final,$(ANATOMY_STAGE)),12_hold,$(ANATOMY_STAGE)).odb \
+	  || { echo "timing: no $(ANATOMY_STAGE) layout in $(TOP_DIR)"; exit 1; }
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@FLOW_RESULTS=$(TOP_DIR) FLOW_PARTITION_LEF=$(PARTITION_LEF) FLOW_GLOBAL_ROUTE_OPTIONS="$(PNR_GLOBAL_ROUTE_OPTIONS)" \
+	  ANATOMY_STAGE=$(ANATOMY_STAGE) ANATOMY_TO='$(ANATOMY_TO)' ANATOMY_PATHS=$(ANATOMY_PATHS) \
+	  ANATOMY_REPORT=$(TOP_DIR)/reports/anatomy_$(ANATOMY_STAGE).rpt \
+	  $(PNR_RUN) scripts/path_anatomy.tcl > $(TOP_DIR)/logs/anatomy_$(ANATOMY_STAGE).log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/anatomy_$(ANATOMY_STAGE).log; exit 1; }
+	@grep -h '^flow: anatomy' $(TOP_DIR)/logs/anatomy_$(ANATOMY_STAGE).log

@@ -22,11 +22,25 @@ file delete -force [report_file 10_route congestion]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Log the worst setup slack into the watched registers (route_watch), to follow them through the
+# repair rounds
+proc report_watched_slack {label} {
+  set pins [get_pins -quiet -hierarchical $::route_watch]
+  set path_end [lindex [find_timing_paths -path_delay max -to $pins] 0]
+  if {$path_end eq ""} {
+    error "flow: no setup path into $::route_watch"
+  }
+  puts [format "flow: %s worst setup into %s %.3f ns at %s" $label $::route_watch [get_property $path_end slack] \
+    [get_full_name [get_property $path_end endpoint]]]
+}
+
 global_route {*}$global_route_options -congestion_report_file [report_file 10_route congestion]
 estimate_parasitics -global_routing
 read_constraints
 report_clock_slack 10_route_global
 report_clock_slack 10_route_global min
+report_watched_slack global
 
 # Balance the partitions' and the register port's clocks again on the routes, which run the long
 # trunk faster than the estimate did
@@ -80,6 +94,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   estimate_parasitics -global_routing
   report_clock_slack 10_route_round$round
   report_clock_slack 10_route_round$round min
+  report_watched_slack round$round
   if {[worst_slack -max] >= $route_setup_kept && [worst_slack -min] >= 0.0} {
     break
   }

@@ -315,6 +315,18 @@ proc balance_partition_clock {quarter_clock_pin corner lag cell tolerance {estim
       }
     }
     set loads [expr {$gap > $lag ? $top_loads : $quarter_loads}]
+
+    # Delay the quarter gate's branch at its head once an earlier round has put the gate behind a
+    # delay buffer, which leaves the gate no root load of its own
+    if {[llength $loads] == 0 && $gap < $lag} {
+      set head [quarter_branch_head $quarter_clock_pin $port_net]
+      if {$head ne ""} {
+        set loads [list [get_pins $head/A]]
+      }
+    }
+    if {[llength $loads] == 0} {
+      error "flow: no root load to delay, lag [format %.3f $gap] ns"
+    }
     foreach load $loads {
       release_cell [get_full_name [$load instance]]
     }
