@@ -21,22 +21,22 @@
 // that case to each flip of bits 0 to 12, and to bit 13's through old_d[13] itself. keep[i] is
 // the inverse of flip[i]. The prefixes p[i] (any of old_d[i-1:0]) are two or three gates deep.
 // No net drives more than seven loads, under the kit's fanout limit of eight: sat and the flag
-// are doubled for the low and the high bits.
-// p[4], with seven loads, is the stronger OR. The registers of bits 9 and 13 stand beyond an SRAM
-// from the released next state, so their last gate is an XOR and an inverter, which placement
-// puts on the two sides of the SRAM: the XOR drives the wire round it, and the inverter the
-// register's pin. The cells stand between each out_q register's released D net and its pin; the patched
-// netlist's own cone builds the sample select again. tests/eco/check_cut.py compares them with
-// the formula above on all 32,768 input values.
+// are doubled for the low and the high bits. p[4], with seven loads, is the stronger OR.
+// The cells stand between each out_q register's released D net and its pin, in place of the
+// patched netlist's cone, which builds the sample select again. Every bit ends in one XNOR that
+// reads old_d[i] and drives the register's pin. Where the cells stand, and which side of an SRAM
+// a long wire takes, are left to the ECO stage's placement and repair. tests/eco/check_cut.py
+// compares the cells with the formula above on all 32,768 input values.
 //
 // Read data bit 1
 // CONTROL now reads INVERT_Q in bit 1, where it read 0: the released read data's bit 1, ORed with
 // INVERT_Q where the access is a local one to CONTROL. rdata_local and rdata_control are the
-// released layout's local-access and CONTROL-address terms of the CONTROL write enable.
+// layout's local-access and CONTROL-address terms, which eco/invert_q_cut.map finds by what they
+// decode.
 //
 // INVERT_Q
 // The register loads write data bit 1 where the released coef_loaded register loads bit 0,
-// through its write enable, and holds otherwise.
+// through the layout's CONTROL write enable, and holds otherwise.
 //
 // tests/eco/check_cut.py compares the read and INVERT_Q cells with these formulas on all their
 // input values.
@@ -59,8 +59,6 @@ module eco_cut_invert_q(old_d, invert, new_d, rdata_old, rdata_local, rdata_cont
   wire g47;
   wire g810;
   wire g811;
-  wire far9;
-  wire far13;
   wire sat_low;
   wire sat_high;
   wire invert_low;
@@ -107,13 +105,11 @@ module eco_cut_invert_q(old_d, invert, new_d, rdata_old, rdata_local, rdata_cont
   sg13g2_xnor2_1 out6 (.A(old_d[6]), .B(keep[6]), .Y(new_d[6]));
   sg13g2_xnor2_1 out7 (.A(old_d[7]), .B(keep[7]), .Y(new_d[7]));
   sg13g2_xnor2_1 out8 (.A(old_d[8]), .B(keep[8]), .Y(new_d[8]));
-  sg13g2_xor2_1 out9 (.A(old_d[9]), .B(keep[9]), .X(far9));
-  sg13g2_inv_4 drive9 (.A(far9), .Y(new_d[9]));
+  sg13g2_xnor2_1 out9 (.A(old_d[9]), .B(keep[9]), .Y(new_d[9]));
   sg13g2_xnor2_1 out10 (.A(old_d[10]), .B(keep[10]), .Y(new_d[10]));
   sg13g2_xnor2_1 out11 (.A(old_d[11]), .B(keep[11]), .Y(new_d[11]));
   sg13g2_xnor2_1 out12 (.A(old_d[12]), .B(keep[12]), .Y(new_d[12]));
-  sg13g2_xor2_1 out13 (.A(old_d[13]), .B(keep[13]), .X(far13));
-  sg13g2_inv_4 drive13 (.A(far13), .Y(new_d[13]));
+  sg13g2_xnor2_1 out13 (.A(old_d[13]), .B(keep[13]), .Y(new_d[13]));
   sg13g2_nand3_1 rdata_and (.A(rdata_local), .B(rdata_control), .C(invert_q), .Y(rdata_term));
   sg13g2_nand2b_1 rdata_or (.A_N(rdata_old), .B(rdata_term), .Y(rdata_new));
   sg13g2_mux2_1 invert_q_hold (.A0(invert_q), .A1(wdata), .S(write_enable), .X(invert_q_d));

@@ -8,6 +8,7 @@ from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"^sg13g2_(s?dfrbpq?|sdfbbp|dl[lh]\w*|s?lgcp)_")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_inv_")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)")
 
 # Inputs that may trade places without changing the function, by cell family
@@ -498,26 +499,302 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
+# Decodes: functions of register outputs and input ports, as a cut binding names them
+DECODE_TOKEN = re.compile(r"\s*(\d+'[bhdBHD][0-9a-fA-F_]+|0x[0-9a-fA-F_]+|\d+|[A-Za-z_][A-Za-z0-9_.$]*"
+                          r"(?:\[\d+(?::\d+)?\][A-Za-z0-9_.$]*)*|==|!=|[!~&|^()])")
+
+
+class DecodeError(Exception):
+    pass
+
+
+class Decode:
+    """A Boolean expression over register outputs and input ports, in Verilog's operators: ! ~ & ^ |,
+    == and != between a bus (or a part of it) and a number, and parentheses"""
+
+    def __init__(self, text):
+        self.text = text
+        self.items = []
+        position = 0
+        while position < len(text):
+            found = DECODE_TOKEN.match(text, position)
+            if not found:
+                if text[position:].strip() == "":
+                    break
+                raise ValueError("can't read '%s'" % text[position:].strip())
+            self.items.append(found.group(1))
+            position = found.end()
+        self.position = 0
+        self.tree = self.either()
+        if self.position != len(self.items):
+            raise ValueError("can't read '%s'" % " ".join(self.items[self.position:]))
+
+    def peek(self):
+        return self.items[self.position] if self.position < len(self.items) else None
+
+    def take(self):
+        if self.position >= len(self.items):
+            raise ValueError("the expression ends early")
+        self.position += 1
+        return self.items[self.position - 1]
+
+    def either(self):
+        tree = self.exclusive()
+        while self.peek() == "|":
+            self.take()
+            tree = ("|", tree, self.exclusive())
+        return tree
+
+    def exclusive(self):
+        tree = self.both()
+        while self.peek() == "^":
+            self.take()
+            tree = ("^", tree, self.both())
+        return tree
+
+    def both(self):
+        tree = self.compare()
+        while self.peek() == "&":
+            self.take()
+            tree = ("&", tree, self.compare())
+        return tree
+
+    def compare(self):
+        tree = self.unary()
+        if self.peek() in ("==", "!="):
+            operator = self.take()
+            value = self.take()
+            found = re.match(r"(?:(\d+)'([bhdBHD]))?(0x)?([0-9a-fA-F_]+)$", value)
+            if not found:
+                raise ValueError("%s wants a number after it, not '%s'" % (operator, value))
+            base = {"b": 2, "h": 16, "d": 10}[found.group(2).lower()] if found.group(2) else \
+                (16 if found.group(3) else 10)
+            tree = (operator, tree, int(found.group(4).replace("_", ""), base),
+                    int(found.group(1)) if found.group(1) else None)
+        return tree
+
+    def unary(self):
+        item = self.take()
+        if item in ("!", "~"):
+            return ("!", self.unary())
+        if item == "(":
+            tree = self.either()
+            if self.take() != ")":
+                raise ValueError("a parenthesis is not closed")
+            return tree
+        if not re.match(r"[A-Za-z_]", item):
+            raise ValueError("'%s' stands where a name should" % item)
+        return ("name", item)
+
+    def bits(self, resolve):
+        """The signals that the expression reads, by name, as a bus's bits resolve them"""
+        found = []
+
+        def walk(tree):
+            if tree[0] == "name":
+                found.extend(bit for bit in resolve(tree) if bit not in found)
+            else:
+                for branch in tree[1:]:
+                    if isinstance(branch, tuple):
+                        walk(branch)
+        walk(self.tree)
+        return found
+
+    def evaluate(self, resolve, columns, mask):
+        def value(tree, width_wanted=1):
+            kind = tree[0]
+            if kind == "name":
+                bits = [columns[bit] for bit in resolve(tree)]
+                if width_wanted == 1 and len(bits) != 1:
+                    raise ValueError("%s is %d bits wide: compare it with a number" % (tree[1], len(bits)))
+                return bits
+            if kind == "!":
+                return [mask ^ value(tree[1])[0]]
+            if kind in ("&", "|", "^"):
+                left, right = value(tree[1])[0], value(tree[2])[0]
+                return [{"&": left & right, "|": left | right, "^": left ^ right}[kind]]
+            operator, operand, number, width = tree
+            if operand[0] != "name":
+                raise ValueError("%s compares a bus or a part of one with a number" % operator)
+            bits = value(operand, 0)
+            if number >> len(bits) or (width is not None and width != len(bits)):
+                raise ValueError("%s does not fit the %d bits of %s" % (number, len(bits), operand[1]))
+            equal = mask
+            for index, bit in enumerate(bits):
+                equal &= bit if (number >> index) & 1 else mask ^ bit
+            return [equal if operator == "==" else mask ^ equal]
+        return value(self.tree)[0]
+
+
+def decode_bits(layout, layout_registers):
+    """How a decode's names resolve in the layout: a register (its name without the synthesis
+    tag) or an input port, a bus of either, or a part of a bus ([high:low]); bits least
+    significant first"""
+    inputs = {bit for bit, net in layout.port_net.items()
+              if layout.ports[re.sub(r"\[\d+\]$", "", bit)] == "input"}
+    registers = {key for key, name in layout_registers.items() if not layout.is_block(name)}
+
+    def known(bit):
+        return bit in registers or bit in inputs
+
+    def resolve(tree):
+        name = tree[1]
+        if known(name):
+            return [name]
+        part = re.match(r"(.*)\[(\d+):(\d+)\]$", name)
+        if part:
+            high, low = int(part.group(2)), int(part.group(3))
+            step = 1 if high >= low else -1
+            bits = ["%s[%d]" % (part.group(1), index) for index in range(low, high + step, step)]
+            missing = [bit for bit in bits if not known(bit)]
+            if missing:
+                raise ValueError("%s is no register or input port of the layout" % missing[0])
+            return bits
+        indices = sorted(int(found.group(1)) for found in
+                         (re.match(re.escape(name) + r"\[(\d+)\]$", bit) for bit in
+                          list(registers) + list(inputs)) if found)
+        if not indices or indices != list(range(indices[0], indices[-1] + 1)):
+            raise ValueError("%s is no register, input port or bus of either in the layout" % name)
+        return ["%s[%d]" % (name, index) for index in indices]
+    return resolve
+
+
+def find_decoded_net(layout, functions, layout_registers, text, limit=20):
+    """The one net of the layout that equals a decode on every value of the signals that it reads.
+    Candidates are the nets of the logic that those signals alone drive; nets that buffers and
+    inverters copy from one net count as one signal. Returns the net, its driver and the counts of
+    signals and nets tried, or raises DecodeError with the cause."""
+    try:
+        decode = Decode(text)
+        resolve = decode_bits(layout, layout_registers)
+        bits = decode.bits(resolve)
+    except ValueError as error:
+        raise DecodeError(str(error))
+    if len(bits) > limit:
+        raise DecodeError("it reads %d signals, more than the %d that are tried on every value" % (len(bits), limit))
+
+    # Every value of the signals at once, one bit per value
+    count = 1 << len(bits)
+    mask = (1 << count) - 1
+    columns = {}
+    for index, bit in enumerate(bits):
+        pattern = ((1 << (1 << index)) - 1) << (1 << index)
+        width = 2 << index
+        while width < count:
+            pattern |= pattern << width
+            width *= 2
+        columns[bit] = pattern & mask
+    try:
+        want = decode.evaluate(resolve, columns, mask)
+    except ValueError as error:
+        raise DecodeError(str(error))
+    if want in (0, mask):
+        raise DecodeError("it is constant %d" % (1 if want else 0))
+
+    # Seed the signals' nets, then take each gate whose inputs all have values
+    values = {}
+    for bit in bits:
+        if bit in layout_registers:
+            name = layout_registers[bit]
+            for pin in output_pins(layout, name):
+                if pin == "Q":
+                    values[layout.pin_net[(name, pin)]] = columns[bit]
+                elif pin == "Q_N":
+                    values[layout.pin_net[(name, pin)]] = mask ^ columns[bit]
+        else:
+            values[layout.port_net[bit]] = columns[bit]
+    compiled = {}
+    todo = list(values)
+    while todo:
+        net = todo.pop()
+        for name, _ in layout.loads.get(net, []):
+            if not name or layout.is_sequential(name) or layout.is_block(name):
+                continue
+            master = layout.master(name)
+            outputs = [pin for pin in output_pins(layout, name) if layout.pin_net[(name, pin)] not in values]
+            if not outputs:
+                continue
+            inputs = {}
+            for pin in input_pins(layout, name):
+                source = layout.pin_net[(name, pin)]
+                driver = layout.driver.get(source)
+                if source in values:
+                    inputs[pin] = values[source]
+                elif driver and driver[0] == "const":
+                    inputs[pin] = mask if driver[1] == "1" else 0
+                elif driver and driver[0] == "inst" and TIE.match(layout.master(driver[1])):
+                    inputs[pin] = mask if "hi" in layout.master(driver[1]) else 0
+                else:
+                    break
+            else:
+                for pin in outputs:
+                    function = functions.get(master, {}).get(pin)
+                    if function is None:
+                        raise SystemExit("eco: no function for %s/%s" % (master, pin))
+                    if (master, pin) not in compiled:
+                        compiled[(master, pin)] = compile_function(function)
+                    for input_pin in re.findall(r"[A-Za-z_][A-Za-z0-9_]*", function):
+                        inputs.setdefault(input_pin, 0)
+                    output = layout.pin_net[(name, pin)]
+                    values[output] = compiled[(master, pin)](inputs, mask)
+                    todo.append(output)
+
+    # One signal: nets that buffers and inverters copy from one net count as one, the nearest taken
+    matches = [net for net, value in values.items() if value == want]
+
+    def stem(net):
+        steps = 0
+        driver = layout.driver.get(net)
+        while driver and driver[0] == "inst" and (BUFFER.match(layout.master(driver[1])) or
+                                                  INVERTER.match(layout.master(driver[1]))):
+            net = layout.pin_net[(driver[1], input_pins(layout, driver[1])[0])]
+            steps += 1
+            driver = layout.driver.get(net)
+        return net, steps
+    signals = {}
+    for net in matches:
+        source, steps = stem(net)
+        signals.setdefault(source, []).append((steps, net))
+    roots = sorted(min(copies)[1] for copies in signals.values())
+
+    def named(net):
+        driver = layout.driver[net]
+        return "%s (%s)" % (net, "port " + driver[1] if driver[0] == "port" else "%s/%s" % driver[1:])
+    if not roots:
+        raise DecodeError("no net of the layout decodes it (%d signals, %d nets of their logic tried)" %
+                          (len(bits), len(values)))
+    if len(roots) > 1:
+        raise DecodeError("%d nets of the layout decode it, where a binding needs exactly one: %s" %
+                          (len(roots), ", ".join(named(net) for net in roots)))
+    return roots[0], named(roots[0]), len(bits), len(values)
+
+
 def read_cut(options, functions, directions, eco, layout, eco_registers, layout_registers, eco_values,
              layout_values, eco_ends, changed, new_net, layout_source, note):
     """Cells, bindings and checks of a cut. Each cut input takes the layout's source of a register
-    pin (a D pin's driver, or a register's output, new or kept) or a gate pin of the layout (its
-    output, or the driver of an input); each cut output drives an input pin of a new register, or
-    of a kept one whose endpoint the patch changes, in place of its cone. The cut's outputs must
-    equal the patched netlist's on the shared random values."""
+    pin (a D pin's driver, or a register's output, new or kept) or the one net of the layout that
+    equals a decode of register outputs and input ports; each cut output drives an input pin of a
+    new register, or of a kept one whose endpoint the patch changes, in place of its cone. The
+    cut's outputs must equal the patched netlist's on the shared random values."""
     cut = Netlist(options.cut, directions)
     bindings = {}
+    lines = {}
     for number, line in enumerate(open(options.cut_map), 1):
-        fields = line.split("#")[0].split()
+        fields = line.split("#")[0].split(None, 2)
         if not fields:
             continue
         if len(fields) != 3:
-            raise SystemExit("eco: %s:%d: want port, register and pin" % (options.cut_map, number))
+            raise SystemExit("eco: %s:%d: want port, register and pin, or port, decode and expression" %
+                             (options.cut_map, number))
         port, register, pin = fields
+        pin = pin.strip()
         if port not in cut.port_net or port in bindings:
             raise SystemExit("eco: %s:%d: %s is no port of the cut, or bound twice" %
                              (options.cut_map, number, port))
+        if register != "decode" and len(pin.split()) != 1:
+            raise SystemExit("eco: %s:%d: want port, register and pin" % (options.cut_map, number))
         bindings[port] = (register, pin)
+        lines[port] = number
     unbound = sorted(set(cut.port_net) - set(bindings))
     if unbound:
         raise SystemExit("eco: cut ports without a binding: %s" % " ".join(unbound))
@@ -526,16 +803,19 @@ def read_cut(options, functions, directions, eco, layout, eco_registers, layout_
     for port, (instance, pin) in sorted(bindings.items()):
         net = cut.port_net[port]
         kind = cut.ports[re.sub(r"\[\d+\]$", "", port)]
-        if kind == "input" and instance not in eco_registers:
-            # A gate of the layout: its output, or the driver of its input pin
-            if instance not in layout.instances or layout.is_sequential(instance) or \
-                    (instance, pin) not in layout.pin_net:
-                raise SystemExit("eco: cut input %s names %s/%s, which is no register of the patched "
-                                 "netlist nor a gate pin of the layout" % (port, instance, pin))
-            layout_net = layout.pin_net[(instance, pin)]
+        if kind == "input" and instance == "decode":
+            try:
+                layout_net, driver, signals, tried = find_decoded_net(layout, functions, layout_registers, pin)
+            except DecodeError as error:
+                raise SystemExit("eco: %s:%d: cut input %s, decode %s: %s" %
+                                 (options.cut_map, lines[port], port, pin, error))
+            note("binding %s: %s decodes %s (%d signals, %d nets of their logic tried)" %
+                 (port, driver, pin, signals, tried))
             values[net] = layout_values.of(layout_net)
-            sources[net] = ("pin", instance, pin) if layout.direction(layout.master(instance), pin) == "output" \
-                else layout_source(layout_net)
+            sources[net] = layout_source(layout_net)
+        elif kind == "input" and instance not in eco_registers:
+            raise SystemExit("eco: cut input %s names %s, which is no register of the patched netlist; "
+                             "bind a net of the layout's logic by what it decodes" % (port, instance))
         elif kind == "input":
             eco_name = eco_registers[instance]
             if eco.direction(eco.master(eco_name), pin) == "output":
@@ -627,7 +907,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--cut", help="gate-level module that stands in for the cones of the endpoints that "
                         "its map names, between nets that the layout already has")
-    parser.add_argument("--cut-map", help="port, register and pin of each binding of the cut")
+    parser.add_argument("--cut-map", help="each binding of the cut: port, register and pin, or port, "
+                        "'decode' and an expression of register outputs and input ports")
     options = parser.parse_args()
     if bool(options.cut) != bool(options.cut_map):
         parser.error("--cut and --cut-map go together")

@@ -14,11 +14,14 @@ set clock_tree_built 1
 # Read the final layout of the 6-tap top, timed on its own extraction
 read_libraries
 read_db $base_dir/final.odb
-source $rc_file
+set_layer_parasitics
 set_layers
 estimate_parasitics -placement
 read_constraints
-read_corner_spef $base_dir/final.spef $timing_corners
+# Scale the base's SPEF in a private copy, since the base's folder belongs to its own build
+foreach corner $timing_corners {
+  read_scaled_spef $base_dir/final.spef $design $corner -corner $corner
+}
 read_constraints
 report_clock_slack 12_eco_base
 report_clock_slack 12_eco_base min
@@ -52,6 +55,9 @@ report_displacement [report_file 12_eco displacement]
 # Join the new pins to the nearest net of each signal, through buffers of their own where the
 # signal's nets are full or far, and the new flops to a chain
 set buffers [connect_pending $eco_buffer $eco_isolation]
+
+# Drive the loads that a macro stands between a new gate and, through a buffer beside the gate
+lappend buffers {*}[drive_across_macros $eco_drive_buffer]
 if {[llength $buffers] > 0} {
   incr fill_taken [clear_fill_around $buffers $fill_cells 20.0 [expr {3 * $row_height}]]
   place_changed_cells $buffers

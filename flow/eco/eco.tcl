@@ -495,17 +495,7 @@ proc place_new_cells {rounds endpoint_weight} {
   }
   set core [$block getCoreArea]
   set center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  set macros [macro_boxes]
   for {set round 0} {$round <= $rounds} {incr round} {
     foreach name $::eco_new {
       set sum_x 0.0
@@ -543,6 +533,98 @@ proc place_new_cells {rounds endpoint_weight} {
     $inst setPlacementStatus PLACED
   }
   set ::eco_wanted $position
+}
+
+# Boxes of the macros, the partitions and the placement blockages
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[eco_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [[eco_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Whether a macro stands between two points: both L-shaped wires between them cross one
+proc macro_between {macros x0 y0 x1 y1} {
+  set crossed 0
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    foreach box $macros {
+      lassign $box bx0 by0 bx1 by1
+      if {[segment_crosses $x0 $y0 $cx $cy $bx0 $by0 $bx1 $by1] || \
+          [segment_crosses $cx $cy $x1 $y1 $bx0 $by0 $bx1 $by1]} {
+        incr crossed
+        break
+      }
+    }
+  }
+  return [expr {$crossed == 2}]
+}
+
+# Whether a horizontal or vertical segment runs through the inside of a box
+proc segment_crosses {x0 y0 x1 y1 bx0 by0 bx1 by1} {
+  return [expr {min($x0, $x1) < $bx1 && max($x0, $x1) > $bx0 && min($y0, $y1) < $by1 && max($y0, $y1) > $by0}]
+}
+
+# A new gate that stands beyond a macro from a load of its output, as legalization may leave it,
+# drives that load through a buffer of its own beside the gate. The wire goes round or over the
+# macro, which the repair stage's placement estimates do not see. The buffers are returned to be
+# placed.
+proc drive_across_macros {buffer_master} {
+  set macros [macro_boxes]
+  set buffers {}
+  foreach name $::eco_new {
+    set inst [eco_inst $name]
+    set master [$inst getMaster]
+    if {$name in $::eco_registers || [is_buffer_master $master] || [$master getType] ne "CORE"} {
+      continue
+    }
+    lassign [inst_center $inst] x y
+    foreach output [$inst getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set far {}
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        lassign [inst_center [$load getInst]] load_x load_y
+        if {[macro_between $macros $x $y $load_x $load_y]} {
+          lappend far $load
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      set buffer eco_drive_[llength $::eco_new]
+      eco_create $buffer_master $buffer gate
+      set driver [eco_inst $buffer]
+      set wire [eco_net ${buffer}_net]
+      foreach load $far {
+        $load disconnect
+        $load connect $wire
+      }
+      [$driver findITerm A] connect $net
+      [$driver findITerm X] connect $wire
+      $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] [expr {$y - [[$driver getMaster] getHeight] / 2}]
+      $driver setPlacementStatus PLACED
+      eco_touch $net
+      eco_touch $wire
+      lappend buffers $buffer
+      puts [format "eco: %s drives %d loads of %s beyond a macro, %s" $buffer [llength $far] $name \
+        [join [lmap load $far {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}] " "]]
+    }
+  }
+  return $buffers
 }
 
 # A point inside a macro, a partition or a placement blockage (their halos) moves clear of it, to

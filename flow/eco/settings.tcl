@@ -34,6 +34,9 @@ set eco_isolation 30.0
 set eco_direct_slack 1.5
 set eco_direct_reach 100.0
 
+# A new gate with a load beyond a macro drives it through this buffer, beside the gate
+set eco_drive_buffer sg13g2_buf_4
+
 # Repair of the ECO's cells on placement estimates, judged on extraction after each round
 set eco_repair_rounds 3
 set eco_setup_margin 0.3

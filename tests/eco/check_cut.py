@@ -6,6 +6,8 @@ that it reads, and compared with the function that the cut's header gives:
   new_d       = invert ? (old_d == -8192 ? 8191 : -old_d) : old_d     (14 bits)
   rdata_new   = rdata_old | (rdata_local & rdata_control & invert_q)
   invert_q_d  = write_enable ? wdata : invert_q
+Every bit of new_d must end in a gate of one kind that reads its own bit of old_d and drives the
+register's pin: where a bit's cells stand, and what drives a long wire, is the ECO stage's choice.
 Exit status 1 on any difference, or on an output or input that the check does not know.
 """
 
@@ -59,6 +61,25 @@ def main():
     missing = sorted(port for port in known_outputs if port not in ports)
     if missing:
         raise SystemExit("check_cut: outputs missing from the cut: %s" % " ".join(missing))
+
+    # Check that every bit of new_d ends alike
+    endings = {}
+    for bit in range(14):
+        driver = cut.driver.get(cut.port_net["new_d[%d]" % bit])
+        if not driver or driver[0] != "inst":
+            raise SystemExit("check_cut: new_d[%d] has no gate of the cut driving it" % bit)
+        name = driver[1]
+        reads = {cut.pin_net[(name, pin)] for pin in input_pins(cut, name)}
+        endings[bit] = (cut.master(name), cut.port_net["old_d[%d]" % bit] in reads)
+    masters = sorted({master for master, _ in endings.values()})
+    odd = [bit for bit, (master, reads_old) in endings.items() if not reads_old or master != endings[0][0]]
+    if len(masters) > 1 or odd:
+        for bit in odd:
+            print("check_cut: new_d[%d] ends in %s%s" % (bit, endings[bit][0],
+                                                       "" if endings[bit][1] else ", which does not read old_d[%d]" % bit))
+        raise SystemExit("check_cut: %s ends the bits of new_d in %s; every bit must end in one gate of one kind "
+                         "that reads its old_d bit" % (options.cut, " and ".join(masters)))
+    print("check_cut: every bit of new_d ends in %s reading its old_d bit" % masters[0])
 
     # Every value of the 15 inputs of the out_q cells at once, one bit per value; the other inputs
     # take every value of their own 6 bits, repeated
