@@ -350,11 +350,12 @@ Parasitics
 
 Each level's SPEF is the router's own extraction of the final layout, at
 nominal capacitance (``*C_UNIT 1 PF``), and one file serves every corner.
-Each level's layout flow, its timing views, flat timing and the hand-off
-scripts read it with its capacitance scaled by corner, by the level's own
-factors (``flow/parasitics.tcl``). Do the same when you time a level from
-this file, for example by changing its ``*C_UNIT`` line to ``1.12 PF`` in a
-copy of the file for the slow corner.
+It carries the kit's via resistance, as sign-off's extraction does. Each
+level's layout flow, its timing views, flat timing and the hand-off scripts
+read it with its capacitance scaled by corner, by the level's own factors
+(``flow/parasitics.tcl``). Do the same when you time a level from this file,
+for example by changing its ``*C_UNIT`` line to ``1.12 PF`` in a copy of the
+file for the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -366,67 +367,44 @@ copy of the file for the slow corner.
    * - ``fca_top``, capacitance
      - 1.12
      - 1.0
-     - 0.84
+     - 0.86
    * - ``fca_partition``, capacitance
      - 1.12
      - 1.0
-     - 0.78
+     - 0.86
 
-Sign-off extracts the layout again with OpenRCX and the same rules file,
-and scales its capacitance by 1.12 at the slow corner and by 0.88 at the
-fast corner. Its per-net capacitance is about 3% below the router's. Each
-level's factors are chosen so that both setup and hold come out slightly
-worse than at sign-off. ``make extraction-compare COMPARE_RUN=FOLDER``
-compares the two extractions on the twenty worst paths, in one timing
-session with the same netlist and Liberty (``COMPARE_DELAY=min`` for hold,
-``COMPARE_LEVEL=fca_partition`` for the partition alone on its own
-constraints). The constraints are read again after each SPEF, as sign-off
-reads them after its own. The table gives the result on the layouts of
-``runs/taps6_margin.rst`` for the tops and of release 1.2 for the partition
-(``runs/partition_extraction.rst``).
+Sign-off extracts the layout again with OpenRCX, the same rules file and the
+technology LEF's via resistance, and scales its capacitance by 1.12 at the
+slow corner and by 0.88 at the fast corner. The two files then agree on
+resistance within 0.5%, and the router's capacitance is 3 to 6% above
+sign-off's, so the fast corner takes 0.86. ``make extraction-compare
+COMPARE_RUN=FOLDER`` compares the two extractions on the twenty worst paths
+(``COMPARE_DELAY=min`` for hold, ``COMPARE_LEVEL=fca_partition`` for the
+partition alone on its own constraints), and ``make spef-compare`` their
+resistance and capacitance by net group. The table gives the slack on
+sign-off's parasitics less that on the scaled SPEF, median (range), in ns,
+on the layouts of release 1.4 (``runs/extraction_vias.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 4-tap top
-     - 6-tap top
      - Partition
-   * - sign-off's capacitance over the scaled SPEF's, slow corner, median
-       (range) of the nets above 5 fF on the 20 worst setup paths
-     - 0.982 (0.895 to 1.004)
-     - 0.975 (0.897 to 1.011)
-     - 0.979 (0.935 to 1.006)
-   * - setup slack on sign-off's parasitics less that on the scaled SPEF,
-       slow corner, median (range), ns
-     - +0.006 (0.000 to +0.104)
-     - +0.115 (-0.006 to +0.122)
-     - +0.008 (+0.004 to +0.022)
-   * - the same on the unscaled SPEF, ns
-     - -0.013 (-0.040 to -0.004)
-     - -0.093 (-0.096 to -0.013)
-     - -0.046 (-0.050 to -0.040)
-   * - hold slack on sign-off's parasitics less that on the scaled SPEF,
-       fast corner, median (range) of the level's own paths among the 20
-       worst, ns
-     - +0.020 (+0.003 to +0.038), 20 paths
-     - +0.016 (-0.019 to +0.038), 4 paths
-     - +0.009 (+0.002 to +0.054), 20 paths
+   * - setup, slow corner, 20 worst paths
+     - -0.010 (-0.012 to +0.111)
+     - +0.026 (+0.023 to +0.032)
+   * - hold, fast corner, 20 worst paths
+     - 0.000 (-0.009 to +0.017)
+     - 0.000 (-0.003 to +0.005)
 
-Read unscaled, the file is light at the slow corner, and a path can read
-up to 0.09 ns better than on sign-off's parasitics. The file's resistance is
-about half of sign-off's. Taking it from the technology LEF instead
-changed the slack of the top's paths by 8 ps at most, but the partition's
-clock tree feels it. With capacitance alone scaled, the partition's
-registers' mean clock arrival was 1.136 ns at the slow corner and 0.465 ns
-at the fast one, against 1.167 and 0.515 ns on sign-off's file, and a hold
-check into the partition read up to about 0.06 ns better on its fast view
-than on a view written from sign-off's parasitics. A trial that scaled the
-partition's resistance as well brought the arrivals and that hold check
-within 0.01 ns of sign-off's, but the 6-tap top built on its views missed
-setup and hold at sign-off, so the flow scales capacitance alone
-(``runs/partition_extraction.rst``). Allow for that 0.06 ns when you time
-hold into the partition from its fast view.
+The partition's registers' mean clock arrival reads 1.127 ns at the slow
+corner and 0.485 ns at the fast one on the scaled file, against 1.122 and
+0.485 ns on sign-off's. Its views lie within 5 ps of views written from
+sign-off's parasitics at the fast corner; at the slow corner they read input
+setup up to 30 ps worse. A few paths read up to 12 ps better on the scaled
+file than on sign-off's at either level, and no factor moves them. The 6-tap
+top was compared through its sign-off slack only.
 
 Sign-off, the layout flow, flat timing and the hand-off views all read the
 kit's own Liberty in ``$PDK_ROOT`` for the cells and the SRAMs

@@ -22,7 +22,9 @@ stages on ``build/top-taps6/final.odb``:
   every other cell and net held, routes what the repair touched in the same
   way, traces the scan chains and writes the final layout, netlist and SPEF.
 
-The figures below come from the ECO of commit ``82d7a32`` (the cut, commit
+Release 1.4 rebuilds the ECO on a new 6-tap layout with the cut bound by
+query (On the 1.4 base, below). The figures before that section come from
+the ECO of commit ``82d7a32`` (the cut, commit
 ``63a99ca``, and its placement and routing, ``4105203``) on the 6-tap
 layout, which is the same as that of the release runs of ``ec37675`` and
 ``7677177``. Where a figure comes from one of the earlier ECOs, or from a
@@ -366,6 +368,146 @@ The XOR of bit 13 stands above the SRAM and drives the wire round it
 (0.045 pF); its inverter stands by the register, and the repair stage took
 it from the cut's ``inv_4`` down to ``inv_1`` (that of bit 9 to
 ``inv_2``).
+
+Cut bound by query
+------------------
+
+The cut above named three gates of the released layout in its map and gave
+bits 9 and 13 an ending placed for that layout, so a rebuilt base broke it.
+The map now binds the CONTROL write decode's terms by what they decode, as
+expressions of the register bridge's registers:
+
+.. code-block:: text
+
+   rdata_local    decode  u_reg_bridge.access & u_reg_bridge.access_addr[11:8] != 4'h4 & !u_reg_bridge.access_addr[11]
+   rdata_control  decode  u_reg_bridge.access_addr == 12'h001
+   write_enable   decode  u_reg_bridge.access & u_reg_bridge.access_write & u_reg_bridge.access_addr == 12'h001
+
+``scripts/eco_cones.py`` evaluates every net of the logic that those
+registers alone drive on every value of them, and takes the one net equal
+to the expression. Nets that buffers and inverters copy from one net count
+as one, since the repair's inverter pairs copy the address bits many
+times. On the released 6-tap layout it finds the nets that the map named,
+and the edit script is the same as the release's:
+
+.. code-block:: text
+
+   binding rdata_control: _01404_ (_26359_/X) decodes u_reg_bridge.access_addr == 12'h001 (12 signals, 192 nets of their logic tried)
+   binding rdata_local: _01357_ (_26312_/Y) decodes u_reg_bridge.access & ... (5 signals, 29 nets of their logic tried)
+   binding write_enable: _25545_ (_50500_/Y) decodes u_reg_bridge.access & ... (14 signals, 215 nets of their logic tried)
+
+The stage stops where no net or several decode a term. An address that
+nothing decodes (``12'h003``) and an IFFT index that two gates decode
+(``u_feeder.u_ifft.index == 6'd63``, ``_27005_`` and ``_50562_``) were each
+seen to stop ``make ECO=invert eco-edits``, and so was the old map's gate
+binding.
+
+Every bit of ``out_q`` now ends in one XNOR, and ``tests/eco/check_cut.py``
+fails a cut whose bit ends otherwise (the released cut fails at bits 9 and
+13). The first ECO with that cut read -0.414 ns of setup at ``out_q[13]``:
+legalization put the XNORs of bits 9 and 13 above the SRAM of
+``g_state[1]`` (DPL-9537, up to 189 um from where they were pulled), and
+the XNOR of bit 13 drove 0.102 pF round it with a slew of 1.32 ns. The
+repair stage buffered bit 9 and left bit 13, whose wire its placement
+estimates take straight across the SRAM (127 um) where the route went round
+it (374 um). The stage now gives a new gate whose load stands
+beyond a macro, across both L-shaped wires between them, a ``buf_4`` beside
+the gate for that load (``drive_across_macros``, ``flow/eco/eco.tcl``). It
+added three: for bits 9 and 13 and for the frame flag's cone
+(``eco_cell_4``, whose 1.8 ns slew the release also had).
+
+The ECO on the release's 6-tap layout in a working build, with sign-off's
+``frozen`` and ``goals`` checks and the flow's own scaled extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release ECO
+     - XNOR endings, no drive rule
+     - XNOR endings and drive rule
+   * - cells added
+     - 76
+     - not counted
+     - 73: 50 of the cut, 10 cone gates, 3 registers, 7 buffers to distant
+       signals, 3 drive buffers, no repair
+   * - nets routed again
+     - 136
+     - not counted
+     - 130
+   * - cells moved
+     - 0
+     - not counted
+     - 0
+   * - setup, flow, ns
+     - +0.139
+     - -0.414 (``out_q[13]``)
+     - +0.139 (the base's own path)
+   * - hold, flow, ns
+     - +0.033
+     - +0.035
+     - +0.033
+   * - ``out_q[9]`` and ``out_q[13]``, flow, ns
+     - not timed
+     - -0.414 at ``out_q[13]``
+     - +0.168 and +0.588
+
+Sign-off's ``slack`` and ``electrical`` checks passed on the new layout:
+setup +0.182 ns at the slow corner, into ``out_q[9]`` from
+``u_divider.fast_count[0]`` (the release +0.222 ns, the base's own path),
+and hold +0.029 ns at the fast corner (the release +0.028 ns). A ``buf_8``
+in place of the ``buf_4`` gave ``out_q[9]`` 0.021 ns more on the flow's
+extraction and was not kept. ``make ECO=invert equiv-final-top`` proved the
+new layout's netlist equal to the patched RTL.
+
+``12_eco`` wrote its corner copies of the base's SPEF beside it, into the
+6-tap top's folder, which belongs to that build. It now scales them in a
+private copy (``read_scaled_spef``), and the ECO's layout came out the same.
+
+On the 1.4 base
+---------------
+
+Release 1.4 lays the 6-tap top out again, with the corrected extraction and
+the halfband held on one side of the state memories
+(``runs/extraction_vias.rst``, ``runs/halfband_6tap.rst``). The base's RTL
+and synthesized netlist are unchanged, so the goals stay as set (80 cells
+added, 200 nets routed again, none moved). On the new base the bindings
+found the same three nets by what they decode (``_01404_``, ``_01357_``,
+``_25545_``), and the ECO added 63 cells in its first stage (50 of the cut,
+10 of the patched netlist's cones, 3 registers) and 8 buffers in all. The
+figures of its working build, from sign-off's ``frozen``, ``goals``,
+``slack`` and ``electrical`` checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - 1.4 base, working build
+   * - cells added
+     - 76
+     - 71
+   * - nets routed again
+     - 136
+     - 134
+   * - cells moved
+     - 0
+     - 0
+   * - setup, ns
+     - +0.222
+     - +0.250
+   * - hold, ns
+     - +0.028
+     - +0.072
+
+Two placements of the halfband broke the ECO before the kept one. With the
+output stage held in the halfband's strip, the dividers' select into
+``out_q`` crossed the state memories' row twice and the base's ``out_q``
+paths kept 1.86 ns, where the cut needs about 2.3: the flow read -0.341 ns
+after repair. With the halfband in a square at the core's east end, the
+ECO's detailed routing stopped on held wiring six times and routed 249 nets
+again, over the goal. Both are in ``runs/halfband_6tap.rst``. The release
+run's figures are in ``runs/release_1_4.rst``.
 
 Run times and what failed
 -------------------------
