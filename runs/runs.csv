@@ -69,3 +69,7 @@ release_1_3_82d7a32,fca_partition,82d7a32,signoff,+0.397,0.000,+0.071,0,0,609402
 release_1_3_82d7a32,fca_top,82d7a32,signoff,+0.344,0.000,+0.064,0,0,5446801,runs/release_1_3.rst
 release_1_3_82d7a32,fca_top-taps6,82d7a32,signoff,+0.222,0.000,+0.032,1,0,5598512,runs/release_1_3.rst
 release_1_3_82d7a32,fca_top-invert,82d7a32,signoff,+0.222,0.000,+0.028,,0,5599482,runs/release_1_3.rst
+release_1_4_22afa87,fca_partition,22afa87,signoff,+0.478,0.000,+0.071,0,0,609856,runs/release_1_4.rst
+release_1_4_22afa87,fca_top,22afa87,signoff,+0.482,0.000,+0.042,1,0,5449799,runs/release_1_4.rst
+release_1_4_22afa87,fca_top-taps6,22afa87,signoff,+0.234,0.000,+0.066,1,0,5601083,runs/release_1_4.rst
+release_1_4_22afa87,fca_top-invert,22afa87,signoff,+0.250,0.000,+0.072,,0,5602010,runs/release_1_4.rst
