@@ -34,7 +34,7 @@ exited 2, on the phase test below.
 
 CI (``bash .ci/run`` in a fresh clone with an empty ``HOME``) passed on
 ``3cf556f``, whose design, layout and checks ``22afa87`` keeps: 23 passed, 0
-failed, in about 8 minutes. CI of the commit that adds this record: CIRESULT.
+failed, in about 8 minutes. CI of ``6896bc9``, which adds this record: 23 passed, 0 failed, in about 9 minutes.
 
 Sign-off at the release bars
 ----------------------------
