@@ -59,7 +59,7 @@ endif
 # them: the two tops together peak near 23 GB of the machine's 47, and a third would leave too
 # little for anything else that runs. Its sign-off reads the partition's run as the others do.
 SIGNOFF_FLAGS ?= --release
-TOP_OWN_CHECKS := checks flat-timing flat-timing-signoff view-timing clock-report handoff-report handoff-check handoff-table \
+TOP_OWN_CHECKS := checks reset-crossings flat-timing flat-timing-signoff view-timing clock-report handoff-report handoff-check handoff-table \
   antenna-strict state-loop equiv-final-top
 .PHONY: signoff-partition signoff-top-4 signoff-top-6 signoff-top-invert
 

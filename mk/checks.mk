@@ -13,9 +13,9 @@ $(CHECK_RTL) $(addprefix $(CHECK_TESTS)/,xprop/xprop_tb.sv scan/scan_tb.sv scan/
   $(CHECK_SOURCE).applied
 endif
 
-.PHONY: checks xprop xprop-synth xprop-stitched scan-partition scan-top phase
+.PHONY: checks xprop xprop-synth xprop-stitched scan-partition scan-top phase reset-crossings
 
-checks: xprop xprop-synth scan-partition scan-top phase phase-gates xprop-stitched
+checks: reset-crossings xprop xprop-synth scan-partition scan-top phase phase-gates xprop-stitched
 
 # Kit cell and memory models, read in place
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -150,6 +150,18 @@ scan-census: $(SCAN_TOP_NETLIST) $(TOP_CHAINS)
 	  if [ "$$scanned" -gt 0 ] && [ "$$plain" = 0 ] && [ "$$scanned" = "$$listed" ]; then echo "checks: scan census PASS"; \
 	  else echo "checks: scan census FAIL"; exit 1; fi
 endif
+
+# Asynchronous reset assertions into other clocks' logic and the coefficient memories
+RESET_CROSSINGS_DIR := $(CHECKS_DIR)/reset_crossings
+
+reset-crossings: $(CHECK_RTL) scripts/reset_crossings.py
+	@mkdir -p $(RESET_CROSSINGS_DIR)
+	@echo "checks: reset crossings of fca_top at $(TAPS) taps, report $(RESET_CROSSINGS_DIR)/report.txt"
+	@{ timeout $(CHECK_TIMEOUT) python3 scripts/reset_crossings.py --taps $(TAPS) --folder $(RESET_CROSSINGS_DIR) \
+	  $(CHECK_RTL) 2>&1; echo $$? > $(RESET_CROSSINGS_DIR)/report.status; } | tee $(RESET_CROSSINGS_DIR)/report.txt
+	@status=$$(cat $(RESET_CROSSINGS_DIR)/report.status); \
+	  if [ "$$status" = 0 ] && grep -q '^reset-crossings: PASS' $(RESET_CROSSINGS_DIR)/report.txt; then echo "checks: reset crossings PASS"; \
+	  else echo "checks: reset crossings FAIL, exit $$status"; exit 1; fi
 
 # Divided clock phase against frame sync
 # PHASE_SHIFT=1 and PHASE_BREAK=1, 2 or 3 run the bench against a bad reference, which must fail.
