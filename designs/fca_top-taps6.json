@@ -86,7 +86,9 @@
       "+test=reset_reg",
       "+test=resets_both",
       "+test=regs",
-      "+test=scan_mode +period_ns=40"
+      "+test=scan_mode +period_ns=40",
+      "+test=reset_access",
+      "+test=first_sync"
     ]
   },
   "spec": "doc/plan.rst",

@@ -376,6 +376,23 @@ module fca_tb;
   int   since_quarter = 100;
   int   refused = 0;
 
+  // Free feed: every partition is offered a sample at all times, the next channel after each
+  // quarter edge, which the bench tells from in_phase. It needs no divider model.
+  logic       offering = 1'b0;
+  logic [3:0] offered_phase = '0;
+  int         offered [4] = '{0, 0, 0, 0};
+
+  task automatic offer_rows;
+    for (int p = 0; p < 4; p++) begin
+      if (in_phase[p] !== offered_phase[p])
+        offered[p]++;
+      in_valid[p] = 1'b1;
+      in_channel[4 * p +: 4] = 4'(offered[p]);
+      in_sample[24 * p +: 24] = {12'(offered[p] * 37 + p * 101 - 900), 12'(offered[p] * 53 - p * 67 + 400)};
+    end
+    offered_phase = in_phase;
+  endtask
+
   // Generate the case generator's feed: a burst of 32 samples for each channel, then one sample
   // every fourth quarter edge, channels in turn. Channel 15 of the west partitions stays idle.
   // The limits feed sends full-scale values, whose sign changes every 64 quarter edges on channels
@@ -439,6 +456,8 @@ module fca_tb;
     end
     if (!phase_known || !feeding)
       in_valid = '0;
+    if (offering)
+      offer_rows();
   end
 
   // Start-up: both resets, then the first sync
@@ -1256,6 +1275,289 @@ module fca_tb;
     $display("scan: %0d fast edges in scan mode checked", fast_edge);
   endtask
 
+  // rst_n against a register access in flight. A reset that falls at least one clk_reg period
+  // before the edge that raises reg_ack withdraws the request, which is issued again once after
+  // the reset, and that execution is the one acknowledged: a CONTROL write of 1 reads back 1 and
+  // a read returns the value after the reset. A reset in the last period before that edge may come
+  // too late, and the execution before it is acknowledged and cleared, so either outcome passes.
+  localparam int CUT_TRIALS = 120;
+  localparam real CUT_FIRST_NS = 0.4;
+  localparam real CUT_STEP_NS = 2.0;
+  localparam real CUT_LOW_NS [5] = '{7.407, 7.9, 8.4, 8.9, 9.4};
+
+  int      ack_rises = 0;
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    ack_rise_time = $realtime;
+  end
+
+  // One access with rst_n falling offset_ns after its accepting edge A, times returned from A
+  task automatic access_under_fast_reset(input logic write, input logic [11:0] address, input real offset_ns,
+                                         input real low_ns, output real fell, output real acked,
+                                         output logic [31:0] value);
+    realtime accepted;
+    realtime fall_time;
+    int rises;
+    logic ok;
+
+    // Start from an idle bridge, so that the first clk_reg edge accepts the request
+    rises = ack_rises;
+    reg_cycles(4);
+    reg_start(write, address, 32'h1);
+    @(posedge clk_reg);
+    accepted = $realtime;
+    fork
+      begin
+        #(offset_ns);
+        fall_time = $realtime;
+        rst_n = 1'b0;
+        #(low_ns);
+        rst_n = 1'b1;
+      end
+      reg_finish(ok);
+    join
+    reg_cycles(2);
+    fell = fall_time - accepted;
+    acked = ack_rise_time - accepted;
+    value = read_value;
+    if (!ok)
+      miss($sformatf("%s of 0x%03h with rst_n at A+%0.1f ns timed out", write ? "write" : "read", address, fell));
+    if (ack_rises - rises != 1)
+      miss($sformatf("reg_ack rose %0d times for one %s of 0x%03h with rst_n at A+%0.1f ns", ack_rises - rises,
+                     write ? "write" : "read", address, fell));
+  endtask
+
+  // Read once more, with exactly one rise of reg_ack
+  task automatic read_once(input logic [11:0] address, output logic [31:0] value, input real fell);
+    int rises;
+    rises = ack_rises;
+    reg_read_word(address, value);
+    reg_cycles(2);
+    if (ack_rises - rises != 1)
+      miss($sformatf("reg_ack rose %0d times for the read of 0x%03h after rst_n at A+%0.1f ns", ack_rises - rises,
+                     address, fell));
+  endtask
+
+  // Sweep the fall of rst_n across a CONTROL write or a STATUS read
+  task automatic sweep_cut_by_fast_reset(input logic write);
+    logic [11:0] address;
+    logic [31:0] mask;
+    logic [31:0] after_reset;
+    logic [31:0] before_reset;
+    logic [31:0] data;
+    logic [31:0] again;
+    logic [31:0] outcome;
+    real offset;
+    real fell;
+    real acked;
+    string what;
+    string verb;
+    string late;
+    string past;
+    int early;
+    int last_after;
+    int last_before;
+    int past_after;
+    int past_before;
+    int errors_before;
+    errors_before = errors;
+    early = 0;
+    last_after = 0;
+    last_before = 0;
+    past_after = 0;
+    past_before = 0;
+    address = write ? CONTROL : STATUS;
+    mask = write ? 32'hffffffff : 32'h107;
+    after_reset = write ? 32'h1 : 32'h0;
+    before_reset = write ? 32'h0 : RESYNC | RUNNING;
+    what = "STATUS read";
+    verb = "the read returned";
+    if (write) begin
+      what = "CONTROL write";
+      verb = "CONTROL reads";
+    end
+    for (int n = 0; n < CUT_TRIALS; n++) begin
+      offset = CUT_FIRST_NS + CUT_STEP_NS * n;
+
+      // Clear CONTROL, or set RESYNC and RUNNING with a sync
+      if (write) begin
+        reg_write_word(CONTROL, 32'h0);
+        reg_expect(CONTROL, 32'hffffffff, 32'h0, "CONTROL before the cut write");
+      end else begin
+        send_sync(fast_edge + 10);
+        wait_fast_edge(sync_edge + 6);
+        expect_status(RESYNC | RUNNING, "STATUS before the cut read");
+      end
+
+      access_under_fast_reset(write, address, offset, CUT_LOW_NS[n % 5], fell, acked, data);
+
+      // Read back: CONTROL holds the write that counted, STATUS is cleared until the next sync
+      read_once(address, again, fell);
+      if (!write && (again & mask) !== 32'h0)
+        miss($sformatf("STATUS reads 0x%08h after rst_n at A+%0.1f ns, expected RESYNC and RUNNING clear", again,
+                       fell));
+      outcome = (write ? again : data) & mask;
+      $display("reset_access: %s %0d, rst_n at A+%0.1f ns for %0.3f ns, reg_ack at A+%0.1f ns, %s 0x%08h", what, n,
+               fell, CUT_LOW_NS[n % 5], acked, verb, write ? again : data);
+
+      // Judge by where the reset fell against the edge that raised reg_ack
+      if (fell <= acked - REG_PERIOD_NS) begin
+        early++;
+        if (outcome !== after_reset)
+          miss($sformatf("%s %0d: rst_n at A+%0.1f ns, %0.1f ns before reg_ack rose at A+%0.1f ns, but %s 0x%08h",
+                         what, n, fell, acked - fell, acked, verb, write ? again : data));
+      end else if (outcome === after_reset || outcome === before_reset) begin
+        if (fell < acked && outcome === after_reset)
+          last_after++;
+        else if (fell < acked)
+          last_before++;
+        else if (outcome === after_reset)
+          past_after++;
+        else
+          past_before++;
+      end else begin
+        miss($sformatf("%s %0d: rst_n at A+%0.1f ns, reg_ack at A+%0.1f ns, %s 0x%08h, neither 0x%08h nor 0x%08h",
+                       what, n, fell, acked, verb, write ? again : data, after_reset, before_reset));
+      end
+    end
+    late = $sformatf("%0d in the last period (%0d executed after the reset, %0d before)", last_after + last_before,
+                     last_after, last_before);
+    past = $sformatf("%0d after reg_ack (%0d after, %0d before)", past_after + past_before, past_after, past_before);
+    $display("reset_access: %s, rst_n from A+%0.1f to A+%0.1f ns: %0d at least a period before reg_ack, %s, %s",
+             what, CUT_FIRST_NS, CUT_FIRST_NS + CUT_STEP_NS * (CUT_TRIALS - 1), early, late, past);
+    $display("reset_access: %s sweep done with %0d errors", what, errors - errors_before);
+  endtask
+
+  task automatic test_reset_access;
+    reset_both();
+    reg_expect(CONTROL, 32'hffffffff, 32'h0, "CONTROL after reset");
+    sweep_cut_by_fast_reset(1'b1);
+
+    // Clear CONTROL, so that the syncs of the read sweep start no output
+    reg_write_word(CONTROL, 32'h0);
+    sweep_cut_by_fast_reset(1'b0);
+  endtask
+
+  // First sync after rst_n. Let k be the first fast edge that samples rst_n high. The first edge
+  // that can take a sync is k+2, and a frame_sync that is already high there is a sync at k+2. Each
+  // trial syncs at k+2 to k+8, or holds frame_sync high over the release, and must set RESYNC,
+  // raise in_ready at Q0 (e0+5) and raise out_valid when the first whole frame after the sync
+  // leaves the feeder, 162 fast cycles after its last write at e0+165.
+  localparam int FIRST_OUTPUT = 327;
+  localparam int SYNC_FRAMES = 12;
+
+  logic watching = 1'b0;
+  int   ready_edge = -1;
+  int   valid_edge = -1;
+  int   valid_gaps = 0;
+  int   port_faults = 0;
+
+  // Watch the ports directly, because the divider model takes a sync only where frame_sync rises
+  always @(negedge clk)
+    if (watching) begin
+      if (ready_edge < 0 && in_ready === 4'b1111)
+        ready_edge = fast_edge;
+      else if (ready_edge < 0 ? in_ready !== 4'b0000 : in_ready !== 4'b1111)
+        port_faults++;
+      if (valid_edge < 0 && out_valid === 1'b1)
+        valid_edge = fast_edge;
+      else if (valid_edge >= 0 && out_valid !== 1'b1)
+        valid_gaps++;
+      if ((out_valid !== 1'b0 && out_valid !== 1'b1) || (out_valid !== 1'b1 && {out_i, out_q} !== 28'd0))
+        port_faults++;
+    end
+
+  task automatic sync_every_frame(input int first);
+    for (int n = 1; n <= SYNC_FRAMES; n++)
+      send_sync(first + 128 * n);
+  endtask
+
+  task automatic first_sync_trial(input int sync_after, input logic held, inout int first_offset);
+    int release_edge;
+    int e0;
+    string how;
+    how = held ? "k+2, held over the release" : $sformatf("k+%0d", sync_after);
+
+    // Pulse rst_n, with a CONTROL write raised while it is low
+    @(negedge clk);
+    rst_n = 1'b0;
+    watching = 1'b0;
+    fork
+      reg_write_word(CONTROL, 32'h1);
+    join_none
+    fast_cycles(6);
+    if (held)
+      frame_sync = 1'b1;
+    fast_cycles(2);
+    if (reg_req !== 1'b1)
+      miss($sformatf("sync at %s: the CONTROL write was not raised while rst_n was low", how));
+    rst_n = 1'b1;
+    release_edge = fast_edge + 1;
+    ready_edge = -1;
+    valid_edge = -1;
+    valid_gaps = 0;
+    port_faults = 0;
+    watching = 1'b1;
+
+    // Sync, then once a frame in phase
+    if (held) begin
+      wait_fast_edge(release_edge + 2);
+      frame_sync = 1'b0;
+      e0 = release_edge + 2;
+    end else begin
+      e0 = release_edge + sync_after;
+      send_sync(e0);
+    end
+    fork
+      sync_every_frame(e0);
+    join_none
+
+    // Check the registers early and after the frames
+    wait_fast_edge(e0 + 6);
+    reg_expect(CONTROL, 32'hffffffff, 32'h1, $sformatf("CONTROL written across rst_n, sync at %s", how));
+    expect_status(RESYNC | RUNNING, $sformatf("STATUS after the first sync at %s", how));
+    wait_fast_edge(e0 + (SYNC_FRAMES + 1) * 128);
+    expect_status(RESYNC | RUNNING, $sformatf("STATUS %0d frames after the first sync at %s", SYNC_FRAMES, how));
+    watching = 1'b0;
+
+    // Check the port edges against e0
+    if (ready_edge != e0 + 5)
+      miss($sformatf("sync at %s (fast edge %0d): in_ready rose at %s, expected e0+5", how, e0,
+                     ready_edge < 0 ? "no edge" : $sformatf("e0+%0d", ready_edge - e0)));
+    if (valid_edge != e0 + FIRST_OUTPUT)
+      miss($sformatf("sync at %s (fast edge %0d): out_valid rose at %s, expected e0+%0d", how, e0,
+                     valid_edge < 0 ? "no edge" : $sformatf("e0+%0d", valid_edge - e0), FIRST_OUTPUT));
+    if (valid_gaps != 0)
+      miss($sformatf("sync at %s: out_valid low in %0d fast cycles after it rose", how, valid_gaps));
+    if (port_faults != 0)
+      miss($sformatf("sync at %s: %0d fast cycles with in_ready split or out_valid unknown or data while invalid",
+                     how, port_faults));
+    if (valid_edge >= 0 && first_offset < 0)
+      first_offset = valid_edge - e0;
+    else if (valid_edge >= 0 && valid_edge - e0 != first_offset)
+      miss($sformatf("sync at %s: out_valid rose at e0+%0d, after e0+%0d in an earlier trial", how, valid_edge - e0,
+                     first_offset));
+    $display("first_sync: sync at %s, fast edge %0d: in_ready at %s, out_valid at %s", how, e0,
+             ready_edge < 0 ? "no edge" : $sformatf("e0+%0d", ready_edge - e0),
+             valid_edge < 0 ? "no edge" : $sformatf("e0+%0d", valid_edge - e0));
+  endtask
+
+  task automatic test_first_sync;
+    int first_offset;
+    first_offset = -1;
+    load_case("workload");
+    start_up();
+    load_coefficients();
+    judging = 1'b0;
+    offering = 1'b1;
+    for (int after = 2; after <= 8; after++)
+      first_sync_trial(after, 1'b0, first_offset);
+    first_sync_trial(2, 1'b1, first_offset);
+    $display("first_sync: 8 trials, out_valid first at e0+%0d, %0d errors", first_offset, errors);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     $display("bench: test=%s", test);
@@ -1274,6 +1576,8 @@ module fca_tb;
       "resets_both": test_reset(1'b1, 1'b1);
       "regs":        test_regs();
       "scan_mode":   test_scan_mode();
+      "reset_access": test_reset_access();
+      "first_sync":  test_first_sync();
       default:       miss($sformatf("no test named %s", test));
     endcase
     finish_run();
