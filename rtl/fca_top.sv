@@ -63,6 +63,8 @@ module fca_top #(
   logic [31:0] access_rdata;
   logic        coef_loaded;
   logic        coef_access;
+  logic        coef_start;
+  logic        next_phase;
   logic [31:0] coef_rdata;
   logic        north_start;
   logic        south_start;
@@ -126,6 +128,7 @@ module fca_top #(
     .partitions_running (running),
     .fast_count         (fast_count),
     .quarter_enable     (quarter_enable),
+    .next_phase         (next_phase),
     .clk_half           (clk_half),
     .clk_quarter        (clk_quarter)
   );
@@ -134,7 +137,6 @@ module fca_top #(
     .clk             (clk),
     .rst_n           (rst_fast_n),
     .clk_half        (clk_half),
-    .rst_half_n      (rst_half_n),
     .scan_mode       (scan_mode),
     .reset_port_n    (rst_n),
     .frame_sync      (frame_sync),
@@ -185,6 +187,7 @@ module fca_top #(
     .running       (running),
     .coef_loaded   (coef_loaded),
     .coef_access   (coef_access),
+    .coef_start    (coef_start),
     .coef_rdata    (coef_rdata),
     .north_start   (north_start),
     .south_start   (south_start),
@@ -433,6 +436,7 @@ module fca_top #(
     .rst_half_n   (rst_half_n),
     .scan_en      (scan_en),
     .fast_count   (fast_count),
+    .next_phase   (next_phase),
     .flush_fast   (flush_fast),
     .flush_half   (flush_half),
     .fft_in_valid (fft_in_valid),
@@ -441,6 +445,7 @@ module fca_top #(
     .fft_in_q     (fft_in_q),
     .coef_loaded  (coef_loaded),
     .coef_access  (coef_access),
+    .coef_start   (coef_start),
     .coef_write   (access_write),
     .coef_addr    (access_addr[7:0]),
     .coef_wdata   (access_wdata),

@@ -8,6 +8,7 @@ module fca_top_divider (
   input  logic       partitions_running,
   output logic [6:0] fast_count,
   output logic       quarter_enable,
+  output logic       next_phase,
   output logic       clk_half,
   output logic       clk_quarter
 );
@@ -30,6 +31,9 @@ module fca_top_divider (
   end
 
   assign half_enable = fast_count[0];
+
+  // Phase of the coming fast cycle, for memory controls registered a cycle ahead
+  assign next_phase = !restart && !fast_count[0];
 
   // Pass every fast edge to the partitions while they are held in reset
   // Their reset is released one fast cycle before the first quarter edge, so without these edges a

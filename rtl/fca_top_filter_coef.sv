@@ -9,9 +9,12 @@ module fca_top_filter_coef #(
   input  logic                rst_half_n,
   input  logic                scan_en,
   input  logic                fast_phase,
+  input  logic                next_phase,
   input  logic                read_enable,
-  input  logic         [5:0]  read_address,
+  input  logic                read_request,
+  input  logic         [5:0]  read_index,
   input  logic                coef_access,
+  input  logic                coef_start,
   input  logic                coef_write,
   input  logic         [7:0]  coef_addr,
   input  logic         [31:0] coef_wdata,
@@ -28,30 +31,34 @@ module fca_top_filter_coef #(
   logic        capture_clk;
   logic        rdata_enable;
   logic        rdata_clk;
+  logic        port_slot;
+  logic        read_slot;
+  logic [5:0]  read_row;
 
   assign present = (coef_addr[1] == 1'b0) || (MEMORIES == 2);
   assign selected = read_data[coef_addr[1] && (MEMORIES == 2)];
   assign word_mask = coef_addr[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
+  // Register the memory controls one cycle ahead, without reset
+  // Phase 1 reads for the filter, phase 0 serves the register port. The registers take what that phase
+  // selects in the coming cycle, so a reset assertion moves no control pin between clock edges and can
+  // neither write nor disturb a coefficient word. The register port's fields have no reset either.
+  always_ff @(posedge clk_fast) begin
+    port_slot <= !next_phase && (fast_phase ? coef_start : coef_access);
+    read_slot <= next_phase && read_request;
+    read_row <= read_index;
+  end
+
   // Share each memory between the filter and the register port
+  // A register write goes straight in under the bit mask of its half word.
   for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
     logic       enable;
     logic       write;
     logic [5:0] address;
 
-    // Phase 1 reads for the filter, phase 0 serves the register port.
-    // A register write goes straight in under the bit mask of its half word.
-    always_comb begin
-      if (fast_phase) begin
-        enable = read_enable;
-        write = 1'b0;
-        address = read_address;
-      end else begin
-        enable = coef_access && (coef_addr[1] == 1'(m));
-        write = coef_write;
-        address = coef_addr[7:2];
-      end
-    end
+    assign enable = (port_slot && (coef_addr[1] == 1'(m))) || read_slot;
+    assign write = port_slot && coef_write;
+    assign address = port_slot ? coef_addr[7:2] : read_row;
 
     fca_sram_1p64x64_mask u_sram (
       .clk        (clk_fast),
@@ -105,5 +112,9 @@ module fca_top_filter_coef #(
       coef_rdata <= selected[31:0];
     end
   end
+
+  // Registered controls against the phase that they were taken for
+  slots_match: assert property (@(posedge clk_fast) disable iff (!rst_fast_n)
+    fast_phase ? (read_slot == read_enable && !port_slot) : (port_slot == coef_access && !read_slot));
 
 endmodule

@@ -24,6 +24,11 @@ module fca_top_reg_bridge (
 
   logic        request_level;
   logic        retry;
+  logic        confirm;
+  logic        half_ready;
+  logic        reg_ready;
+  logic [1:0]  half_refill;
+  logic        armed;
   logic        accept;
   logic        write_hold;
   logic [11:0] address_hold;
@@ -56,9 +61,19 @@ module fca_top_reg_bridge (
 
   assign settled = refill[1];
 
+  // Register the half side's reset level once
+  // Its assertion is an asynchronous clear from the half side, so only this register reads it.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      half_ready <= 1'b0;
+    end else begin
+      half_ready <= rst_half_to_reg_n;
+    end
+  end
+
   // Accept only with both halves of the internal handshake idle and the half side out of reset
   assign accept = reg_req && !request_level && !retry && !reg_ack
-               && rst_half_to_reg_n && settled && !busy_sync && !ack_sync;
+               && half_ready && settled && !busy_sync && !ack_sync;
 
   // Hold the request without reset, so no reset can change what the half side reads
   fca_clock_gate u_hold_gate (
@@ -75,21 +90,29 @@ module fca_top_reg_bridge (
   end
 
   // Sequence the request
-  // A half-side reset before the acknowledge withdraws the request and raises it again once that side is back.
+  // A half-side reset before the acknowledge withdraws the request and raises it again once that side is
+  // back. The acknowledge waits one edge after the synchronized acknowledge, so that a reset which fell
+  // before that acknowledge reached this side is seen first and its stale acknowledge is never taken.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request_level <= 1'b0;
       retry <= 1'b0;
+      confirm <= 1'b0;
       reg_ack <= 1'b0;
-    end else if (request_level || retry) begin
-      if (ack_sync) begin
-        request_level <= 1'b0;
-        retry <= 1'b0;
-        reg_ack <= reg_req;
-      end else if (!rst_half_to_reg_n) begin
+    end else if (request_level) begin
+      if (!half_ready) begin
         request_level <= 1'b0;
         retry <= 1'b1;
-      end else if (retry && !busy_sync) begin
+        confirm <= 1'b0;
+      end else if (confirm) begin
+        request_level <= 1'b0;
+        confirm <= 1'b0;
+        reg_ack <= reg_req;
+      end else if (ack_sync) begin
+        confirm <= 1'b1;
+      end
+    end else if (retry) begin
+      if (half_ready && !busy_sync && !ack_sync) begin
         request_level <= 1'b1;
         retry <= 1'b0;
       end
@@ -103,7 +126,7 @@ module fca_top_reg_bridge (
   end
 
   // Take the read data with the acknowledge
-  assign rdata_enable = (request_level || retry) && ack_sync;
+  assign rdata_enable = request_level && confirm && half_ready;
 
   fca_clock_gate u_rdata_gate (
     .clk         (clk_reg),
@@ -144,8 +167,31 @@ module fca_top_reg_bridge (
     .q     (request_sync)
   );
 
+  // Register the register side's reset level once
+  // Its assertion is an asynchronous clear from rst_reg_n, so only this register reads it.
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      reg_ready <= 1'b0;
+    end else begin
+      reg_ready <= rst_reg_to_half_n;
+    end
+  end
+
+  // Wait after a half-side reset until the request synchronizer has refilled and shown the request low
+  // The register side may withdraw a request cut by rst_n only after this side first samples it, and that
+  // request must not start before it is raised again.
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      half_refill <= 2'b00;
+      armed <= 1'b0;
+    end else begin
+      half_refill <= {half_refill[0], 1'b1};
+      armed <= armed || (half_refill[1] && !request_sync);
+    end
+  end
+
   // Start only while the register side is out of reset, so a request cut by rst_reg_n is dropped
-  assign start = !busy && request_sync && rst_reg_to_half_n;
+  assign start = !busy && request_sync && reg_ready && armed;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
@@ -178,16 +224,11 @@ module fca_top_reg_bridge (
     .gated_clk   (access_clk)
   );
 
-  always_ff @(posedge access_clk or negedge rst_half_n) begin
-    if (!rst_half_n) begin
-      access_write <= 1'b0;
-      access_addr <= 12'd0;
-      access_wdata <= 32'd0;
-    end else begin
-      access_write <= write_hold;
-      access_addr <= address_hold;
-      access_wdata <= wdata_hold;
-    end
+  // Keep the copy without reset, so no reset assertion moves the coefficient memories' write controls
+  always_ff @(posedge access_clk) begin
+    access_write <= write_hold;
+    access_addr <= address_hold;
+    access_wdata <= wdata_hold;
   end
 
   // Port handshake
@@ -209,6 +250,9 @@ module fca_top_reg_bridge (
     !($past(ack_level) && ack_level && $past(access_rdata) != access_rdata));
 
   // Internal handshake
+  ack_after_confirm: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
+    !(reg_ack && !$past(reg_ack) && !($past(confirm) && $past(half_ready))));
+
   request_after_idle: assert property (@(posedge clk_reg) disable iff (!rst_reg_n)
     !(request_level && !$past(request_level) && $past(ack_sync)));
 

@@ -14,6 +14,7 @@ module fca_top_regs (
   input  logic        running,
   output logic        coef_loaded,
   output logic        coef_access,
+  output logic        coef_start,
   input  logic [31:0] coef_rdata,
   output logic        north_start,
   output logic        south_start,
@@ -52,6 +53,7 @@ module fca_top_regs (
   assign select_coef = (access_addr[11:8] == 4'h4);
   assign select_partition = access_addr[11];
   assign local_access = access && !select_coef && !select_partition;
+  assign coef_start = access && select_coef;
 
   // Read mux for top registers and unmapped addresses
   always_comb begin
@@ -80,7 +82,7 @@ module fca_top_regs (
       coef_wait <= 1'b0;
       coef_loaded <= 1'b0;
     end else begin
-      coef_access <= access && select_coef;
+      coef_access <= coef_start;
       coef_wait <= coef_access;
       access_done <= local_access || coef_wait || north_done || south_done;
       if (local_access && access_write && select_control) begin

@@ -4,7 +4,6 @@ module fca_top_sync_control (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       clk_half,
-  input  logic       rst_half_n,
   input  logic       scan_mode,
   input  logic       reset_port_n,
   input  logic       frame_sync,
@@ -63,8 +62,10 @@ module fca_top_sync_control (
   end
 
   // Stretch the flush over one half cycle
-  always_ff @(posedge clk_half or negedge rst_half_n) begin
-    if (!rst_half_n) begin
+  // Clear it with the fast logic, not the half logic: a first sync at the third or fourth fast edge after
+  // rst_n takes its half edge at e0+3 while rst_half_n is still low, and the stretched flush must still come.
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
       flush_half <= 1'b0;
     end else begin
       flush_half <= flush_pending;

@@ -821,13 +821,13 @@ module fca_tb;
     reg_expect(part_address(1, 8'h20), 32'hffffffff, LOOP_RESET, "LOOP after a dropped write");
 
     // Acknowledge times from an idle bridge
-    reg_timed(ID, 4, 5, "ID");
-    reg_timed(CONTROL, 4, 5, "CONTROL");
-    reg_timed(STATUS, 4, 5, "STATUS");
-    reg_timed(12'h123, 4, 5, "unmapped");
-    reg_timed(12'h4a7, 5, 6, "COEF");
+    reg_timed(ID, 5, 6, "ID");
+    reg_timed(CONTROL, 5, 6, "CONTROL");
+    reg_timed(STATUS, 5, 6, "STATUS");
+    reg_timed(12'h123, 5, 6, "unmapped");
+    reg_timed(12'h4a7, 6, 7, "COEF");
     for (int p = 0; p < 4; p++)
-      reg_timed(part_address(p, 8'h20), 1, 16, "partition");
+      reg_timed(part_address(p, 8'h20), 1, 17, "partition");
 
     // Top registers
     reg_expect(ID, 32'hffffffff, ID_VALUE, "ID");

@@ -14,6 +14,7 @@ module feeder_tb;
   logic               clk_half;
   logic               rst_n;
   logic [6:0]         fast_count;
+  logic               next_phase;
   logic               flush_fast;
   logic               flush_half;
   logic               fft_in_valid;
@@ -22,6 +23,7 @@ module feeder_tb;
   logic signed [15:0] fft_in_q;
   logic               coef_loaded;
   logic               coef_access;
+  logic               coef_start;
   logic               coef_write;
   logic [7:0]         coef_addr;
   logic [31:0]        coef_wdata;
@@ -38,6 +40,7 @@ module feeder_tb;
     .rst_half_n   (rst_n),
     .scan_en      (1'b0),
     .fast_count   (fast_count),
+    .next_phase   (next_phase),
     .flush_fast   (flush_fast),
     .flush_half   (flush_half),
     .fft_in_valid (fft_in_valid),
@@ -46,6 +49,7 @@ module feeder_tb;
     .fft_in_q     (fft_in_q),
     .coef_loaded  (coef_loaded),
     .coef_access  (coef_access),
+    .coef_start   (coef_start),
     .coef_write   (coef_write),
     .coef_addr    (coef_addr),
     .coef_wdata   (coef_wdata),
@@ -56,7 +60,11 @@ module feeder_tb;
   );
 
   // Apply one stimulus word per fast cycle
-  task automatic apply(input logic [95:0] word);
+  // The next word gives the coming cycle's phase and strobe, which the divider and the register file
+  // present a cycle ahead.
+  task automatic apply(input logic [95:0] word, input logic [95:0] next_word);
+    next_phase = next_word[0];
+    coef_start = next_word[12];
     fast_count = word[6:0];
     flush_fast = word[7];
     flush_half = word[8];
@@ -79,13 +87,13 @@ module feeder_tb;
     trace = $fopen(TRACE, "w");
     clk_fast = 1'b0;
     clk_half = 1'b0;
-    apply(stimulus[0]);
+    apply(stimulus[0], stimulus[1]);
     for (int n = 1; n < CYCLES; n++) begin
       #(PERIOD / 2);
       clk_fast = 1'b1;
       clk_half = stimulus[n-1][0];
       #1;
-      apply(stimulus[n]);
+      apply(stimulus[n], stimulus[(n + 1 < CYCLES) ? n + 1 : n]);
       #(PERIOD / 2 - 2);
       $fwrite(trace, "%0d %0d %0d %0d %08x\n", n, out_valid, out_i, out_q, coef_rdata);
       #1;

@@ -85,6 +85,7 @@ module config_path #(
     .partitions_running (running),
     .fast_count         (fast_count),
     .quarter_enable     (quarter_enable),
+    .next_phase         (),
     .clk_half           (clk_half),
     .clk_quarter        (clk_quarter)
   );
@@ -93,7 +94,6 @@ module config_path #(
     .clk             (clk),
     .rst_n           (rst_fast_n),
     .clk_half        (clk_half),
-    .rst_half_n      (rst_half_n),
     .scan_mode       (1'b0),
     .reset_port_n    (rst_n),
     .frame_sync      (frame_sync),
@@ -145,6 +145,7 @@ module config_path #(
     .running       (running),
     .coef_loaded   (coef_loaded),
     .coef_access   (coef_access),
+    .coef_start    (),
     .coef_rdata    (coef_rdata),
     .north_start   (north_start),
     .south_start   (south_start),
