@@ -52,6 +52,17 @@ module fca_top_ifft (
     end
   end
 
+  // Count the output index, nine behind the input, in a register of its own
+  // The filter's memory address registers take it bit for bit, with no carry after a register that a
+  // reset clears.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_index <= 6'd55;
+    end else begin
+      out_index <= first ? 6'd55 : out_index + 6'd1;
+    end
+  end
+
   // Track complete frames to the output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,7 +88,6 @@ module fca_top_ifft (
   assign stage_index[3] = index - 6'd12;
   assign stage_index[4] = index - 6'd23;
   assign stage_index[5] = index - 6'd40;
-  assign out_index = index - 6'd9;
 
   assign stage_i[0] = sample_i;
   assign stage_q[0] = sample_q;

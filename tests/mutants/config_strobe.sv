@@ -24,7 +24,8 @@ module config_path #(
   output logic [31:0]  access_wdata,
   output logic [3:0]   local_write,
   output logic [31:0]  local_addr,
-  output logic [127:0] local_wdata
+  output logic [127:0] local_wdata,
+  output logic         access_seen
 );
 
   logic        rst_fast_n;
@@ -264,6 +265,15 @@ module config_path #(
     );
   end
 
+  // Mark the first access, before which the copy of the held request has no value yet
+  initial access_seen = 1'b0;
+
+  always_ff @(posedge clk_half) begin
+    if (access) begin
+      access_seen <= 1'b1;
+    end
+  end
+
 endmodule
 
 module config_strobe (
@@ -291,6 +301,7 @@ module config_strobe (
   logic [3:0]   design_local_write;
   logic [31:0]  design_local_addr;
   logic [127:0] design_local_wdata;
+  logic         design_access_seen;
 
   logic         mutant_reg_ack;
   logic [31:0]  mutant_reg_rdata;
@@ -302,6 +313,7 @@ module config_strobe (
   logic [3:0]   mutant_local_write;
   logic [31:0]  mutant_local_addr;
   logic [127:0] mutant_local_wdata;
+  logic         mutant_access_seen;
 
   config_path #(.MUTANT(1'b0)) u_design (
     .clk          (clk),
@@ -325,7 +337,8 @@ module config_strobe (
     .access_wdata (design_access_wdata),
     .local_write  (design_local_write),
     .local_addr   (design_local_addr),
-    .local_wdata  (design_local_wdata)
+    .local_wdata  (design_local_wdata),
+    .access_seen  (design_access_seen)
   );
 
   config_path #(.MUTANT(1'b1)) u_mutant (
@@ -350,7 +363,8 @@ module config_strobe (
     .access_wdata (mutant_access_wdata),
     .local_write  (mutant_local_write),
     .local_addr   (mutant_local_addr),
-    .local_wdata  (mutant_local_wdata)
+    .local_wdata  (mutant_local_wdata),
+    .access_seen  (mutant_access_seen)
   );
 
   // Start with both resets asserted
@@ -421,12 +435,15 @@ module config_strobe (
       assert (mutant_reg_rdata == design_reg_rdata);
       assert (mutant_coef_loaded == design_coef_loaded);
       assert (mutant_coef_access == design_coef_access);
-      assert (mutant_access_write == design_access_write);
-      assert (mutant_access_addr == design_access_addr);
-      assert (mutant_access_wdata == design_access_wdata);
+      assert (mutant_access_seen == design_access_seen);
+      if (design_access_seen) begin
+        assert (mutant_access_write == design_access_write);
+        assert (mutant_access_addr == design_access_addr);
+        assert (mutant_access_wdata == design_access_wdata);
+        assert (mutant_local_addr == design_local_addr);
+        assert (mutant_local_wdata == design_local_wdata);
+      end
       assert (mutant_local_write == design_local_write);
-      assert (mutant_local_addr == design_local_addr);
-      assert (mutant_local_wdata == design_local_wdata);
     end
   end
 
