@@ -164,9 +164,12 @@ from e0.
        only)
    * - e0+4
      - ``slot_sync`` rises for one cycle, and after a reset the partition
-       reset register releases the partitions (out of phase only)
+       reset register releases the partitions (out of phase only).
+       ``STATUS.RUNNING`` is set with the partition release (first sync
+       after a reset)
    * - e0+5
-     - first quarter edge Q0, at which the partitions sample ``slot_sync``
+     - first quarter edge Q0, at which the partitions sample ``slot_sync``.
+       ``STATUS.RESYNC`` is set (out of phase only)
    * - e0+3+2j, e0+5+4j
      - half and quarter edges until the next sync takes over at its own
        e0+2
@@ -203,9 +206,18 @@ that Q0 and its ``slot_sync`` never happen, and only the later sync's
 quarter edge.
 
 A sync is ignored while the fast logic is in reset. The first edge that can
-sample one is the third fast edge after ``rst_n`` rises. You must send a
-sync after every reset, because the divided clocks run at a free phase until
-then and the partitions stay in reset.
+sample one is the third fast edge after ``rst_n`` rises. A ``frame_sync``
+that is already high at the first edge that can sample a sync counts as a
+sync at that edge. You must send a sync after every reset, because the
+divided clocks run at a free phase until then and the partitions stay in
+reset.
+
+A first sync at the third or fourth fast edge after ``rst_n`` rises comes
+while ``rst_half_n`` is still low at e0+3. The half logic is then cleared at
+e0+3 instead of restarted, and it leaves reset before e0+5, where it takes
+``flush_half`` as after any other sync. ``flush_half`` itself is cleared by
+``rst_fast_n`` so that it still rises at e0+3. Such a sync therefore has
+every effect listed above.
 
 Resets
 ------
@@ -228,7 +240,8 @@ and the partition reset, passes its reset port straight through.
      - ``rst_n``
      - fast
      - second fast edge after ``rst_n`` rises
-     - divider, sync control, fast part of the feeder
+     - divider, sync control (with its half-clock ``flush_half``), fast part
+       of the feeder
    * - ``rst_half_n``
      - ``rst_fast_n``
      - half
@@ -250,12 +263,18 @@ and the partition reset, passes its reset port straight through.
      - ``rst_half_n``
      - register
      - second ``clk_reg`` edge after ``rst_half_n`` rises
-     - tells the register side that the half side is in reset
+     - read by one register of the bridge's register side, which tells the
+       sequencer that the half side is in reset
    * - ``rst_reg_to_half_n``
      - ``rst_reg_n``
      - half
      - second half edge after ``rst_reg_n`` rises
-     - tells the half side that the register side is in reset
+     - read by one register of the bridge's half side, which tells it that
+       the register side is in reset
+
+The last two resets assert asynchronously to the clock of the side that
+reads them. Each is therefore read there by a single register, and every
+decision of that side is taken from the register.
 
 The divider count is held at 0 while ``rst_fast_n`` is low, so the half
 clock stops. It starts with the count at the release, at a phase that
@@ -273,8 +292,11 @@ rst_n alone
 
 ``rst_n`` clears the fast and half logic and holds the partitions in reset
 until the next sync, with ``in_ready`` low. ``CONTROL`` and ``STATUS`` read
-0 afterwards. The frame buffer and the coefficient memories keep their
-contents.
+0 afterwards. The coefficient memories keep their contents, because their
+controls come from registers without reset (feeder data path chapter,
+section Coefficient memories and register access). The frame buffer and the
+filter's state memories are not cleared either, but nothing reads a word of
+theirs before it is written again.
 
 The register side keeps its state.
 
@@ -285,6 +307,14 @@ The register side keeps its state.
   half side is back. If the half side had already done the access and its
   acknowledge was lost in the reset, the access is done a second time. A
   read returns the data of the execution that is acknowledged.
+* The register side sees the half side in reset at the second ``clk_reg``
+  edge after ``rst_n`` falls, at the latest. It raises ``reg_ack`` one edge
+  after the acknowledge has crossed, and only if it does not yet see the
+  reset. A ``rst_n`` that falls at least one ``clk_reg`` period before the
+  edge at which ``reg_ack`` would rise therefore always withdraws the
+  request. One that falls within that last period can come too late, and
+  ``reg_ack`` then rises for the execution before the reset, whose write to
+  ``CONTROL`` or ``STATUS`` the reset clears.
 * A new request is not accepted while the half side is in reset. It waits on
   the port with ``reg_ack`` low.
 
@@ -293,10 +323,11 @@ rst_reg_n alone
 
 ``rst_reg_n`` clears the register side. ``reg_ack`` goes low and the access
 in progress is abandoned. The half side drops a request that it has not
-started, because it starts an access only while ``rst_reg_to_half_n`` is
-high. An access that it has started runs to the end, so a write takes effect
-completely or not at all. The held address and data have no reset, so no
-reset can turn a request into a write of 0 to address 0. The register side
+started, because it starts an access only while its register of
+``rst_reg_to_half_n`` is high. An access that it has started runs to the
+end, so a write takes effect completely or not at all. The held address and
+data, and the half side's copy of them, have no reset, so no reset can turn
+a request into a write of 0 to address 0. The register side
 accepts a new request once its own synchronizer has released and the half
 side has finished. Its synchronizers of the half side's busy and acknowledge
 levels are cleared with it and read as idle, so it waits two more
@@ -330,16 +361,19 @@ port pulse:
   clears on a clock edge sees two of them,
 * the partitions stay in reset until e0+4 of the next sync,
 * the register side sees the half side in reset for at least two
-  ``clk_reg`` edges, so it always withdraws an unacknowledged request,
-* the half side sees the register side in reset until two half edges after
-  ``rst_reg_n`` rises, which is after its request synchronizer has flushed.
+  ``clk_reg`` edges, so it withdraws every request that it has not
+  acknowledged (see rst_n alone for the last ``clk_reg`` period before
+  ``reg_ack``),
+* the half side sees the register side in reset until three half edges
+  after ``rst_reg_n`` rises, which is after its request synchronizer has
+  flushed.
 
-A request that the register side withdraws under ``rst_n`` is low before the
-half side's request synchronizer first samples it after the reset. With the
-minimum pulse, the withdrawal takes at most one ``clk_reg`` period (40 ns)
-and that first sample falls at least 59 ns after ``rst_n`` falls (7.4 ns of
-pulse, two fast edges of ``rst_fast_n``, four of ``rst_half_n`` and one half
-period).
+A request that the register side withdraws under ``rst_n`` can still be
+high when the half side's request synchronizer first samples it after the
+reset, since the withdrawal takes up to two ``clk_reg`` periods. After its
+reset the half side therefore starts no request until that synchronizer has
+refilled and shown the request low, so the request runs only once the
+register side has raised it again.
 
 Frame assembly
 --------------

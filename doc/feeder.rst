@@ -51,6 +51,11 @@ Ports
      - 7
      - fast
      - fast frame counter, bit 0 gives the phase
+   * - ``next_phase``
+     - in
+     - 1
+     - fast
+     - ``fast_count[0]`` of the coming fast cycle
    * - ``flush_fast``
      - in
      - 1
@@ -81,6 +86,11 @@ Ports
      - 1, 1
      - half
      - one-half-cycle strobe of a register access to 0x400 to 0x4FF
+   * - ``coef_start``
+     - in
+     - 1
+     - half
+     - ``coef_access`` of the next half cycle
    * - ``coef_addr``, ``coef_wdata``
      - in
      - 8, 32
@@ -332,6 +342,14 @@ consecutive half cycles.
 * A write writes its 32 bits in the phase-0 cycle of the strobe's half
   cycle under the bit mask of its half of the 64-bit word. The other half
   of the word keeps its value, so no read is needed.
+
+The coefficients must survive both resets. The memories' enable, write and
+address therefore come from registers without reset, which are loaded one
+fast cycle ahead with what the coming cycle's phase selects (``next_phase``
+from the divider and ``coef_start`` from the register file). The register
+port's write flag, address and data have no reset either. A reset assertion
+then changes no memory control between two clock edges, so it can neither
+write nor disturb a coefficient word.
 
 The filter reads branch ``k`` of the frame with reference ``f`` in the
 phase-1 cycle of half cycle ``f+74+k``. A write whose strobe falls in that

@@ -248,19 +248,20 @@ there. The acknowledge returns the same way.
    * - Target
      - ``reg_ack`` rises at
    * - ID, CONTROL, STATUS, unmapped
-     - the 4th or 5th ``clk_reg`` edge after the accepting edge
-   * - COEF
      - the 5th or 6th ``clk_reg`` edge after the accepting edge
+   * - COEF
+     - the 6th or 7th ``clk_reg`` edge after the accepting edge
    * - partition
-     - at most the 16th ``clk_reg`` edge after the accepting edge, while the
+     - at most the 17th ``clk_reg`` edge after the accepting edge, while the
        partitions are out of reset
 
 The later edge of each pair is taken when a synchronizer's first stage
 resolves late. A register write takes effect on the half side between the
 accepting edge and the rise of ``reg_ack``. You can raise the next request
-in the cycle after ``reg_ack`` falls. The bridge accepts it once the previous
-access has cleared both synchronizers, two or three ``clk_reg`` edges later,
-and ``reg_ack`` stays low until then.
+in the cycle after ``reg_ack`` falls. The bridge accepts it at the first
+``clk_reg`` edge that samples it once the previous access has cleared both
+synchronizers, at the latest at the third ``clk_reg`` edge after the one at
+which ``reg_ack`` fell, and ``reg_ack`` stays low until then.
 
 A coefficient access reaches the feeder as a strobe (``coef_access``) one
 half cycle long, with ``coef_write``, ``coef_addr = reg_addr[7:0]`` and
@@ -280,15 +281,19 @@ Collisions and special cases
    * - Register access while ``rst_n`` is low
      - The request is not accepted and waits on the port with ``reg_ack``
        low. ``rst_half_n`` rises at the sixth fast edge after ``rst_n``
-       rises, the register side sees it two ``clk_reg`` edges later and
+       rises, the register side sees it three ``clk_reg`` edges later and
        accepts the request, which then completes normally. Partition addresses
        complete with read data 0 and set CFG_DROPPED until a frame sync
        takes the partitions out of reset.
    * - ``rst_n`` during an access that is not yet acknowledged
      - The access is issued again once after the reset and then
        acknowledged. A write may be done twice, a read returns the data of
-       the execution that is acknowledged. A write to CONTROL or STATUS
-       done before the reset is cleared by it.
+       the execution that is acknowledged. This holds when ``rst_n`` falls
+       at least one ``clk_reg`` period before the edge at which ``reg_ack``
+       would rise. Within that last period the access can be acknowledged
+       for its execution before the reset (clocking chapter, section rst_n
+       alone). A write to CONTROL or STATUS done before the reset is
+       cleared by it.
    * - ``rst_n`` while ``reg_ack`` is high
      - ``reg_ack`` and ``reg_rdata`` stay until ``reg_req`` falls.
    * - ``rst_reg_n`` during an access
@@ -332,9 +337,11 @@ Collisions and special cases
        first quarter edge at e0+5. ``out_valid`` falls at e0+2 and stays low
        until the first complete frame after the sync reaches the output
        (feeder data path chapter, section Flush). RESYNC is set.
-   * - Two syncs fewer than five fast cycles apart
-     - The later one governs the phase and issues the only ``slot_sync``. A
-       ``frame_sync`` pulse longer than one cycle is one sync.
+   * - Two syncs two or three fast cycles apart
+     - The later one governs the phase and issues the only ``slot_sync``.
+       From four cycles apart each sync issues its own ``slot_sync``, and
+       the later one governs the phase. A ``frame_sync`` pulse longer than
+       one cycle is one sync.
    * - ``frame_sync`` while ``rst_n`` or its synchronizer holds the fast
        logic in reset
      - Ignored. The divided clocks run at a free phase after the reset until
