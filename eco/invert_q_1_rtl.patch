@@ -3,7 +3,7 @@ The feeder samples it with coef_loaded in half cycle f+75, and the output stage 
 that sample at each frame boundary and sends Q negated, -8192 as +8191, for the whole frame.
 Three registers are added: u_regs.invert_q, u_feeder.frame_invert and u_feeder.u_output.invert.
 diff --git a/rtl/fca_top.sv b/rtl/fca_top.sv
-index a58d066..70692b4 100644
+index bee3566..0b43100 100644
 --- a/rtl/fca_top.sv
 +++ b/rtl/fca_top.sv
 @@ -62,6 +62,7 @@ module fca_top #(
@@ -12,37 +12,37 @@ index a58d066..70692b4 100644
    logic        coef_loaded;
 +  logic        invert_q;
    logic        coef_access;
-   logic [31:0] coef_rdata;
-   logic        north_start;
-@@ -184,6 +185,7 @@ module fca_top #(
+   logic        coef_start;
+   logic        next_phase;
+@@ -186,6 +187,7 @@ module fca_top #(
      .frame_error   (frame_error),
      .running       (running),
      .coef_loaded   (coef_loaded),
 +    .invert_q      (invert_q),
      .coef_access   (coef_access),
+     .coef_start    (coef_start),
      .coef_rdata    (coef_rdata),
-     .north_start   (north_start),
-@@ -440,6 +442,7 @@ module fca_top #(
+@@ -444,6 +446,7 @@ module fca_top #(
      .fft_in_i     (fft_in_i),
      .fft_in_q     (fft_in_q),
      .coef_loaded  (coef_loaded),
 +    .invert_q     (invert_q),
      .coef_access  (coef_access),
+     .coef_start   (coef_start),
      .coef_write   (access_write),
-     .coef_addr    (access_addr[7:0]),
 diff --git a/rtl/fca_top_feeder.sv b/rtl/fca_top_feeder.sv
-index 5fd9e3f..97eb66e 100644
+index ba1fb09..6206e97 100644
 --- a/rtl/fca_top_feeder.sv
 +++ b/rtl/fca_top_feeder.sv
-@@ -16,6 +16,7 @@ module fca_top_feeder #(
+@@ -17,6 +17,7 @@ module fca_top_feeder #(
    input  logic signed [15:0] fft_in_i,
    input  logic signed [15:0] fft_in_q,
    input  logic               coef_loaded,
 +  input  logic               invert_q,
    input  logic               coef_access,
+   input  logic               coef_start,
    input  logic               coef_write,
-   input  logic        [7:0]  coef_addr,
-@@ -38,6 +39,8 @@ module fca_top_feeder #(
+@@ -40,6 +41,8 @@ module fca_top_feeder #(
    logic signed [13:0] even_q;
    logic signed [13:0] center_i;
    logic signed [13:0] center_q;
@@ -51,7 +51,7 @@ index 5fd9e3f..97eb66e 100644
  
    fca_top_ifft u_ifft (
      .clk       (clk_half),
-@@ -90,6 +93,24 @@ module fca_top_feeder #(
+@@ -94,6 +97,24 @@ module fca_top_feeder #(
      .center_q  (center_q)
    );
  
@@ -76,7 +76,7 @@ index 5fd9e3f..97eb66e 100644
    fca_top_output u_output (
      .clk          (clk_fast),
      .rst_n        (rst_fast_n),
-@@ -101,6 +122,8 @@ module fca_top_feeder #(
+@@ -105,6 +126,8 @@ module fca_top_feeder #(
      .even_q       (even_q),
      .center_i     (center_i),
      .center_q     (center_q),
@@ -148,7 +148,7 @@ index 45872b1..0c29043 100644
 +
  endmodule
 diff --git a/rtl/fca_top_regs.sv b/rtl/fca_top_regs.sv
-index c3fd05e..0884258 100644
+index 25599f0..0c13460 100644
 --- a/rtl/fca_top_regs.sv
 +++ b/rtl/fca_top_regs.sv
 @@ -13,6 +13,7 @@ module fca_top_regs (
@@ -157,9 +157,9 @@ index c3fd05e..0884258 100644
    output logic        coef_loaded,
 +  output logic        invert_q,
    output logic        coef_access,
+   output logic        coef_start,
    input  logic [31:0] coef_rdata,
-   output logic        north_start,
-@@ -60,6 +61,7 @@ module fca_top_regs (
+@@ -62,6 +63,7 @@ module fca_top_regs (
        local_rdata = ID_VALUE;
      end else if (select_control) begin
        local_rdata[0] = coef_loaded;
@@ -167,13 +167,13 @@ index c3fd05e..0884258 100644
      end else if (select_status) begin
        local_rdata[0] = status_resync;
        local_rdata[1] = status_frame_error;
-@@ -79,12 +81,14 @@ module fca_top_regs (
+@@ -81,12 +83,14 @@ module fca_top_regs (
        coef_access <= 1'b0;
        coef_wait <= 1'b0;
        coef_loaded <= 1'b0;
 +      invert_q <= 1'b0;
      end else begin
-       coef_access <= access && select_coef;
+       coef_access <= coef_start;
        coef_wait <= coef_access;
        access_done <= local_access || coef_wait || north_done || south_done;
        if (local_access && access_write && select_control) begin
