@@ -14,6 +14,8 @@ parser.add_argument("--scopes", type=int, required=True, help="scopes that must 
 parser.add_argument("--judge-from", default="judging from", help="bench line that gives the time judging starts")
 parser.add_argument("--assertion", default=r"rst_n asserted at", help="bench line that gives a reset's assertion")
 parser.add_argument("--window", type=float, default=0.0, help="ns after an assertion in which violations are the reset's")
+parser.add_argument("--keep", default="", help="instances (regular expression) whose contents must survive a reset: "
+                    "a violation there fails the run, also while a reset asserts")
 arguments = parser.parse_args()
 
 failures = []
@@ -111,6 +113,15 @@ for fields in late[:20]:
           f"short by {fields[7]} ps")
 if late:
     failures.append(f"{len(late)} timing-check violations after reset")
+
+# Violations at memories that must keep their contents count while a reset asserts too
+if arguments.keep:
+    kept = [fields for fields in asserting if re.search(arguments.keep, fields[1])]
+    print(f"timing: {len(kept)} violations while a reset asserts at instances matching {arguments.keep}")
+    for fields in kept[:20]:
+        print(f"timing:   at {float(fields[0]) / 1000:.3f} ns {fields[3]} on {fields[1]} ({fields[2]})")
+    if kept:
+        failures.append(f"{len(kept)} timing-check violations at instances that must keep their contents")
 
 for failure in failures:
     print(f"timing: FAIL, {failure}")
