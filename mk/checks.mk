@@ -230,6 +230,10 @@ $(CHECKS_DIR)/phase/fca_top_late_quarter.v: $(PHASE_HANDOFF_DIR)/fca_top/fca_top
 # the reset show that no X they set survived it.
 PHASE_ASSERTION_WINDOW ?= 14.814
 
+# The coefficient memories must keep their contents through both resets, so a timing-check violation
+# at them fails the run also inside an assertion window
+PHASE_KEEP_CONTENTS ?= u_coef
+
 $(PHASE_SDF_DIR)/fca_partition_%.sdf: $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition.v \
     $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition.spef scripts/write_sdf.tcl flow/parasitics.tcl
 	@mkdir -p $(@D)
@@ -264,7 +268,7 @@ phase-gates-%: $(PHASE_SDF_DIR)/fca_top_%.sdf $(PHASE_SDF_DIR)/fca_partition_%.s
 	  $(SIM_SDF_OPTIONS) $(call SIM_TIMING_CHECKS,$(call PHASE_GATE_LOG,$*).violations) \
 	  $(CHECK_TESTS)/phase/phase_tb.sv $(CELL_MODELS) $(MEMORY_MODELS) $(PHASE_NETLISTS))
 	@python3 tools/sim_timing_summary.py --scopes 5 --assertion 'phase test: rst(?:_reg)?_n asserted at' \
-	  --window $(PHASE_ASSERTION_WINDOW) $(call PHASE_GATE_LOG,$*) $(call PHASE_GATE_LOG,$*).violations \
+	  --window $(PHASE_ASSERTION_WINDOW) --keep '$(PHASE_KEEP_CONTENTS)' $(call PHASE_GATE_LOG,$*) $(call PHASE_GATE_LOG,$*).violations \
 	  > $(basename $(call PHASE_GATE_LOG,$*)).timing; status=$$?; cat $(basename $(call PHASE_GATE_LOG,$*)).timing; exit $$status
 
 # Strict antenna deck on the merged top layout
