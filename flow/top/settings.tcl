@@ -77,12 +77,13 @@ set macro_halo 10.0
 set macro_gap 100.0
 set pin_face_halo [flow_env FLOW_PIN_FACE_HALO 0.0]
 set east_margin 120.0
-# At 6 taps global placement holds the halfband's adder trees in a strip above the second state
-# memory, sized for their cells at halfband_density (6_global_place). Other places failed: band F
-# under the memories (the filter's wires then overflowed global routing), the whole column above (the
-# coefficient memory's read logic lost its pins), a square at the east end (the ECO rerouted 249
-# nets), and the strip with the output stage in it (the ECO missed setup by 0.34 ns). The 4-tap top
-# keeps release 1.0's free placement: held in band F, its routing overflowed (up to 395%).
+# Global placement holds the halfband's adder trees in a strip above the second state memory, sized
+# for their cells at halfband_density (6_global_place). Other places failed: band F under the
+# memories (the filter's wires then overflowed global routing, at 4 taps up to 395%), the whole
+# column above (the coefficient memory's read logic lost its pins), a square at the east end (the
+# ECO rerouted 249 nets), and the strip with the output stage in it (the ECO missed setup by
+# 0.34 ns). Placed freely, the 4-tap top's adder trees crossed that memory, and its repair rounds on
+# the global routes swung from +0.092 to -0.311 ns.
 set halfband_cells [expr {[flow_env FLOW_HALFBAND_REGION 0] ? \
   {u_feeder.u_halfband.pair* u_feeder.u_halfband.partial* u_feeder.u_halfband.even*} : {}}]
 set halfband_memory {u_feeder.u_filter.g_state\[1\].u_sram.u_macro}
