@@ -86,9 +86,7 @@
       "+test=reset_reg +cases=build/eco/invert/tests/cases/taps6/",
       "+test=resets_both +cases=build/eco/invert/tests/cases/taps6/",
       "+test=regs +cases=build/eco/invert/tests/cases/taps6/",
-      "+test=scan_mode +period_ns=40 +cases=build/eco/invert/tests/cases/taps6/",
-      "+test=reset_access +cases=build/eco/invert/tests/cases/taps6/",
-      "+test=first_sync +cases=build/eco/invert/tests/cases/taps6/"
+      "+test=scan_mode +period_ns=40 +cases=build/eco/invert/tests/cases/taps6/"
     ]
   },
   "spec": "doc/plan.rst",

@@ -86,9 +86,7 @@
       "+test=reset_reg",
       "+test=resets_both",
       "+test=regs",
-      "+test=scan_mode +period_ns=40",
-      "+test=reset_access",
-      "+test=first_sync"
+      "+test=scan_mode +period_ns=40"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,8 +8,7 @@ SIM_ROOT := $(ECO_SOURCE)/
 SIM_COPY := $(ECO_SOURCE)/.applied
 endif
 
-BENCH_RUNS := workload channels overflow limits bins resync phase reset_fast reset_reg resets_both regs scan_mode \
-  reset_access first_sync
+BENCH_RUNS := workload channels overflow limits bins resync phase reset_fast reset_reg resets_both regs scan_mode
 BENCH_FOLDER := $(BUILD)/bench/top$(VARIANT)
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS := $(addprefix $(SRAM_MODEL_DIR)/, \

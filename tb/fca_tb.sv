@@ -1431,6 +1431,8 @@ module fca_tb;
   endtask
 
   task automatic test_reset_access;
+    // Stop comparing the output, which the resets below cut
+    u_monitor.stop();
     reset_both();
     reg_expect(CONTROL, 32'hffffffff, 32'h0, "CONTROL after reset");
     sweep_cut_by_fast_reset(1'b1);
@@ -1569,9 +1571,15 @@ module fca_tb;
       "overflow":    test_overflow();
       "bins":        test_bins();
       "limits":      test_limits();
-      "resync":      test_resync();
+      "resync": begin
+        test_resync();
+        test_first_sync();
+      end
       "phase":       test_phase();
-      "reset_fast":  test_reset(1'b1, 1'b0);
+      "reset_fast": begin
+        test_reset(1'b1, 1'b0);
+        test_reset_access();
+      end
       "reset_reg":   test_reset(1'b0, 1'b1);
       "resets_both": test_reset(1'b1, 1'b1);
       "regs":        test_regs();
