@@ -234,6 +234,8 @@ The port is a four-phase handshake synchronous to ``clk_reg``.
    and hold all four until ``reg_ack`` is high.
 2. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
    ``reg_ack`` is high. For a write it carries no information.
+   ``reg_rdata`` changes only at the ``clk_reg`` edge that raises
+   ``reg_ack``, and is cleared by ``rst_reg_n``.
 3. You drop ``reg_req``.
 4. The block drops ``reg_ack`` at the next ``clk_reg`` edge.
 
