@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/top/clock.tcl
+source flow/top/reset.tcl
 source flow/top/settings.tcl
 source flow/parasitics.tcl
 set timing_corners {slow fast}
@@ -33,3 +34,4 @@ read_constraints
 report_stage 11_finish
 report_clock_tree 11_finish
 report_partition_clock 11_finish
+report_divider_reset 11_finish

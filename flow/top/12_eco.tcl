@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/top/clock.tcl
+source flow/top/reset.tcl
 source flow/top/eco.tcl
 source flow/top/settings.tcl
 source flow/parasitics.tcl
@@ -105,3 +106,4 @@ if {$kept eq ""} {
 report_stage 12_eco
 report_clock_tree 12_eco
 report_partition_clock 12_eco
+report_divider_reset 12_eco

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/top/clock.tcl
 source flow/top/eco.tcl
+source flow/top/reset.tcl
 source flow/top/settings.tcl
 source flow/parasitics.tcl
 
@@ -73,6 +74,7 @@ read_corner_spef $spef $timing_corners
 read_constraints
 report_clock_slack 12_hold
 report_clock_slack 12_hold min
+report_divider_reset 12_hold
 if {$mended && ([worst_slack -min] < $before_slack || [worst_slack -max] < min(0.0, $setup_before))} {
   puts [format "flow: WARNING hold %.3f ns and setup %.3f ns after the ECO, hold %.3f before it; the final layout stays as it was" \
     [worst_slack -min] [worst_slack -max] $before_slack]

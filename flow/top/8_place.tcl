@@ -2,12 +2,16 @@
 
 source flow/common.tcl
 source flow/top/rows.tcl
+source flow/top/reset.tcl
 source flow/top/settings.tcl
 load_design 7_scan_stitch
 
 # Place again for timing from where the cells stand, with the chains in
 global_placement -timing_driven -incremental -density $place_density
 open_side_rows
+
+# Give the divider's reset pins their own branch before the repair buffers the fast reset
+build_divider_reset $reset_branch_cell $reset_branch_spacing
 
 # Buffer the ports, then repair slew, load and fanout, which builds the scan enable's buffer tree
 buffer_ports
@@ -25,5 +29,6 @@ check_placement -report_file_name [report_file 8_place placement]
 
 estimate_parasitics -placement
 report_stage 8_place
+report_divider_reset 8_place
 
 save_design 8_place

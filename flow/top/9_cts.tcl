@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/top/clock.tcl
+source flow/top/reset.tcl
 source flow/top/settings.tcl
 set timing_corners {slow fast}
 load_design 8_place
@@ -63,5 +64,6 @@ estimate_parasitics -placement
 report_stage 9_cts
 report_clock_tree 9_cts
 report_partition_clock 9_cts
+report_divider_reset 9_cts
 
 save_design 9_cts

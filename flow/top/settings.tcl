@@ -147,6 +147,13 @@ set clock_edge_cells {u_divider.* u_sync_control.sync_sample*}
 set clock_edge_width 150.0
 set clock_edge_height 240.0
 
+# 8_place: the divider's reset pins take a branch of their own from the fast reset synchronizer's
+# bypass mux, with a repeater every 400 um, which the repairs leave as it is
+set divider_cells u_divider.*
+set reset_sync_stage u_reset_control.*stage2*
+set reset_branch_cell sg13g2_buf_8
+set reset_branch_spacing 400.0
+
 # 9_cts: the fanout limit binds the tree too. Leaves of seven registers keep a place free for an
 # SRAM clock pin beside them.
 set clock_fanout 8
