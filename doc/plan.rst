@@ -209,6 +209,17 @@ the filter, the halfband and the output, with two state memories above it
 and the third below. The dividers and the frame sync capture sit at the east
 edge beside ``clk``, and the register bridge near the south edge.
 
+The fast reset reaches the dividers over a branch of its own, because the
+half clock must stop soon after ``rst_n`` falls (the phase test checks it on
+the routed netlists). After the timing-driven placement, the flow gives the
+divider's reset pins a buffer beside them and a repeater every 400 um back
+to the bypass multiplexer of the fast reset synchronizer, and the repairs
+leave that branch as it is. Every other load of ``rst_fast_n`` hangs on one
+buffer at the multiplexer, behind which the repairs build their tree. Inside
+that tree the divider's pins once sat 25 buffers (4.36 ns at the slow
+corner) behind the synchronizer. Every stage of the top from placement on
+reports the branch's delay at each corner.
+
 The top also places rows in the west strip and in the channels between the
 partitions, so that port buffers, antenna diodes and the links' hold cells
 sit beside their pins. A 120 um column separates the partitions from the
