@@ -132,6 +132,7 @@ module fca_tb;
 
   // Errors and verdict
   int errors = 0;
+  int rdata_edges = 0;
 
   task automatic miss(input string message);
     errors++;
@@ -142,6 +143,7 @@ module fca_tb;
   task automatic finish_run;
     int total;
     total = errors + divider_errors + monitor_errors;
+    $display("bench: reg_rdata checked at %0d clk_reg edges", rdata_edges);
     $display("bench: %0d fast cycles, %0d with out_valid; %0d bench, %0d divider and %0d monitor errors", fast_edge,
              valid_count, errors, divider_errors, monitor_errors);
     if (total == 0) begin
@@ -274,6 +276,28 @@ module fca_tb;
       miss($sformatf("%s: reg_ack rose at clk_reg edge %0d after the accepting edge, expected %0d to %0d", what,
                      ack_edges - 1, earliest, latest));
   endtask
+
+  // Check that reg_rdata changes only where reg_ack rises
+  // Sample at the falling edges of clk_reg, one rising edge apart, and skip an interval in which
+  // rst_reg_n was low, because that reset clears reg_rdata at any time.
+  logic [31:0] rdata_before = '0;
+  logic        ack_before = 1'b0;
+  logic        rdata_reset = 1'b1;
+
+  always @(negedge rst_reg_n)
+    rdata_reset = 1'b1;
+
+  always @(negedge clk_reg) begin
+    if (!rdata_reset && rst_reg_n === 1'b1) begin
+      rdata_edges++;
+      if (reg_rdata !== rdata_before && !(reg_ack === 1'b1 && ack_before !== 1'b1))
+        miss($sformatf("reg_rdata changed from 0x%08h to 0x%08h at the clk_reg edge at %0.1f ns, reg_ack %b then %b",
+                       rdata_before, reg_rdata, $realtime - REG_PERIOD_NS / 2.0, ack_before, reg_ack));
+    end
+    rdata_before = reg_rdata;
+    ack_before = reg_ack;
+    rdata_reset = rst_reg_n !== 1'b1;
+  end
 
   // Register map
   localparam logic [11:0] ID = 12'h000;
