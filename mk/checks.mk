@@ -232,7 +232,7 @@ PHASE_ASSERTION_WINDOW ?= 14.814
 
 # The coefficient memories must keep their contents through both resets, so a timing-check violation
 # at them fails the run also inside an assertion window
-PHASE_KEEP_CONTENTS ?= u_coef
+PHASE_KEEP_CONTENTS ?= u_coef\.g_memory\[[0-9]+\]\.u_sram
 
 $(PHASE_SDF_DIR)/fca_partition_%.sdf: $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition.v \
     $(PHASE_HANDOFF_DIR)/fca_partition/fca_partition.spef scripts/write_sdf.tcl flow/parasitics.tcl
