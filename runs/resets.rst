@@ -133,6 +133,46 @@ A reset that falls within the last ``clk_reg`` period before the
 acknowledge can still find the access acknowledged for its execution
 before the reset, which the clocking chapter states.
 
+The dividers' reset at 6 taps
+-----------------------------
+
+Release 1.4's run failed the netlist phase test of the 6-tap top and the
+ECO at the slow corner: the half clock gave an edge 5.4 ns after ``rst_n``
+fell, where the test allows 5.0 ns, because the fast reset reached the
+dividers through 25 buffers of the placement's and the repairs' tree
+(4.36 ns from the synchronizer). The flow now gives the dividers' reset
+pins a branch of their own right after the timing-driven placement
+(``flow/top/reset.tcl``): a buffer beside the divider, ``sg13g2_buf_8``
+repeaters every 400 um back to the synchronizer's bypass multiplexer, and
+one buffer there for the other 1,600 to 1,750 loads. The branch is kept
+out of later repair, and every stage from ``8_place`` on reports its delay
+(``reports/STAGE.divider_reset.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Before, slow corner
+     - After, slow corner
+     - After, fast corner
+   * - 4 taps
+     - 4.00 ns
+     - 0.613 to 0.746 ns
+     - 0.247 to 0.307 ns
+   * - 6 taps
+     - 4.36 ns
+     - 0.957 to 1.123 ns
+     - 0.395 to 0.477 ns
+
+With the half clock now stopping promptly, the 4-tap netlist at the fast
+corner gave three quarter edges without a half edge 4.8 ns after ``rst_n``
+fell, before the partitions' reset pins had fallen. The clocking chapter
+lets the quarter gate pass every fast edge from ``rst_n`` on, and the
+partition pins see the reset after the gate does, so the phase test no
+longer asks a quarter edge to be a half edge while ``rst_n`` is low. Its
+bad-reference run (``PHASE_BREAK=1``) and the netlist with the late quarter
+enable (``PHASE_BREAK=quarter``) still fail.
+
 Mutant 19
 ---------
 

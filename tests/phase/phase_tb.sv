@@ -346,10 +346,14 @@ module phase_tb;
         if (!quarter_edge && partition_reset_fall <= edge_time - ASSERT_MARGIN)
           fail("fast edge withheld from partitions held in reset");
         last_quarter = -100;
-      end else if (quarter_edge) begin
+      end else if (quarter_edge && rst_n) begin
         if (edge_index - last_quarter < 4) fail("quarter edges closer than four fast periods");
         if (!half_edge) fail("quarter edge that is not a half edge");
         last_quarter = edge_index;
+      end else if (quarter_edge) begin
+        // From rst_n on the quarter gate passes every fast edge, and the partitions' reset pins can
+        // fall after the gate has seen rst_n
+        last_quarter = -100;
       end
 
       // partitions stay out of reset from their first quarter edge until rst_n falls
