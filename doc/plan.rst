@@ -215,10 +215,9 @@ the routed netlists). After the timing-driven placement, the flow gives the
 divider's reset pins a buffer beside them and a repeater every 400 um back
 to the bypass multiplexer of the fast reset synchronizer, and the repairs
 leave that branch as it is. Every other load of ``rst_fast_n`` hangs on one
-buffer at the multiplexer, behind which the repairs build their tree. Inside
-that tree the divider's pins once sat 25 buffers (4.36 ns at the slow
-corner) behind the synchronizer. Every stage of the top from placement on
-reports the branch's delay at each corner.
+buffer at the multiplexer, behind which the repairs build their tree. Every
+stage of the top from placement on reports the branch's delay at each
+corner.
 
 The top also places rows in the west strip and in the channels between the
 partitions, so that port buffers, antenna diodes and the links' hold cells

@@ -43,8 +43,6 @@ proc divider_reset_source {} {
 # Give the divider's reset pins a branch of their own from the synchronizer's bypass mux: a buffer
 # beside the divider and repeaters back to the mux, kept out of later repair. The mux then drives
 # the branch and one buffer for every other load of the fast reset, whose tree the repair builds.
-# Left in that tree, the dividers sat 25 repair buffers and 4.36 ns behind the synchronizer at the
-# slow corner, and the half clock ran on for 5.4 ns after rst_n fell.
 proc build_divider_reset {cell spacing} {
   set block [ord::get_db_block]
 
