@@ -12,13 +12,12 @@ EXTRA_partition :=
 PARTITION_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/partition/fca_partition_$(corner).lib)
 EXTRA_top := $(PARTITION_LEF) $(PARTITION_VIEWS) $(wildcard flow/top/[a-z]*[a-z].tcl) flow/parasitics.tcl
 
-# A derivative top keeps release 1.0's pins: its pin stage takes their places from the plan that
-# scripts/pin_plan.py wrote from release 1.0's layout. It alone keeps its SRAM pin faces clear and
-# limits its gates' loads on the routes. The 4-tap top keeps release 1.0's other layout settings:
-# with its pins from the plan, its flow missed setup and an SRAM output's load limit with and
-# without them. Both tops hold the halfband on one side of the state memories.
-FLOW_ENV_top := FLOW_HALFBAND_REGION=1 $(if $(VARIANT),FLOW_PIN_PLAN=flow/top/pin_plan.tcl \
-  FLOW_PIN_FACE_HALO=20.0 FLOW_GATE_LOAD_TIME=0.5)
+# Both tops keep release 1.0's pins: their pin stage takes the places from the plan that
+# scripts/pin_plan.py wrote from release 1.0's layout, since the pin placer follows the netlist.
+# Both hold the halfband on one side of the state memories. The derivative alone keeps its SRAM pin
+# faces clear and limits its gates' loads on the routes.
+FLOW_ENV_top := FLOW_HALFBAND_REGION=1 FLOW_PIN_PLAN=flow/top/pin_plan.tcl \
+  $(if $(VARIANT),FLOW_PIN_FACE_HALO=20.0 FLOW_GATE_LOAD_TIME=0.5)
 
 .PHONY: place-partition place-top picture-partition picture-top check-floorplan-partition check-floorplan-top FORCE
 FORCE:
