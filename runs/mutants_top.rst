@@ -60,26 +60,31 @@ memory enable is stuck at 0 instead, and the proof fails at step 9 on
 and stays a survivor of sign-off's check only because sign-off's own proof
 does not decide it.
 
-Mutant 19 is not decided. On the register path of the top with both clocks
-free (task ``inverted``), abc pdr found in 3 min 10 s a trace in which
-``reg_rdata`` differs at step 172. It needs ``rst_n`` pulses of one fast
-cycle during accesses and a ``clk_reg`` far slower than the half clock. The
-register side then re-raises a withdrawn request (``retry``) while its
-acknowledge synchronizer still holds the previous acknowledge, takes that
-acknowledge, and loads ``reg_rdata`` from ``access_rdata`` in the half cycle
-between the original strobe and the mutant's, just as ``rst_n`` falls
-again. ``reg_ack`` stays low throughout, and ``reg_req`` is high only in
-a few single steps, which the free model lets it do.
-Whether the same can happen at the specified clocks is open: with
-``clk_reg`` held to 40 ns against the 7.407 ns fast clock, the specified
-minimum reset widths and the port's hold rule (task ``timed``), abc pdr had
-not finished after 20 minutes, nor in a later run of two hours
-(``PROOF_LIMIT_S=7200``, frame 121 reached), and the variant with the select
-stuck at 0 at the specified clocks (task ``timed_stuck0``) also ran two hours
-without a counterexample, so neither the proof nor its check on a differing
-variant is decided at the specified clocks. With the strobe's select stuck at 0 (task
-``stuck0``) the free-clock proof fails at step 93 on ``reg_rdata`` in
-9 min 17 s.
+Mutant 19 was first left undecided on the register path of the RTL before
+the reset mend (``runs/resets.rst``). With both clocks free (task
+``inverted``) abc pdr then found, in 3 min 10 s, a trace in which
+``reg_rdata`` differed at step 172: the register side re-raised a withdrawn
+request while its acknowledge synchronizer still held the acknowledge from
+before an ``rst_n`` pulse, took that acknowledge and loaded ``reg_rdata``
+between the original strobe and the mutant's. That sequence was the fault
+that the reset mend removed, and it happens at the specified clocks too.
+At the specified clocks (task ``timed``) the proof had not ended in two
+hours.
+
+On the mended RTL the harness compares the bridge's copy of the held
+request, which has no reset now, and the link's address and data that
+follow it, only once the first access has loaded both copies. The
+free-clock proof fails again, at step 79 in 5 min 7 s, by another
+sequence: the master drops ``reg_req`` before the acknowledge, which the
+free model allows, the register side loads ``reg_rdata`` at its confirming
+edge with ``reg_ack`` staying low, and the mutant's later strobe has not
+yet loaded ``access_rdata`` there. The two copies then differ in
+``reg_rdata`` while ``reg_ack`` is low, where the port carries no data, and
+no ``reg_ack`` differs. The variant with the select stuck at 0 fails at
+step 87, as it must. At the specified clocks (task ``timed``) abc pdr had not
+ended when the 90-minute limit stopped it (``PROOF_LIMIT_S=5400``, frame
+100 reached), so mutant 19 stays undecided there and the target fails on its
+time limit.
 
 .. list-table::
    :header-rows: 1
@@ -96,15 +101,41 @@ variant is decided at the specified clocks. With the strobe's select stuck at 0 
      - ``stuck0``
      - FAIL at step 9, ``interp_history``
      - 10 s
-   * - 19, free clocks
+   * - 19, free clocks, before the reset mend
      - ``inverted``
      - FAIL at step 172, ``reg_rdata``
      - 3 min 10 s
-   * - 19, specified clocks
+   * - 19, specified clocks, before the reset mend
      - ``timed``
      - undecided
-     - stopped at 20 min
-   * - 19, variant that differs
+     - stopped at 20 min, and at 2 h
+   * - 19, variant that differs, before the reset mend
      - ``stuck0``
      - FAIL at step 93, ``reg_rdata``
      - 9 min 17 s
+   * - 19, free clocks, mended RTL
+     - ``inverted``
+     - FAIL at step 79, ``reg_rdata`` while ``reg_ack`` is low
+     - 5 min 7 s
+   * - 19, specified clocks, mended RTL
+     - ``timed``
+     - undecided
+     - stopped at 90 min
+   * - 19, variant that differs, mended RTL
+     - ``stuck0``
+     - FAIL at step 87, ``reg_rdata``
+     - 5 min 7 s
+
+After the reset mend
+--------------------
+
+Sign-off's draw on the mended RTL (``signoff run signoff/fca_top.toml
+--only lock,design,bench,coverage,mutants``, 4 and 6 taps) first left a
+third survivor, mutant 92: ``u_reg_bridge.confirm`` stuck at 1 in the read
+data register's enable. The register then loads on every ``clk_reg`` edge
+of a request in flight instead of only at the edge that raises ``reg_ack``,
+and the data at the acknowledge is the same. The interface chapter now
+states that ``reg_rdata`` changes only at that edge, and every bench run
+checks it. With the check, all twelve runs fail on the mutant, and the
+draw gives 28 of 30 over all modules and 20 of 20 in control logic again,
+with mutants 19 and 24 the survivors, as before the mend.

@@ -181,4 +181,9 @@ compares the bridge's copy of the held request, and the partition link's
 address and data that follow it, only once the first access has loaded
 both copies, since that copy has no reset.
 
-MUTANT_19_RESULTS
+With both clocks free the proof fails at step 79 (5 min 7 s), by another
+sequence than before the mend: the free model drops ``reg_req`` before the
+acknowledge, and the copies differ in ``reg_rdata`` only while ``reg_ack``
+is low, where the port carries no data. At the specified clocks it had not
+ended after 90 minutes. Mutant 19 therefore stays undecided
+(``runs/mutants_top.rst``).
