@@ -138,7 +138,7 @@ No clock has to run while a reset is low. You must send a frame sync after
 every ``rst_n``. Until it comes the partitions stay in reset with
 ``in_ready`` low and the divided clocks run at a free phase. The first edge
 that can sample the sync is the third fast edge after ``rst_n`` rises. The
-SRAM contents survive both resets. In ``shift`` mode hold both resets high,
+coefficient memories keep their contents through both resets. In ``shift`` mode hold both resets high,
 because every reset synchronizer then passes its port straight through.
 
 Register port
@@ -154,8 +154,9 @@ The register port is a four-phase request and acknowledge handshake on
 3. Drop ``reg_req``.
 4. The block drops ``reg_ack`` at the next ``clk_reg`` edge.
 
-An access to the top's registers is acknowledged 4 to 6 ``clk_reg`` edges
-after the edge that accepts it, and one to a partition within 16 edges. A
+An access to the top's registers is acknowledged 5 to 7 ``clk_reg`` edges
+after the edge that accepts it, and one to a partition within 17 edges.
+``reg_rdata`` changes only at the edge that raises ``reg_ack``. A
 request is not accepted while either side is in reset and waits on the port.
 Before you use the feeder output, write the filter coefficients and then set
 the coefficients-loaded bit in CONTROL. ``out_valid`` stays low until then.
