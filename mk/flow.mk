@@ -12,12 +12,12 @@ EXTRA_partition :=
 PARTITION_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/partition/fca_partition_$(corner).lib)
 EXTRA_top := $(PARTITION_LEF) $(PARTITION_VIEWS) $(wildcard flow/top/[a-z]*[a-z].tcl) flow/parasitics.tcl
 
-# Both tops keep release 1.0's pins: their pin stage takes the places from the plan that
-# scripts/pin_plan.py wrote from release 1.0's layout, since the pin placer follows the netlist.
-# Both hold the halfband on one side of the state memories. The derivative alone keeps its SRAM pin
-# faces clear and limits its gates' loads on the routes.
-FLOW_ENV_top := FLOW_HALFBAND_REGION=1 FLOW_PIN_PLAN=flow/top/pin_plan.tcl \
-  $(if $(VARIANT),FLOW_PIN_FACE_HALO=20.0 FLOW_GATE_LOAD_TIME=0.5)
+# Both tops take the same layout settings. Their pin stage takes release 1.0's places from the plan
+# that scripts/pin_plan.py wrote from release 1.0's layout, since the pin placer follows the
+# netlist. They keep their SRAM pin faces clear, limit their gates' loads on the routes and hold the
+# halfband on one side of the state memories.
+FLOW_ENV_top := FLOW_HALFBAND_REGION=1 FLOW_PIN_PLAN=flow/top/pin_plan.tcl FLOW_PIN_FACE_HALO=20.0 \
+  FLOW_GATE_LOAD_TIME=0.5
 
 .PHONY: place-partition place-top picture-partition picture-top check-floorplan-partition check-floorplan-top FORCE
 FORCE:

@@ -70,8 +70,10 @@ set track_pitch_y 0.42
 # the 120 um column beside the partitions carry the wires between the bands and from the
 # partitions' east pins; at 30 and 60 um global routing overflowed there. The bands are sized
 # for a density of 0.5, at which the halfband's paths kept their slack on the routes.
-# At 6 taps cells keep 20 um from an SRAM's pin face, twice the halo, because the pins of its
-# control block crowd the middle of that edge and their wires need room to spread (mk/flow.mk).
+# Cells keep 20 um from an SRAM's pin face, twice the halo, because the pins of its control block
+# crowd the middle of that edge and their wires need room to spread (mk/flow.mk). Without it, a
+# clock leaf of the 4-tap top took the second state memory's clock pin and halfband registers
+# beyond the memory, and their clock slew at the typical corner reached 0.25 ns.
 set partition_halo 2.0
 set macro_halo 10.0
 set macro_gap 100.0
@@ -181,7 +183,7 @@ set hold_margin 0.1
 # partition pin. Repair on the global routes goes round until 0.3 ns of setup stands, which the
 # halfband lost again to detailed routing and extraction. Decap of 20 pF stands where the grid
 # sags, the cells taken at about 28 and 14 fF by their gate area. Detailed routing waits for setup
-# within 0.1 ns. At 6 taps each logic gate keeps its load within 0.5 ns of its drive resistance on
+# within 0.1 ns. Each logic gate keeps its load within 0.5 ns of its drive resistance on
 # the global routes (0.4 ns with the repair's margin), which buffers the long nets that weak gates
 # drive round the state memories (mk/flow.mk).
 set gate_load_time [flow_env FLOW_GATE_LOAD_TIME 0.0]
