@@ -15,19 +15,19 @@ fca_partition,wire_length_um,869232
 fca_top,bench_cycles,31558
 fca_top,bench_frame_latency_cycles,162
 fca_top,bench_output_samples_per_cycle,1
-fca_top,cell_area_um2,603065
+fca_top,cell_area_um2,598935
 fca_top,core_area_um2,9.94873e+06
 fca_top,die_area_um2,1.00056e+07
 fca_top,excepted_endpoints,190
 fca_top,exceptions,11
-fca_top,hold_slack_ns,0.079195
+fca_top,hold_slack_ns,0.049664
 fca_top,max_delays_ns,22.221
 fca_top,period_ns,7.407
 fca_top,power_mw,83.5529
-fca_top,setup_slack_ns,0.18433
+fca_top,setup_slack_ns,0.119233
 fca_top,synth_cells,26676
 fca_top,timed_endpoints,29314
-fca_top,wire_length_um,1.9468e+06
+fca_top,wire_length_um,1.92923e+06
 fca_top-invert,bench_cycles,31558
 fca_top-invert,bench_frame_latency_cycles,162
 fca_top-invert,bench_output_samples_per_cycle,1
