@@ -73,3 +73,8 @@ release_1_4_22afa87,fca_partition,22afa87,signoff,+0.478,0.000,+0.071,0,0,609856
 release_1_4_22afa87,fca_top,22afa87,signoff,+0.482,0.000,+0.042,1,0,5449799,runs/release_1_4.rst
 release_1_4_22afa87,fca_top-taps6,22afa87,signoff,+0.234,0.000,+0.066,1,0,5601083,runs/release_1_4.rst
 release_1_4_22afa87,fca_top-invert,22afa87,signoff,+0.250,0.000,+0.072,,0,5602010,runs/release_1_4.rst
+release_1_5_ea9af8f,fca_partition,ea9af8f,signoff,+0.478,0.000,+0.071,0,0,609855,runs/release_1_5.rst
+release_1_5_ea9af8f,fca_top,ea9af8f,signoff,+0.184,0.000,+0.079,,0,5467003,runs/release_1_5.rst
+release_1_5_ea9af8f,fca_top-taps6,ea9af8f,signoff,+0.240,0.000,+0.057,,0,5598456,runs/release_1_5.rst
+release_1_5_ea9af8f,fca_top-invert,ea9af8f,signoff,+0.242,0.000,+0.056,,0,5599395,runs/release_1_5.rst
+release_1_5_4563450,fca_top,4563450,signoff,+0.119,0.000,+0.050,,0,5462873,runs/release_1_5.rst
