@@ -152,13 +152,13 @@ out of later repair, and every stage from ``8_place`` on reports its delay
    :header-rows: 1
 
    * - Top
-     - Before, slow corner
-     - After, slow corner
-     - After, fast corner
+     - Release 1.4, slow corner
+     - Release 1.5 runs, slow corner
+     - Release 1.5 runs, fast corner
    * - 4 taps
      - 4.00 ns
-     - 0.613 to 0.746 ns
-     - 0.247 to 0.307 ns
+     - 0.614 to 0.745 ns
+     - 0.252 to 0.314 ns
    * - 6 taps
      - 4.36 ns
      - 0.957 to 1.123 ns
